@@ -382,7 +382,7 @@ register of the other domain outside that register's own clock edge.
      - what it clears
      - what it keeps
    * - rst_n alone
-     - 200 ns (24 ``clk`` and 10 ``pclk`` cycles)
+     - 200 ns (23 ``clk`` and 10 ``pclk`` cycles)
      - matched filter, angle unit, peak detector, queue, spectrum unit, correction, counters, the core end of every crossing and the pclk end of every crossing (pending window accesses end with ``pslverr``)
      - APB registers; the configuration is sent again once the core leaves reset
    * - presetn alone

@@ -1,0 +1,141 @@
+Design review
+=============
+
+The plan of ``tse`` was reviewed before design work by reviewers who had no
+part in it and got only the requirements and the plan. They worked concrete
+cases through it step by step, recomputed its budgets and reported only faults
+they could show with a failing case. Each finding was checked against the plan
+and the kit's views, and the plan was fixed as stated. The tables keep the
+result and the test or run that covers each finding. Testbench runs are named by
+their plusarg.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - A 4-entry target queue can't keep up. A target at p is accepted a few samples later but must wait for p+31, so with a target every two samples about 15 are waiting at once. Most are dropped and about one record per 3,400 cycles leaves.
+     - serious
+     - 16-entry queue, and the peak detector's estimate raised to 5,000 cells.
+     - +test=workload, a target every two samples: record_cycles at most 960 and no target dropped
+   * - R2
+     - Long back-pressure on the target stream lets the ring overwrite a queued window. Sample p+480 rewrites word p-32, so with tgt_ready low for 2 ms a record would carry 31 newer samples under the old header.
+     - serious
+     - Each entry keeps its free-running sample count. A target whose window has been overwritten is dropped at load time and counted in STALE_COUNT.
+     - +test=tgt_backpressure
+   * - R3
+     - A window can cross a ping start or reach unwritten ring words. A target 10 samples before a ping's end waits for samples only the next ping writes, and a target 20 samples into the first ping after reset with a short replica loads words never written (unknown in a four-state simulation).
+     - serious
+     - Free-running ring write count. Window samples outside the target's ping load as zero and set the clipped flag, and a new in_ping releases the waiting targets.
+     - +test=pings, and the four-state simulation shows no unknown record bit
+   * - R4
+     - A reset of one domain leaves the toggle handshakes out of step. After rst_n alone the request is 1 and the acknowledge 0, so the next window write completes at once, before the core writes, and a replica reload after a core reset loses writes without a trace.
+     - serious
+     - Both ends of every crossing are cleared when either domain resets, and an access in flight ends with pslverr. S1 below sets how the clearing is done.
+     - +test=resets
+   * - R5
+     - A dropped angle beat can hide a ping start or shift the range. With ang_ready low for 2,400 cycles across a ping start the beat with ang_ping is lost, and any drop moves later samples by one range cell.
+     - serious
+     - ang_ping is held until a beat carries it, and the first beat after a drop is marked. S4 below completes the fix.
+     - +test=ang_backpressure
+   * - R6
+     - A configuration bank can land in any cycle of a sample period. Landing in cycle 200 with a new L compresses q0 and q1 with one replica length and q2 and q3 with another, and a shorter L below the tap counter can overrun the period.
+     - moderate
+     - The bank applies at cycle 0 of a period or while the matched filter is idle, and the replica length only at in_ping.
+     - +test=config_phase
+   * - R7
+     - The record budget left out the correction. With one shared multiplier the 8 multiplies of a bin make a record about 990 cycles long.
+     - moderate
+     - Correction at most 4 cycles a bin while u_work is unloaded, for a record of about 730 to 760 cycles.
+     - +test=workload, record_cycles
+   * - R8
+     - One header beat can't hold its fields. Power and angles at the angle stream's widths fill all 64 bits, leaving none for the 18-bit in-ping index and the flags.
+     - moderate
+     - Two header beats, 18 beats a record.
+     - every run compares the header fields with the model, +test=random
+   * - R9
+     - N_MAC = 3 was called infeasible, but a four-cycle group with a held tap reads each history macro once a cycle and the replica three times a group.
+     - moderate
+     - Tap-group schedule with one accumulator per quadrant. The RTL supports N_MAC 1 to 3.
+     - +test=random at N_MAC 1 and 3, in a simulation outside sign-off because sign-off overrides no parameter
+   * - R10
+     - The fallback for a narrow core moved a macro out of the wrong row. At 0.4 mm2 of cells the core is 3.14 mm wide, the north row needs 3.02 mm plus spacing, and moving u_refgain out of the south row doesn't help.
+     - serious
+     - Below 3.15 mm, u_beam_along takes u_refgain's place in the south row and u_refgain is placed in the band.
+     - the floorplan script's check that each row fits before placing, and CI fails on an illegal macro
+   * - R11
+     - The outline was sized on cells before the scan swap, and its 1,600 cells for repair, trees, tie cells and hold buffers were too few (about 4,500 on this kit).
+     - moderate
+     - Utilization is measured on the scan-swapped netlist plus macros, and the repair line is 4,500 cells.
+     - the first synthesis record in runs/, with cells and area with and without scan and the outline
+   * - R12
+     - Once the chains are stitched, scan_out has no delay in func and is unconstrained there.
+     - minor
+     - A func-mode exception with a written reason, or a chain end beside the pin that meets 3.9 ns.
+     - ``signoff run --early`` on the stitched placement
+   * - R13
+     - The SRAM clock-to-output was quoted from the best table entries (6.4 and 5.2 ns). With slew, load and derate it is about 6.8 and 5.5 ns, which leaves about 1.3 ns.
+     - minor
+     - Figures corrected, and read data are registered at the macro pins.
+     - the placed timing record in runs/, SRAM read paths
+   * - R14
+     - Two counts were off. u_work takes 512 accesses a target, not about 450, and the replica has 32 free cycles a period, not about 20.
+     - minor
+     - Figures corrected.
+     - none needed, the counts are derived in the specification
+
+The reviewers also checked these and found no fault: the quadrant pairing and
+cross products, the accumulator headroom (about 37 of 40 bits), the seven-cycle
+tap path within the 32-cycle slot, the one-cycle 40-bit accumulate, the pins per
+edge (132, 134 and 105), the wire lengths of the replica fan-out, the input and
+the target stream, static drop on the Metal1 rails, the SRAMs' A_DLY and BIST
+pins, the clock gate's test enable, and the change between func and shift.
+
+Second review
+-------------
+
+A later review read the plan and the requirements again, looking for the
+effects of resets and of changes made while data are in flight. Nothing was run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A reset of one domain clears registers of the other, running domain at an arbitrary time. presetn asserted during a replica window write can corrupt u_replica, and rst_n close to a pclk edge can leave the APB hung.
+     - serious
+     - Each end of a crossing takes the other domain's reset, synchronized as data, and clears synchronously. Request detection ignores a toggle that a reset cleared. Each reset is at least 200 ns long.
+     - +test=resets, each reset in each cycle of a window write and of a configuration transfer
+   * - S2
+     - After a core reset in mid-ping, the rest of the ping runs with the reset value of the replica length.
+     - serious
+     - After a core reset, beats are discarded until the first in_ping that arrives once the configuration has reached the core.
+     - +test=resets
+   * - S3
+     - A change of the scaling shift gives wrong levels in the records of targets that are already waiting.
+     - moderate
+     - SHIFT applies from the next in_ping, every target carries the shift of its ping, and the correction uses that value.
+     - +test=pings, the shift changed between pings with targets queued
+   * - S4
+     - After dropped angle beats the receiver can't recover the range of the samples that follow.
+     - serious
+     - A gap marker carrying the next sample's in-ping index precedes the first sample beat after a drop, and a sample is sent only if the FIFO has room for both.
+     - +test=ang_backpressure
+   * - S5
+     - A core reset can corrupt the replica and the tables, and nothing reloads them.
+     - serious
+     - A core reset invalidates the replica and all tables, STATUS bit 0 shows that it happened, and the host reloads them before the next ping.
+     - +test=resets

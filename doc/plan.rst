@@ -1,0 +1,801 @@
+Split-beam target estimator
+===========================
+
+The block ``tse`` takes the four quadrant signals of one split-beam transducer,
+compresses each against the transmitted chirp, and forms for every sample the
+sum-beam power and the along- and athwartship phase angles. It detects single
+targets in the sum beam, computes a 64-point spectrum of each accepted echo, and
+corrects that spectrum into a target record. It is one flat level on IHP SG13G2
+with ten single-port SRAM macros. The ports, registers and ordering rules are in
+the interface specification. This document gives the units,
+their exact arithmetic, the floorplan and the clocking.
+
+The reference model in ``model/`` computes every output bit as written here.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - modules
+     - function
+   * - input
+     - tse_input
+     - port register, holding register, overrun count, ping and reset gating
+   * - matched filter
+     - tse_mf, tse_cmac
+     - history writes, tap sequencer, N_MAC complex multiply lanes, four quadrant accumulators
+   * - angle unit
+     - tse_angle, tse_cordic
+     - scaling, sum beam and half-beam cross products, power, CORDIC phases, 4-beat output FIFO
+   * - peak detector
+     - tse_peak
+     - threshold, local maximum, echo length, angle spread, ring writes, 16-entry target queue
+   * - spectrum unit
+     - tse_fft
+     - window load, 64-point block floating point FFT in u_work
+   * - correction
+     - tse_correct, tse_log2
+     - log power, reference and gain, beam compensation, record beats, output FIFO
+   * - control
+     - tse_apb, tse_cdc
+     - APB3 slave, registers, memory windows, configuration and status transfer
+   * - shared cells
+     - tse_clock_gate, tse_sync, tse_reset_sync, tse_fifo, tse_sram_512x32, tse_sram_64x64, tse_sram_512x64
+     - wrappers and small FIFOs
+
+Notation
+--------
+
+``a >>> n`` is an arithmetic shift right (rounding toward minus infinity).
+``sat_w(v)`` clamps v to the w-bit signed range. ``bitlen(v)`` is the number of
+bits of the unsigned value v (0 for 0). All products and sums are exact unless a
+shift or clamp is written.
+
+Matched filter
+--------------
+
+Let x_k(i) be quadrant k of the sample with in-ping index i, as the complex
+integer I + jQ, and h(j) the replica tap j (I and Q, 12 bits), j = 0 to L-1.
+Samples with i < 0 (before the ping's first sample) are zero. For each sample i
+the filter forms, for each quadrant k,
+
+   y_k(i) = sum over m = 0 to L-1 of x_k(i-m) * conj(h(L-1-m))
+
+with exact 40-bit accumulation. The newest sample meets tap L-1 and the oldest
+tap 0. L is REPLICA_LEN as applied at the ping's first beat, limited to
+112 N_MAC. L = 0 gives y = 0.
+
+Each sample period runs a capture cycle, one history write to all four
+history macros at the write pointer, and then 4 ceil(L / N_MAC) tap cycles. The
+taps run in groups of four cycles, and each group applies N_MAC taps to all four
+quadrants:
+
+.. list-table::
+   :header-rows: 1
+
+   * - N_MAC
+     - cycle 0
+     - cycle 1
+     - cycle 2
+     - cycle 3
+     - replica reads
+   * - 1
+     - a q0
+     - a q1
+     - a q2
+     - a q3
+     - a
+   * - 2
+     - a q0, a q1
+     - a q2, a q3
+     - b q0, b q1
+     - b q2, b q3
+     - a, b
+   * - 3
+     - a q0, a q1, a q2
+     - b q0, b q1, a q3
+     - c q0, b q2, b q3
+     - c q1, c q2, c q3
+     - a, b, c
+
+Each history macro is read once a cycle and each accumulator updated once a
+cycle. A tap's path is address register, SRAM read registered at the macro,
+transport register, multiply stage 1, multiply stage 2, and the 40-bit complex
+accumulate in one cycle (seven cycles with a second transport stage).
+
+Angle unit
+----------
+
+Each accumulator component is scaled with the shift s of the ping:
+
+   q_k = sat_24(y_k >>> s), for I and Q separately
+
+A sample in which any of the 8 components is clamped counts once in
+SAT_COUNT. Then, per component,
+
+   sum = q0 + q1 + q2 + q3, fore = q0 + q1, aft = q2 + q3,
+   port = q0 + q3, starboard = q1 + q2
+
+   along = fore * conj(aft), athwart = starboard * conj(port)
+
+   P = sum.I^2 + sum.Q^2 (unsigned, 52 bits)
+
+Power code. With e = max(0, bitlen(P) - 26) and m = P >> e, the power code is
+e * 2^26 + m (31 bits). The code is monotonic in P, so codes compare as unsigned
+integers.
+
+Phase. For a complex value v = I + jQ (along or athwart), let
+M = max(abs(I), abs(Q)) and n = max(0, bitlen(M) - 22). The CORDIC starts from
+X = I >>> n and Y = Q >>> n (26-bit registers). If X < 0, then X = -X, Y = -Y and
+Z = 0x8000, else Z = 0. Then for i = 0 to 15, using the values of the step
+before:
+
+   if Y >= 0: X = X + (Y >>> i), Y = Y - (X >>> i), Z = Z + A(i)
+   else:      X = X - (Y >>> i), Y = Y + (X >>> i), Z = Z - A(i)
+
+Z is kept to 16 bits (modulo 2^16) and is the angle. A(i) = round(atan(2^-i)
+32768 / pi):
+
+8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0
+
+The along angle is the phase of along, the athwart angle the phase of athwart.
+
+Ring. The sum beam is written to u_ring at the sample count modulo 512 as
+{sat_16(sum.I >>> 10), sat_16(sum.Q >>> 10)}, I in bits 31 to 16.
+
+Peak detector
+-------------
+
+Let c(i), a(i) and t(i) be the power code, along and athwart angle of sample i
+of a ping. Sample n is a candidate if
+
+   c(n) >= THRESHOLD, c(n) > c(n-1), c(n) >= c(n+1)
+
+where c of a sample before the ping's first or after its last is 0. With
+e = c(n) >> 26 and m = c(n) mod 2^26, the -6 dB level is
+
+   q = ((e-2) * 2^26 + m if e >= 2), (m >> 1 if e = 1), (m >> 2 if e = 0)
+
+The echo extends backward over b samples n-1, n-2, ... and forward over f samples
+n+1, n+2, ..., each count stopping at the first sample with c < q, at the ping's
+edge, or at 7. The echo length is 1 + b + f. Over the samples n-b to n+f, the
+spread of an angle is its largest minus its smallest value, taken as signed
+16-bit numbers. The candidate is accepted if
+
+   ECHO.min <= 1 + b + f <= ECHO.max, spread(a) <= SPREAD, spread(t) <= SPREAD
+
+The decision is taken once sample n+7 has been processed or the ping has ended,
+so accepted targets enter the queue in the order of n. THRESHOLD, ECHO and
+SPREAD are those in force when sample n+1 was processed.
+
+An accepted target keeps its sample count p, its in-ping index, c(n), a(n),
+t(n), its echo length and the shift s of its ping.
+
+Spectrum unit
+-------------
+
+Window. The target with sample count p is loaded once the ring holds sample
+p+31, or once its ping has ended (a later beat with ``in_ping`` was processed).
+Its window is the samples p-32 to p+31, as x(0) to x(63). A window sample that
+lies before its ping's first sample or after its ping's last sample loads as
+zero, and the record's clipped flag is set. If, when the load starts, the latest
+sample written to the ring has count p + 479 or more, the window may be
+overwritten during the load, so the target is dropped and counted in
+STALE_COUNT.
+
+Data are 18-bit I and Q. A loaded sample is its ring word, sign-extended.
+
+FFT. Three radix-4 decimation-in-frequency passes (radix-2^2 order) run in place
+on x(0) to x(63):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - butterflies
+     - inputs a_m, m = 0 to 3
+     - output q goes to
+     - twiddle exponent
+   * - 1
+     - b = 0 to 15
+     - x(b + 16m)
+     - x(b + 16q)
+     - q b
+   * - 2
+     - g = 0 to 3, b = 0 to 3
+     - x(16g + b + 4m)
+     - x(16g + b + 4q)
+     - 4 q b
+   * - 3
+     - g = 0 to 15
+     - x(4g + m)
+     - x(4g + q)
+     - 0
+
+Before pass P, the unit takes the largest component magnitude M over all 64
+words (the loaded data for pass 1, the outputs of pass P-1 otherwise) and the
+shift s_P = 0 if M < 2^14, 1 if M < 2^15, else 2. Each input is shifted,
+a_m = x >>> s_P for I and Q. The butterfly is
+
+   y0 = a0 + a1 + a2 + a3
+   y1 = a0 - j a1 - a2 + j a3
+   y2 = a0 - a1 + a2 - a3
+   y3 = a0 + j a1 - a2 - j a3
+
+Output q with twiddle exponent 0 is sat_18(y_q). Otherwise it is multiplied by
+W(e) = C(e) + j S(e), with C(e) = round(cos(2 pi e / 64) 8192) and
+S(e) = round(-sin(2 pi e / 64) 8192), 14-bit signed, e = 1 to 45:
+
+   out.I = sat_18((y.I C - y.Q S + 4096) >>> 13)
+   out.Q = sat_18((y.I S + y.Q C + 4096) >>> 13)
+
+The block exponent is E = s_1 + s_2 + s_3. Bin k = k0 + 4 k1 + 16 k2
+(k0, k1, k2 = 0 to 3) ends at x(16 k0 + 4 k1 + k2), and the bins are unloaded
+in natural order, k = 0 to 63.
+
+Correction
+----------
+
+For each bin k with value X (18-bit I and Q):
+
+Bin power. B = X.I^2 + X.Q^2 (unsigned).
+
+Logarithm. If B = 0, lg = 0. Otherwise, with e = bitlen(B) - 1 and
+f = ((B * 2^14) >> e) mod 2^14, j = f >> 8 and r = f mod 256,
+
+   lg = 256 e + T(j) + (((T(j+1) - T(j)) r) >> 8)
+
+where T(j) = round(256 log2(1 + j/64)), j = 0 to 64:
+
+0, 6, 11, 17, 22, 28, 33, 38, 44, 49, 54, 59, 63, 68, 73, 78, 82, 87, 92, 96,
+100, 105, 109, 113, 118, 122, 126, 130, 134, 138, 142, 146, 150, 154, 157, 161,
+165, 169, 172, 176, 179, 183, 186, 190, 193, 197, 200, 203, 207, 210, 213, 216,
+220, 223, 226, 229, 232, 235, 238, 241, 244, 247, 250, 253, 256
+
+Level in dB. With the target's shift s and the block exponent E,
+
+   d = ((lg + 512 (E + 10 + s)) * 771) >> 8
+
+in units of 1/256 dB (771/256 stands for 10 log10(2)).
+
+Reference and gain. The u_refgain word of bin k holds the reference level R(k)
+in bits 63 to 32 and the gain G(k) in bits 31 to 0, both signed, 1/256 dB.
+
+Beam compensation. For an angle a (along for u_beam_along, athwart for
+u_beam_athwart), u = a + 32768 (unsigned 16 bits), the angle cell is
+ac = u >> 11 and the angle fraction fa = (u >> 7) mod 16. The frequency cell is
+fc = k >> 2 and the frequency fraction ff = k mod 4. The word at address
+32 fc + ac holds four signed 16-bit corner values in 1/256 dB: c00 in bits 63 to
+48 (frequency cell, angle cell), c01 in bits 47 to 32 (angle cell + 1), c10 in
+bits 31 to 16 (frequency cell + 1) and c11 in bits 15 to 0 (both + 1). The
+compensation is
+
+   C = (c00 (4-ff)(16-fa) + c01 (4-ff) fa + c10 ff (16-fa) + c11 ff fa) >>> 6
+
+Bin level. The record carries
+
+   level(k) = sat_16((d - R(k) - G(k) - C_along - C_athwart) >>> 2)
+
+in units of 1/64 dB.
+
+Word lengths
+------------
+
+Matched filter and angle unit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each component of a product x * conj(h) is a sum of two products of a 16-bit
+and a 12-bit value, so its magnitude is at most 2 x 2^15 x 2^11 = 2^27 (reached
+only with both inputs at their most negative values). The widths below follow
+from that bound and from the clamps written in `Angle unit`_.
+
+.. list-table::
+   :header-rows: 1
+
+   * - value
+     - largest magnitude
+     - width
+   * - y_k, 224 taps
+     - 224 x 2^27, about 2^34.8
+     - 36 bits of the 40-bit accumulator
+   * - y_k, 336 taps (N_MAC = 3)
+     - 336 x 2^27, about 2^35.4
+     - 37 bits of the 40-bit accumulator
+   * - q_k
+     - clamped
+     - 24 bits
+   * - fore, aft, port, starboard
+     - 2 x 2^23
+     - 25 bits
+   * - sum
+     - 4 x 2^23 = 2^25
+     - 26 bits
+   * - P
+     - 2 x 2^50 = 2^51
+     - 52 bits, unsigned
+   * - power code
+     - 26 x 2^26 + 2^25
+     - 31 bits, unsigned
+   * - ring word
+     - sum >>> 10
+     - 16 bits a component
+
+The accumulators therefore keep at least three spare bits and can't overflow.
+SHIFT sets where the 24 kept bits sit. If the compressed peak is about 2^b, you
+set SHIFT to b - 23. From 12 upward (13 at 336 taps) no clamp can occur, and
+the sat_16 of the ring word never acts.
+
+The power code keeps 26 significant bits of P, so one code step is at most
+2^-25 of P (1.3 x 10^-7 dB). The largest P, 2^51, gives e = 26 and the code
+26 x 2^26 + 2^25, inside 31 bits.
+
+FFT data
+~~~~~~~~
+
+The FFT uses 18-bit data and 14-bit twiddles. The data width comes from the
+growth of a radix-4 pass, and the twiddle width is matched to it by the
+roundoff and coefficient analysis in Quantization Effects in Digital Filters
+(Weinstein, 1969), section III.
+
+A radix-4 butterfly adds four inputs with coefficients of magnitude 1, so an
+output's magnitude is at most four times the largest input magnitude. That is
+two bits of growth a pass. A loaded ring word has 16-bit components in an 18-bit
+word, which leaves the two guard bits for the first pass, and the shift of 0 to
+2 bits ahead of each pass restores them. With M the largest component, every
+word has a magnitude of at most sqrt(2) M, and an output overflows only if its
+magnitude reaches 2^17:
+
+.. list-table::
+   :header-rows: 1
+
+   * - s_P
+     - condition
+     - largest butterfly output
+   * - 0
+     - M < 2^14
+     - 4 sqrt(2) (2^14 - 1) < 2^16.5
+   * - 1
+     - 2^14 <= M < 2^15
+     - 4 sqrt(2) 2^14 = 2^16.5
+   * - 2
+     - M >= 2^15
+     - 4 (2^16.5 / 4 + 1.1), about 2^16.5 + 4
+
+The row for s_P = 2 uses the magnitude of the stored words rather than M. Each
+of them comes from the ring (at most 2^15.5) or from an earlier pass (at most
+about 2^16.5), and the floor of the shift adds at most 1.1 to a magnitude. The
+twiddles have magnitudes within 1 +- 6.6 x 10^-5 and their rounding adds at most
+0.71, so over three passes no stored word exceeds 92,722 in magnitude, well
+under 2^17 = 131,072, and sat_18 never acts. The exact limits on M are
+2^14.5 and 2^15.5. The thresholds 2^14 and 2^15 sit below them, so that each test
+only checks that the bits above it are zero. Over 3,000 windows built to stress the
+bound (corner values, clipped tones, components of -2^15) the largest magnitude
+reached was 91,456.
+
+C and S carry 13 fractional bits (8192 stands for 1). Because the exponents stop
+at 45, C lies in -8192 to 8153 and S in -8192 to 7839, so both fit 14-bit signed
+words. Exponent 0 bypasses the multiplier.
+
+FFT error
+~~~~~~~~~
+
+The report models each rounding as white noise, uncorrelated with the signal.
+With t fractional bits and N = 2^nu points it gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - effect
+     - report's result
+   * - rounded coefficients of t_c bits (section III-A)
+     - error-to-signal ratio (nu / 6) 2^-2t_c
+   * - noise source of one rounded complex product
+     - variance 2^-2t / 3
+   * - noise source with the rounding of a scaling by 1/2
+     - variance (5/6) 2^-2t
+   * - scaling by 1/2 ahead of every stage, the worst case of block floating point (sections III-B and III-C)
+     - output noise about twice one source, signal variance sigma_x^2 / N, ratio (5/3) N 2^-2t / sigma_x^2
+   * - block floating point with E scalings (section III-C)
+     - a source followed by S scalings is divided by 4^S, signal variance N sigma_x^2 / 4^E
+
+The coefficient error grows with nu and the roundoff with N, so the report
+keeps fewer bits in the coefficients than in the data, and its example
+(section III-E) picks both word lengths against one common limit. For N = 64
+(nu = 6) and a full-scale white input (sigma_x^2 = 1/3 of full scale squared),
+t_c = 13 gives a coefficient ratio of 2^-26 (-78.3 dB), and t = 17 gives a
+worst-case roundoff ratio of 5 x 64 x 2^-34 (-77.3 dB). With the sign bits,
+14-bit twiddles and 18-bit data hold both errors near -77 dB, about 13 bits rms,
+so neither word length is spent on the other's error.
+
+Three details of this FFT differ from the report's model. The multiplies by 1,
+-1, j and -j inside a radix-4 butterfly are exact, and only passes 1 and 2 use
+inexact twiddles (44 and 32 of their 64 outputs), so the coefficient ratio falls
+to about (76 / 384) 2^-26 (-85.3 dB). Each twiddle output is rounded twice, not
+four times (1/12 of a unit squared a component). The shift ahead of a pass is a
+floor, not the report's randomized rounding, with a mean square of 1/8 (s_P = 1)
+and 7/32 (s_P = 2) of a unit squared a component. Its mean error gathers in bins
+0 to 15 and adds there coherently.
+
+Following the report's block floating point analysis, a source is multiplied by
+4 for every later pass (each word feeds four outputs with unit gain) and divided
+by 4^s for every later shift s. In units of the output word, the mean noise
+power of a bin is
+
+   N_out = 64 e(s_1) 4^-(s_2+s_3) + 16 (44/64) (1/6) 4^-(s_2+s_3)
+   + 16 e(s_2) 4^-s_3 + 4 (32/64) (1/6) 4^-s_3 + 4 e(s_3)
+
+with e(0) = 0, e(1) = 1/4 and e(2) = 7/16 for the shift of a complex word. The
+signal power of a bin is 64 sigma_x^2 4^-E, so the noise-to-signal ratio is
+N_out 4^E / (64 sigma_x^2). A full-scale white window takes the shifts 1, 2, 1,
+and the formula gives N_out = 3.1 and -77.6 dB. It leaves out the coherent part
+of the floor's mean error and the twiddle error, which the measurement below
+includes, and which add about 2 dB.
+
+The table compares the reference model's FFT with an exact DFT of the same ring
+words, 200 windows a row. The ring's own quantization is the floor of sum / 1024,
+1/12 of a unit squared a component. Ratios are noise power over signal power,
+averaged over the 64 bins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - block shifts
+     - FFT, all errors
+     - twiddles alone
+     - ring quantization
+   * - white, full scale
+     - 1, 2, 1
+     - -75.3 dB
+     - -84.6 dB
+     - -96.3 dB
+   * - white, 20 dB down
+     - 0, 0, 1
+     - -77.7 dB
+     - -84.6 dB
+     - -76.3 dB
+   * - tone in one bin, full scale
+     - 1, 2, 2
+     - -77.9 dB
+     - -84.5 dB
+     - -98.1 dB
+   * - echo, full scale
+     - 1, 0, 0
+     - -72.3 dB
+     - -86.2 dB
+     - -80.9 dB
+   * - echo, 10 dB down
+     - 0, 0, 0
+     - -76.8 dB
+     - -86.3 dB
+     - -70.3 dB
+
+An echo here is a compressed pulse centered on x(32), with a band of 0.4 of the
+sample rate, a cosine taper and 3 units of noise a component. Its peak sets the
+block shifts, so its ratios are higher than those of a white window of equal
+peak.
+
+The FFT's own error stays at -72 dB or better, and the twiddles' at -84 dB or
+better, for every window. Against the ring's quantization the result depends on
+the level. A window that needs no block shift (the largest component stays under
+2^14) gets about 7 dB less noise from the FFT than from the ring. A window near
+full scale is shifted by up to 2 bits a pass, and the FFT then adds up to 21 dB
+more noise than the ring. An error ratio r moves a bin level by about
+6.1 sqrt(r) dB rms, so -72 dB is 0.0015 dB for a bin at the window's average
+power, a tenth of the record's 1/64 dB step.
+
+Throughput
+----------
+
+Sample period
+~~~~~~~~~~~~~
+
+The core clock is 480 times the sample rate, so a sample period is 480 cycles.
+The matched filter needs
+
+   2 + 4 ceil(L / N_MAC) + 7
+
+cycles (capture, history write, the tap groups, and the seven-cycle tap path).
+At L = 224 and N_MAC = 2 the last accumulate lands in cycle 457. The remaining
+23 cycles move the four accumulators to the angle unit, which then works on that
+sample while the matched filter runs the next. The taps hold the replica for
+448 cycles of each period, and the other 32 cycles take replica writes. Because
+L is limited to 112 N_MAC, the period holds for every N_MAC.
+
+Record
+~~~~~~
+
+A record has 960 cycles, two sample periods, since at most one target is
+accepted every two samples. (A candidate needs c(n) > c(n-1), so two neighboring
+samples are never both candidates.) The spectrum unit makes 512 accesses to
+u_work a target: 64 writes while loading, 128 in each of the three passes, and
+64 reads while unloading.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - load 64 ring words into u_work
+     - 66
+   * - three passes of 128 accesses and the pipeline
+     - 3 x about 136
+   * - unload with correction, 4 cycles a bin
+     - 256
+   * - total
+     - about 730 to 760
+
+The largest component for the next pass's shift must be collected while the
+words are written, so that no pass needs an extra read of u_work.
+
+Target queue
+~~~~~~~~~~~~
+
+A target at p can't be loaded before the ring holds sample p+31, so it waits
+about 31 sample periods from its peak. At one target every two samples about 16
+targets are between their peak and their load at any time, and the queue has 16
+entries. The newest of them are still in their decision window and not yet
+queued, which leaves room for a load that waits on the previous record.
+
+A queued window starts at ring word (p-32) mod 512, which sample p+480
+overwrites. A load takes about 66 cycles, during which at most one new sample is
+written. A target is therefore stale if the latest sample in the ring has count
+p + 479 or more when its load starts, that is after about 448 sample periods of
+back-pressure beyond its normal wait.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core is a 4:1 rectangle at 52% utilization, measured as (scan-swapped cell
+area + macro area) / core area:
+
+   A_core = (A_cells + A_macros) / 0.52
+   width = 2 sqrt(A_core), height = sqrt(A_core) / 2
+
+A_cells is the cell area of the scan-swapped netlist from the first synthesis,
+and placement repair and the clock tree then add 15 to 20% of it. The first
+synthesis record in runs/ gives A_cells and the resulting outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - instances
+     - size (um)
+     - area (um2)
+   * - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - u_hist0 to u_hist3, u_replica, u_ring
+     - 416.64 x 191.34
+     - 6 x 79,719.8976 = 478,319.3856
+   * - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - u_work, u_refgain
+     - 784.48 x 64.36
+     - 2 x 50,489.1328 = 100,978.2656
+   * - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - u_beam_along, u_beam_athwart
+     - 784.48 x 191.34
+     - 2 x 150,102.4032 = 300,204.8064
+   * - total
+     -
+     -
+     - 879,502.4576 (0.8795 mm2)
+
+Macro rows
+~~~~~~~~~~
+
+The macros line the north and south edges with their pins facing the logic band
+between them. The north row is placed R0 and the south row MX. Each row has one
+150 um gap for its edge's pins, and neighboring macros are 15 um apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - west to east
+     - macros
+     - with gap and spacing
+   * - north
+     - u_hist0, u_hist2, u_replica, gap, u_hist1, u_hist3, u_beam_along
+     - 2,867.68 um
+     - 3,077.68 um
+   * - south
+     - u_ring, gap, u_work, u_refgain, u_beam_athwart
+     - 2,770.08 um
+     - 2,950.08 um
+
+The north row sets the width. With 36 um between each end macro and the core
+edge it needs a core at least 3.15 mm wide, which the outline gives when
+A_cells is at least 0.410 mm2. At that width the core is 787.5 um tall, which
+leaves about 405 um between the two 191.34 um rows for the logic band.
+
+If the first synthesis gives less cell area, the floorplan uses the fallback
+rows. u_beam_along takes u_refgain's place in the south row (u_ring, gap, u_work,
+u_beam_along, u_beam_athwart, again 2,770.08 um of macros), and u_refgain,
+64.36 um tall, is placed in the band at the east end, against the south row.
+The north row then holds 2,083.20 um of macros, and the south row sets the
+minimum width at about 3.02 mm (A_cells of 0.308 mm2). Below that the width stays
+at 3.02 mm and the utilization falls under 52%. The floorplan script checks that
+each row fits before it places a macro.
+
+Pins and layers
+~~~~~~~~~~~~~~~
+
+Metal1 to Metal4 are blocked over the macros and Metal5 runs horizontally, so a
+pin on the north or south edge can only reach the band through its row's gap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - placed
+   * - north
+     - clk, rst_n, in_valid, in_ping, in_data
+     - 132
+     - in the north row's gap, on Metal2 and Metal4
+   * - south
+     - ang_valid, ang_ping, ang_data, ang_ready, tgt_valid, tgt_last, tgt_data, tgt_ready
+     - 134
+     - in the south row's gap, on Metal2 and Metal4
+   * - west
+     - APB (87 pins) and scan (18 pins)
+     - 105
+     - between the two rows, on Metal3 and Metal5
+
+Signals are routed on Metal1 to Metal5, and Metal5 is the only signal layer over
+the macros. TopMetal1 carries the power grid. TopMetal2 is left to the chip.
+
+Power grid
+~~~~~~~~~~
+
+The grid has Metal1 rails along the rows and VDD and VSS stripes on TopMetal1
+over the whole core, SRAMs included, a pair every 20 rows (75.6 um). Stacked
+vias join the rails to the stripes. Over each SRAM, Metal5 straps take the
+macro's Metal4 supply pins (VDD!, VDDARRAY! and VSS!) up to TopMetal1. The
+TopMetal1 stripes are the block's supply pins, and the chip feeds them where its
+TopMetal2 straps cross.
+
+Static drop is at most 3% per rail (36 mV at 1.2 V), measured from the TopMetal1
+pins to the cells. The chip's own drop on TopMetal2 adds to it and is budgeted
+at the chip. A 0.44 um Metal1 rail (0.135 ohm/sq) has 0.31 ohm/um, and between
+stripes P apart it drops j r P^2 / 8 for a current j per um of rail. At
+P = 75.6 um a rail reaches 3.6 mV, a tenth of the budget, only at about
+2.6 W/mm2 of cell power, far above this block's. The budget is therefore held by
+the stripes and the via stacks, and sign-off's IR analysis gives the figure.
+
+Clocking and resets
+-------------------
+
+Clocks and modes
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+     - setup uncertainty
+     - hold uncertainty
+     - registers
+   * - clk
+     - 8.68 ns (115.2 MHz)
+     - 40 ns
+     - 0.26 ns
+     - 0.05 ns
+     - everything but the APB register file
+   * - pclk
+     - 20 ns (50 MHz)
+     - 40 ns
+     - 0.6 ns
+     - 0.05 ns
+     - APB slave and register file
+
+The two clocks are asynchronous in both modes. In func, scan_en and scan_mode
+are 0. In shift both are 1 and the tester drives both clock pins at 25 MHz.
+Timing uses a 5% derate, early and late, on cells and nets. Setup is met at the
+slow corner (1.08 V, 125 C) and hold at the slow and fast corners.
+
+Port delays count from the mean clock arrival at the registers, with minimum
+delays of 0 ns, inputs driven by sg13g2_buf_2 and outputs loaded with 20 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - budget
+   * - in_valid, in_ping, in_data
+     - func
+     - 3.5 ns input
+   * - ang_* and tgt_* outputs, ang_ready, tgt_ready
+     - func
+     - 3.9 ns
+   * - APB
+     - func
+     - 9 ns input and output
+   * - scan_in, scan_out
+     - shift
+     - 10 ns input and output
+
+In func, scan_in reaches only scan-enable pins held at 0, and scan_out carries no
+data. Each gets a written exception, or a chain ends at a register beside its
+pin that meets 3.9 ns.
+
+Resets
+~~~~~~
+
+rst_n resets the clk domain and presetn the pclk domain. Each is asserted
+asynchronously and released through a two-stage synchronizer (tse_reset_sync)
+in its own domain. In scan mode the synchronizer is bypassed and the pin drives
+the registers' reset directly, so the tester controls it.
+
+Each end of a crossing also takes the other domain's reset, synchronized as data
+into its own clock by tse_sync, and clears its state synchronously. A reset
+therefore never reaches a register of the running domain outside that register's
+clock edge. Request detection ignores a toggle that a reset cleared, so a reset
+never creates a request. The minimum reset length of 200 ns (see the interface
+specification, section Resets) covers both synchronizers and the clearing of
+both ends.
+
+Clock tree, gates and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+clk enters in the north gap, near the middle of the long axis. Its tree drives
+the registers and the ten SRAM clock pins together, so the read registers beside
+each macro see little skew to the macro's clock. The SRAM clock-to-output of
+about 6.8 ns (512 words) and 5.5 ns (64x64) at the slow corner leaves about
+1.3 ns to those registers.
+
+Clock gates (tse_clock_gate) stop each unit while it is idle. They are built on
+sg13g2_slgcp_1 with the test enable on scan_en, so every gated register shifts
+in scan. Note that OpenROAD-flow-scripts lists sg13g2_slgcp_1 as don't-use for
+this kit by default, and the project's cell lists must keep it usable.
+
+Scan flops are swapped in after the floorplan. Chains 0 to 6 hold clk registers
+and chain 7 holds pclk registers, so no chain crosses a domain and no lockup
+latch is needed. The chains are stitched by location after global placement,
+with their ports on the west edge. No chain ends on a synchronizer's first
+stage, because that register samples an asynchronous signal and must drive
+only the second stage.
+
+Stage margins and RC correlation
+--------------------------------
+
+Before routing, wire parasitics are estimated from per-layer resistance and
+capacitance per micron, and each stage adds its own setup margin so that its
+slack predicts the routed slack. Two targets hold these estimates to the routed
+result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - kept in
+   * - per-layer wire R and C used before routing, against OpenRCX on the routed nets
+     - within 10% on each of Metal1 to Metal5
+     - the RC correlation record in runs/
+   * - placement-stage slack with that stage's margin, against post-route extracted slack
+     - within 0.4 ns for 95% of the 1,000 worst endpoints
+     - the margin correlation record in runs/
+
+RC. On a routed run, every signal net gives its routed length on each layer and
+its total R and C as extracted by OpenRCX. A least-squares fit over all nets
+gives the effective R and C per micron of each layer, and each must be within
+10% of the value set for the earlier stages. A layer that can't be fitted fails
+the check.
+
+Margins. On the same run, take the 1,000 endpoints with the worst setup slack
+after extraction (slow corner, func) and read each one's slack at the placement
+stage, with that stage's margin applied. At least
+950 of the 1,000 differences must be within 0.4 ns. The margin is set to the
+median difference on the first routed run and checked again on every routed
+run.
