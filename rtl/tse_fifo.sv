@@ -12,10 +12,11 @@ module tse_fifo #(
   output logic [WIDTH-1:0] pop_data,
   output logic             empty,
   output logic             full,
-  output logic [$clog2(DEPTH+1)-1:0] count
+  output logic [$clog2(DEPTH + 1)-1:0] count
 );
 
   localparam int unsigned POINTER_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1;
+  localparam int unsigned COUNT_BITS = $clog2(DEPTH + 1);
 
   logic [WIDTH-1:0]        store [DEPTH];
   logic [POINTER_BITS-1:0] read_pointer;
@@ -27,7 +28,7 @@ module tse_fifo #(
   assign do_push = push && !full;
   assign do_pop = pop && !empty;
   assign empty = (count == 0);
-  assign full = (count == DEPTH);
+  assign full = (count == COUNT_BITS'(DEPTH));
   assign pop_data = store[read_pointer];
 
   // Storage has no reset; the count guards every read
