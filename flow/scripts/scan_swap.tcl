@@ -1,0 +1,70 @@
+# Scan swap of tse
+
+source [file join [file dirname [info script]] scan_cells.tcl]
+
+set block [ord::get_db_block]
+
+# Find the scan enable
+set enable_port [$block findBTerm scan_en]
+if {$enable_port eq "NULL"} {
+  error "scan: no port scan_en"
+}
+set enable_net [$enable_port getNet]
+if {$enable_net eq "NULL"} {
+  set enable_net [odb::dbNet_create $block scan_en]
+  $enable_port connect $enable_net
+}
+
+# Swap each flop for its scan twin
+# The twin has two more pins, so the instance is made anew under the same
+# name, with the same nets, and its enable on scan_en. The scan data pins
+# stay open until the chains are stitched after placement.
+set flops [scan_flops]
+array unset count
+set area_before 0
+set area_after 0
+foreach inst $flops {
+  set master [$inst getMaster]
+  set twin [scan_twin $master]
+  set name [$inst getName]
+  set module [$inst getModule]
+  set status [$inst getPlacementStatus]
+  set orientation [$inst getOrient]
+  lassign [$inst getLocation] x y
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend nets [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  incr count([$master getName]->[$twin getName])
+  incr area_before [expr {[$master getWidth] * [$master getHeight]}]
+  incr area_after [expr {[$twin getWidth] * [$twin getHeight]}]
+
+  odb::dbInst_destroy $inst
+  set inst [odb::dbInst_create $block $twin $name]
+  if {$module ne "NULL" && $module ne [$block getTopModule]} {
+    $module addInst $inst
+  }
+  foreach {pin net} $nets {
+    [$inst findITerm $pin] connect $net
+  }
+  [$inst findITerm SCE] connect $enable_net
+  if {$status ni {NONE UNPLACED}} {
+    $inst setOrient $orientation
+    $inst setLocation $x $y
+    $inst setPlacementStatus $status
+  }
+}
+
+# Check that no flop is left
+set left [llength [scan_flops]]
+if {$left} {
+  error "scan: $left flops still have no scan input"
+}
+
+set dbu [$block getDbUnitsPerMicron]
+puts "scan: [llength $flops] flops swapped, area [format %.1f [expr {double($area_before) / $dbu / $dbu}]] to [format %.1f [expr {double($area_after) / $dbu / $dbu}]] um2"
+foreach pair [lsort [array names count]] {
+  puts "  $pair $count($pair)"
+}
