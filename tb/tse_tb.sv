@@ -1,0 +1,1602 @@
+// Target estimator testbench
+
+module tse_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // Registers
+  localparam logic [15:0] REG_ID          = 16'h0000;
+  localparam logic [15:0] REG_STATUS      = 16'h0004;
+  localparam logic [15:0] REG_REPLICA_LEN = 16'h0008;
+  localparam logic [15:0] REG_SHIFT       = 16'h000C;
+  localparam logic [15:0] REG_THRESHOLD   = 16'h0010;
+  localparam logic [15:0] REG_ECHO        = 16'h0014;
+  localparam logic [15:0] REG_SPREAD      = 16'h0018;
+  localparam logic [15:0] REG_CAPABILITY  = 16'h001C;
+  localparam logic [15:0] REG_OVERRUN     = 16'h0020;
+  localparam logic [15:0] REG_SAT         = 16'h0024;
+  localparam logic [15:0] REG_ANG_DROP    = 16'h0028;
+  localparam logic [15:0] REG_TGT_DROP    = 16'h002C;
+  localparam logic [15:0] REG_STALE       = 16'h0030;
+  localparam logic [15:0] REG_RECORDS     = 16'h0034;
+
+  // Memory windows
+  localparam logic [15:0] WIN_REPLICA = 16'h1000;
+  localparam logic [15:0] WIN_REFGAIN = 16'h2000;
+  localparam logic [15:0] WIN_ALONG   = 16'h4000;
+  localparam logic [15:0] WIN_ATHWART = 16'h6000;
+
+  // Expected constants
+  localparam logic [31:0] ID_VALUE         = 32'h5453_4501;
+  localparam logic [31:0] CAPABILITY_VALUE = 32'h00E0_0002;
+
+  // Replica taps above the longest filter, free for traffic during a ping
+  localparam logic [15:0] SPARE_TAP_A = 16'h1000 + 16'd4 * 16'd500;
+  localparam logic [15:0] SPARE_TAP_B = 16'h1000 + 16'd4 * 16'd501;
+
+  localparam int PERIOD = 480;
+  localparam int PROG_DEPTH = 16384;
+  localparam int ANG_DEPTH = 16384;
+  localparam int REC_DEPTH = 2048;
+  localparam int PING_CASE = 0;
+  localparam int PING_QUIET = 1;
+
+  // Angle beat of an all-zero sample: power code 0, both phases of 0 + j0
+  localparam logic [63:0] QUIET_BEAT = 64'h0000_0000_4706_4706;
+
+  // Design ports
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         in_valid = 1'b0;
+  logic         in_ping = 1'b0;
+  logic [127:0] in_data = '0;
+  logic         ang_valid;
+  logic         ang_ping;
+  logic [63:0]  ang_data;
+  logic         ang_ready = 1'b1;
+  logic         tgt_valid;
+  logic         tgt_last;
+  logic [63:0]  tgt_data;
+  logic         tgt_ready = 1'b1;
+  logic         pclk = 1'b0;
+  logic         presetn = 1'b0;
+  logic [15:0]  paddr = '0;
+  logic         psel = 1'b0;
+  logic         penable = 1'b0;
+  logic         pwrite = 1'b0;
+  logic [31:0]  pwdata = '0;
+  logic [31:0]  prdata;
+  logic         pready;
+  logic         pslverr;
+  logic         scan_en = 1'b0;
+  logic         scan_mode = 1'b0;
+  logic [7:0]   scan_in = '0;
+  logic [7:0]   scan_out;
+
+  tse dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (in_valid),
+    .in_ping   (in_ping),
+    .in_data   (in_data),
+    .ang_valid (ang_valid),
+    .ang_ping  (ang_ping),
+    .ang_data  (ang_data),
+    .ang_ready (ang_ready),
+    .tgt_valid (tgt_valid),
+    .tgt_last  (tgt_last),
+    .tgt_data  (tgt_data),
+    .tgt_ready (tgt_ready),
+    .pclk      (pclk),
+    .presetn   (presetn),
+    .paddr     (paddr),
+    .psel      (psel),
+    .penable   (penable),
+    .pwrite    (pwrite),
+    .pwdata    (pwdata),
+    .prdata    (prdata),
+    .pready    (pready),
+    .pslverr   (pslverr),
+    .scan_en   (scan_en),
+    .scan_mode (scan_mode),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  // Run options
+  string       test_name = "workload";
+  int unsigned seed = 1;
+  real         clk_period = 8.68;
+  real         clk_skew = 1.085;
+  real         pclk_period = 20.0;
+  real         pclk_skew = 2.5;
+  longint      watchdog_us = 6000;
+
+  // Clocks, with pclk started off the clk grid
+  longint cycle = 0;
+  longint pcycle = 0;
+
+  initial begin
+    real period;
+    if ($value$plusargs("period_ns=%f", period))
+      clk_period = period;
+    clk_skew = clk_period / 8.0;
+    forever begin
+      #(clk_period / 2.0);
+      clk = 1'b1;
+      cycle = cycle + 1;
+      #(clk_period / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #3.3;
+    forever begin
+      #(pclk_period / 2.0);
+      pclk = 1'b1;
+      pcycle = pcycle + 1;
+      #(pclk_period / 2.0);
+      pclk = 1'b0;
+    end
+  end
+
+  // Errors and verdict
+  int errors = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 60)
+      $display("ERROR at %0.2f ns, clk cycle %0d: %s", $realtime, cycle, message);
+    else if (errors == 61)
+      $display("ERROR: further errors are counted but not printed");
+  endtask
+
+  task automatic note(input string message);
+    $display("tse_tb %0.1f us: %s", $realtime / 1000.0, message);
+  endtask
+
+  task automatic finish_bench();
+    note($sformatf("%0d clk cycles, %0d errors", cycle, errors));
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  initial begin
+    #1;
+    void'($value$plusargs("watchdog_us=%d", watchdog_us));
+    #(watchdog_us * 1000.0);
+    fail($sformatf("watchdog: test %s still running after %0d us", test_name, watchdog_us));
+    finish_bench();
+  end
+
+  // Reference case
+  string       case_root = "tests/cases";
+  string       case_name = "";
+  int          prog_count = 0;
+  int          ang_count = 0;
+  int          rec_count = 0;
+  int          sat_expected = 0;
+  logic [31:0] sizes [0:3];
+  logic [143:0] prog [0:PROG_DEPTH-1];
+  logic [127:0] ang_exp [0:ANG_DEPTH-1];
+  logic [63:0]  tgt_exp [0:REC_DEPTH*18-1];
+  int          rec_map [longint];
+  bit          rec_seen [0:REC_DEPTH-1];
+  int          beat_steps [$];
+  int          ping_start_beats [$];
+  int          setup_writes = 0;
+
+  function automatic bit file_exists(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      return 1'b0;
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  task automatic load_case(input string name);
+    string dir;
+    bit ok;
+    dir = {case_root, "/", name, "/"};
+    case_name = name;
+    ok = 1'b1;
+    foreach (sizes[i])
+      sizes[i] = '1;
+
+    // Check the files
+    if (!file_exists({dir, "sizes.hex"}) || !file_exists({dir, "program.hex"})
+        || !file_exists({dir, "expect_ang.hex"}) || !file_exists({dir, "expect_tgt.hex"})) begin
+      fail($sformatf("case %s: a file of %s is missing", name, dir));
+      finish_bench();
+    end
+
+    // Read sizes and bound them
+    $readmemh({dir, "sizes.hex"}, sizes);
+    prog_count = int'(sizes[0]);
+    ang_count = int'(sizes[1]);
+    rec_count = int'(sizes[2]);
+    sat_expected = int'(sizes[3]);
+    if (sizes[3] === '1 || prog_count < 1 || prog_count > PROG_DEPTH - 1 || ang_count > ANG_DEPTH - 1
+        || rec_count > REC_DEPTH - 1 || ang_count < 0 || rec_count < 0) begin
+      fail($sformatf("case %s: sizes out of range (%0d steps, %0d samples, %0d records)",
+                     name, prog_count, ang_count, rec_count));
+      finish_bench();
+    end
+
+    // Read the program and the expected streams
+    foreach (prog[i])
+      prog[i] = '1;
+    foreach (ang_exp[i])
+      ang_exp[i] = '1;
+    for (int i = 0; i < rec_count * 18 + 1; i++)
+      tgt_exp[i] = '1;
+    $readmemh({dir, "program.hex"}, prog);
+    if (ang_count > 0)
+      $readmemh({dir, "expect_ang.hex"}, ang_exp);
+    if (rec_count > 0)
+      $readmemh({dir, "expect_tgt.hex"}, tgt_exp);
+
+    // Check the lengths against the sizes
+    if (prog[prog_count - 1] === '1 || prog[prog_count] !== '1)
+      ok = 1'b0;
+    if (ang_count > 0 && (ang_exp[ang_count - 1] === '1 || ang_exp[ang_count] !== '1))
+      ok = 1'b0;
+    if (rec_count > 0 && (tgt_exp[rec_count * 18 - 1] === '1 || tgt_exp[rec_count * 18] !== '1))
+      ok = 1'b0;
+    if (prog[prog_count - 1][143:136] !== 8'h02)
+      ok = 1'b0;
+    if (!ok) begin
+      fail($sformatf("case %s: files do not match sizes.hex or the program has no end step", name));
+      finish_bench();
+    end
+
+    // Index beats, pings and records
+    beat_steps.delete();
+    ping_start_beats.delete();
+    setup_writes = 0;
+    for (int step = 0; step < prog_count; step++) begin
+      if (prog[step][143:136] == 8'h01) begin
+        if (prog[step][128])
+          ping_start_beats.push_back(beat_steps.size());
+        beat_steps.push_back(step);
+      end else if (prog[step][143:136] == 8'h00 && beat_steps.size() == 0) begin
+        setup_writes++;
+      end
+    end
+    rec_map.delete();
+    for (int k = 0; k < rec_count; k++)
+      rec_map[longint'(tgt_exp[k * 18][63:32])] = k;
+    if (beat_steps.size() != ang_count)
+      fail($sformatf("case %s: %0d sample beats in the program but %0d expected angle beats",
+                     name, beat_steps.size(), ang_count));
+    if (beat_steps.size() == 0 || ping_start_beats.size() == 0 || ping_start_beats[0] != 0)
+      fail($sformatf("case %s: the first sample beat does not start a ping", name));
+    note($sformatf("case %s: %0d steps, %0d setup writes, %0d beats in %0d pings, %0d records, SAT_COUNT %0d",
+                   name, prog_count, setup_writes, beat_steps.size(), ping_start_beats.size(),
+                   rec_count, sat_expected));
+  endtask
+
+  // APB master
+  logic [31:0] apb_rdata;
+  bit          apb_error;
+  bit          apb_done;
+  int          apb_waits;
+  longint      apb_release_pcycle = 0;
+  int          apb_accesses = 0;
+  logic [31:0] shadow [int];
+
+  function automatic bit is_register(input logic [15:0] address);
+    return address[15:12] == 4'h0 && address[11:2] <= 10'h00D;
+  endfunction
+
+  function automatic bit is_window(input logic [15:0] address);
+    return (address >= WIN_REPLICA && address < WIN_REPLICA + 16'h0800)
+        || (address >= WIN_REFGAIN && address < WIN_REFGAIN + 16'h0200)
+        || (address >= WIN_ALONG && address < WIN_ALONG + 16'h1000)
+        || (address >= WIN_ATHWART && address < WIN_ATHWART + 16'h1000);
+  endfunction
+
+  function automatic logic [31:0] shadow_or(input logic [15:0] address, input logic [31:0] otherwise);
+    return shadow.exists(int'(address)) ? shadow[int'(address)] : otherwise;
+  endfunction
+
+  // Run one transfer; a falling presetn ends it as the master's own reset would
+  task automatic apb_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                            input bit immediate);
+    bit settled;
+    apb_done = 1'b0;
+    apb_error = 1'b0;
+    apb_rdata = '0;
+    apb_waits = 0;
+    if (!immediate) begin
+      @(posedge pclk);
+      #(pclk_skew);
+    end
+    settled = presetn && pcycle > apb_release_pcycle + 3;
+
+    // Setup phase
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = write;
+    paddr = address;
+    pwdata = write ? data : 32'h0;
+    @(posedge pclk);
+    #(pclk_skew);
+
+    // Access phase
+    penable = 1'b1;
+    forever begin
+      @(negedge pclk);
+      if (!presetn)
+        break;
+      if (pready === 1'b1) begin
+        apb_rdata = prdata;
+        apb_error = pslverr;
+        apb_done = 1'b1;
+        @(posedge pclk);
+        #(pclk_skew);
+        break;
+      end
+      apb_waits++;
+      if (apb_waits > 20000) begin
+        fail($sformatf("APB access to 0x%04h got no pready in 20000 pclk cycles", address));
+        break;
+      end
+    end
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    apb_accesses++;
+
+    // Register accesses take no wait state
+    if (apb_done && settled && is_register(address) && apb_waits != 0)
+      fail($sformatf("register access to 0x%04h took %0d wait states", address, apb_waits));
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] value);
+    apb_access(1'b0, address, 32'h0, 1'b0);
+    value = apb_rdata;
+    if (!apb_done)
+      fail($sformatf("read of 0x%04h did not complete", address));
+    else if (apb_error)
+      fail($sformatf("read of 0x%04h ended with pslverr", address));
+  endtask
+
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] value);
+    apb_access(1'b1, address, value, 1'b0);
+    if (!apb_done)
+      fail($sformatf("write of 0x%04h did not complete", address));
+    else if (apb_error)
+      fail($sformatf("write of 0x%04h ended with pslverr", address));
+    else
+      shadow[int'(address)] = value;
+  endtask
+
+  task automatic expect_reg(input logic [15:0] address, input logic [31:0] expected,
+                            input logic [31:0] mask, input string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (apb_done && !apb_error && (value & mask) !== (expected & mask))
+      fail($sformatf("%s: 0x%04h reads 0x%08h, expected 0x%08h (mask 0x%08h)",
+                     what, address, value, expected, mask));
+  endtask
+
+  task automatic wait_pclk(input int count);
+    repeat (count) @(posedge pclk);
+    #(pclk_skew);
+  endtask
+
+  // Stream monitors
+  int          ping_kinds [$];
+  int          ang_ordinal = -1;
+  int          case_pings_seen = 0;
+  int          ang_case_ping = 0;
+  int          ang_next_index = 0;
+  int          ang_pos = 0;
+  int          ang_missing = 0;
+  int          quiet_missing = 0;
+  int          ang_samples = 0;
+  int          case_samples = 0;
+  int          quiet_samples = 0;
+  bit          pending_drop = 1'b0;
+  bit          marker_pending = 1'b0;
+  int          marker_index = 0;
+  int          markers_seen = 0;
+  int          markers_with_ping = 0;
+  bit          quiet_gaps_allowed = 1'b0;
+  int          quiet_gaps = 0;
+  longint      count_offset = 0;
+  longint      last_activity = 0;
+  longint      sample_cycles [$];
+  longint      record_cycles [$];
+  int          records_received = 0;
+  int          case_records = 0;
+  longint      last_record_count = -1;
+  logic [63:0] record_buffer [0:17];
+  int          record_beat = 0;
+  bit          ang_stalled = 1'b0;
+  bit          tgt_stalled = 1'b0;
+  logic [64:0] ang_held;
+  logic [64:0] tgt_held;
+  bit          core_checks = 1'b0;
+  bit          apb_checks = 1'b0;
+  int          x_reports = 0;
+
+  // Forget the expectations of the last run of the case
+  task automatic restart_case();
+    ping_kinds.delete();
+    ang_ordinal = -1;
+    case_pings_seen = 0;
+    ang_case_ping = 0;
+    ang_next_index = 0;
+    ang_pos = 0;
+    ang_missing = 0;
+    quiet_missing = 0;
+    ang_samples = 0;
+    case_samples = 0;
+    quiet_samples = 0;
+    pending_drop = 1'b0;
+    marker_pending = 1'b0;
+    markers_seen = 0;
+    markers_with_ping = 0;
+    quiet_gaps = 0;
+    count_offset = 0;
+    sample_cycles.delete();
+    record_cycles.delete();
+    records_received = 0;
+    case_records = 0;
+    last_record_count = -1;
+    record_beat = 0;
+    foreach (rec_seen[i])
+      rec_seen[i] = 1'b0;
+  endtask
+
+  task automatic new_ping();
+    // Samples of the last ping that never came
+    if (ang_ordinal >= 0 && ang_ordinal < ping_kinds.size() && ping_kinds[ang_ordinal] == PING_CASE) begin
+      while (ang_pos < ang_count && int'(ang_exp[ang_pos][127:96]) == ang_case_ping) begin
+        ang_pos++;
+        ang_missing++;
+        pending_drop = 1'b1;
+      end
+    end
+    ang_ordinal++;
+    ang_next_index = 0;
+    if (ang_ordinal < ping_kinds.size() && ping_kinds[ang_ordinal] == PING_CASE) begin
+      if (case_pings_seen == 0)
+        count_offset = ang_samples + quiet_missing;
+      ang_case_ping = case_pings_seen;
+      case_pings_seen++;
+    end
+  endtask
+
+  task automatic angle_beat(input bit ping_flag, input logic [63:0] data);
+    int index;
+    int skipped;
+    int found;
+    bit dropped;
+
+    // Gap marker
+    if (data[63]) begin
+      markers_seen++;
+      if (data[62:18] != '0)
+        fail($sformatf("gap marker 0x%016h has bits 62 to 18 set", data));
+      if (marker_pending)
+        fail("two gap markers in a row");
+      if (ping_flag) begin
+        markers_with_ping++;
+        new_ping();
+      end else if (ang_ordinal < 0) begin
+        fail("first angle beat after reset has no ang_ping");
+      end
+      marker_pending = 1'b1;
+      marker_index = int'(data[17:0]);
+      return;
+    end
+
+    // Sample beat
+    if (ping_flag) begin
+      if (marker_pending)
+        fail("ang_ping on the sample beat that follows a gap marker");
+      new_ping();
+    end else if (ang_ordinal < 0) begin
+      fail($sformatf("first angle beat after reset has no ang_ping (0x%016h)", data));
+      return;
+    end
+    index = marker_pending ? marker_index : ang_next_index;
+    ang_samples++;
+    sample_cycles.push_back(cycle);
+    if (ang_ordinal >= ping_kinds.size()) begin
+      fail($sformatf("angle beat of ping %0d, but only %0d pings were sent", ang_ordinal, ping_kinds.size()));
+      marker_pending = 1'b0;
+      return;
+    end
+    dropped = pending_drop;
+    if (ping_kinds[ang_ordinal] == PING_QUIET) begin
+      quiet_samples++;
+      skipped = index - ang_next_index;
+      if (skipped < 0)
+        fail($sformatf("quiet ping %0d: index %0d after %0d", ang_ordinal, index, ang_next_index - 1));
+      if (skipped > 0 && !marker_pending && quiet_gaps_allowed) begin
+        quiet_gaps++;
+      end else if (skipped > 0) begin
+        quiet_missing += skipped;
+        dropped = 1'b1;
+      end
+      if (data !== QUIET_BEAT)
+        fail($sformatf("quiet ping %0d index %0d: ang_data 0x%016h, expected 0x%016h",
+                       ang_ordinal, index, data, QUIET_BEAT));
+    end else begin
+      case_samples++;
+      found = -1;
+      for (int k = ang_pos; k < ang_count; k++) begin
+        if (int'(ang_exp[k][127:96]) == ang_case_ping && int'(ang_exp[k][95:64]) == index) begin
+          found = k;
+          break;
+        end
+        if (int'(ang_exp[k][127:96]) > ang_case_ping)
+          break;
+      end
+      if (found < 0) begin
+        fail($sformatf("angle beat of ping %0d index %0d (0x%016h) is not among the expected beats",
+                       ang_case_ping, index, data));
+      end else begin
+        skipped = found - ang_pos;
+        ang_missing += skipped;
+        if (skipped > 0)
+          dropped = 1'b1;
+        if (data !== ang_exp[found][63:0])
+          fail($sformatf("ping %0d index %0d: ang_data 0x%016h, expected 0x%016h",
+                         ang_case_ping, index, data, ang_exp[found][63:0]));
+        ang_pos = found + 1;
+      end
+    end
+
+    // A gap marker comes exactly before the first sample after a drop
+    if (dropped && !marker_pending)
+      fail($sformatf("no gap marker before ping %0d index %0d, which follows dropped samples",
+                     ang_ordinal, index));
+    if (!dropped && marker_pending)
+      fail($sformatf("gap marker before ping %0d index %0d, but no sample was dropped",
+                     ang_ordinal, index));
+    ang_next_index = index + 1;
+    marker_pending = 1'b0;
+    pending_drop = 1'b0;
+  endtask
+
+  task automatic check_record();
+    longint count;
+    longint key;
+    int k;
+    int differing;
+    count = longint'(record_buffer[0][63:32]);
+    key = count - count_offset;
+    records_received++;
+    record_cycles.push_back(cycle);
+    if (count <= last_record_count)
+      fail($sformatf("record for sample count %0d after one for %0d", count, last_record_count));
+    last_record_count = count;
+    if (!rec_map.exists(key)) begin
+      fail($sformatf("record for sample count %0d (case count %0d) is not expected; beat 0 0x%016h, beat 1 0x%016h",
+                     count, key, record_buffer[0], record_buffer[1]));
+      return;
+    end
+    k = rec_map[key];
+    if (rec_seen[k])
+      fail($sformatf("second record for sample count %0d", count));
+    rec_seen[k] = 1'b1;
+    case_records++;
+    differing = 0;
+    for (int b = 0; b < 18; b++) begin
+      logic [63:0] expected;
+      expected = tgt_exp[k * 18 + b];
+      if (b == 0)
+        expected[63:32] = 32'(longint'(expected[63:32]) + count_offset);
+      if (record_buffer[b] !== expected) begin
+        differing++;
+        if (differing <= 3)
+          fail($sformatf("record %0d (sample count %0d) beat %0d: 0x%016h, expected 0x%016h",
+                         k, count, b, record_buffer[b], expected));
+      end
+    end
+    if (differing > 3)
+      fail($sformatf("record %0d (sample count %0d): %0d beats differ in all", k, count, differing));
+  endtask
+
+  task automatic target_beat(input bit last, input logic [63:0] data);
+    record_buffer[record_beat] = data;
+    if (last !== (record_beat == 17)) begin
+      fail($sformatf("tgt_last is %0b on record beat %0d", last, record_beat));
+      record_beat = 0;
+      return;
+    end
+    if (last) begin
+      check_record();
+      record_beat = 0;
+    end else begin
+      record_beat++;
+    end
+  endtask
+
+  always @(negedge clk) begin
+    if (rst_n !== 1'b1) begin
+      if (cycle > 2 && (ang_valid !== 1'b0 || tgt_valid !== 1'b0))
+        fail($sformatf("ang_valid %b, tgt_valid %b while rst_n is low", ang_valid, tgt_valid));
+      ang_stalled = 1'b0;
+      tgt_stalled = 1'b0;
+      record_beat = 0;
+    end else begin
+      // Outputs are known once reset has acted
+      if (core_checks && $isunknown({ang_valid, ang_ping, ang_data, tgt_valid, tgt_last, tgt_data})) begin
+        x_reports++;
+        if (x_reports <= 5)
+          fail($sformatf("X or Z on a stream output: ang %b %b %h, tgt %b %b %h",
+                         ang_valid, ang_ping, ang_data, tgt_valid, tgt_last, tgt_data));
+      end
+
+      // Held beats stay put
+      if (ang_stalled && (ang_valid !== 1'b1 || {ang_ping, ang_data} !== ang_held))
+        fail($sformatf("angle beat changed while ang_ready was low: %b %b %h, held %h",
+                       ang_valid, ang_ping, ang_data, ang_held));
+      if (tgt_stalled && (tgt_valid !== 1'b1 || {tgt_last, tgt_data} !== tgt_held))
+        fail($sformatf("target beat changed while tgt_ready was low: %b %b %h, held %h",
+                       tgt_valid, tgt_last, tgt_data, tgt_held));
+      ang_stalled = ang_valid === 1'b1 && ang_ready !== 1'b1;
+      tgt_stalled = tgt_valid === 1'b1 && tgt_ready !== 1'b1;
+      ang_held = {ang_ping, ang_data};
+      tgt_held = {tgt_last, tgt_data};
+
+      // Transfers
+      if (ang_valid === 1'b1 && ang_ready === 1'b1) begin
+        last_activity = cycle;
+        angle_beat(ang_ping, ang_data);
+      end
+      if (tgt_valid === 1'b1 && tgt_ready === 1'b1) begin
+        last_activity = cycle;
+        target_beat(tgt_last, tgt_data);
+      end
+    end
+  end
+
+  // Valid drops at once when rst_n falls
+  always @(negedge rst_n) begin
+    if (cycle > 2) begin
+      #0.5;
+      if (ang_valid !== 1'b0 || tgt_valid !== 1'b0)
+        fail("ang_valid or tgt_valid still high 0.5 ns after rst_n fell");
+    end
+  end
+
+  // APB outputs and reset
+  always @(negedge pclk) begin
+    if (presetn !== 1'b1) begin
+      if (pcycle > 1 && pready !== 1'b0)
+        fail($sformatf("pready is %b while presetn is low", pready));
+    end else if (apb_checks && $isunknown({prdata, pready, pslverr})) begin
+      x_reports++;
+      if (x_reports <= 5)
+        fail($sformatf("X or Z on an APB output: prdata %h pready %b pslverr %b", prdata, pready, pslverr));
+    end
+  end
+
+  // Ready drivers
+  int ang_stall_pct = 0;
+  int tgt_stall_pct = 0;
+  bit ang_hold = 1'b0;
+  bit tgt_hold = 1'b0;
+  int ang_hold_from [$];
+  int ang_hold_to [$];
+  int tgt_hold_from [$];
+  int tgt_hold_to [$];
+  int case_beats_sent = 0;
+
+  function automatic bit held(input int beats, input int from [$], input int to [$]);
+    foreach (from[i])
+      if (beats >= from[i] && beats < to[i])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  always @(posedge clk) begin
+    #(clk_skew);
+    if (ang_hold || held(case_beats_sent, ang_hold_from, ang_hold_to))
+      ang_ready = 1'b0;
+    else
+      ang_ready = ang_stall_pct == 0 || $urandom_range(99) >= ang_stall_pct;
+    if (tgt_hold || held(case_beats_sent, tgt_hold_from, tgt_hold_to))
+      tgt_ready = 1'b0;
+    else
+      tgt_ready = tgt_stall_pct == 0 || $urandom_range(99) >= tgt_stall_pct;
+  end
+
+  // Sample driver and program runner
+  longint last_beat_edge = 0;
+  bit     stop_program = 1'b0;
+  int     resets_applied = 0;
+  int     quiet_sent = 0;
+  int     write_phase_step = -1;
+  int     write_phase = 0;
+  bit     extra_config_writes = 1'b0;
+
+  task automatic align_clk();
+    @(posedge clk);
+    #(clk_skew);
+  endtask
+
+  // Return at a clk edge plus skew, so that a beat driven now is taken at edge >= e
+  task automatic wait_edge(input longint e);
+    align_clk();
+    while (cycle < e - 1 && !stop_program)
+      align_clk();
+  endtask
+
+  task automatic drive_beat(input bit ping, input logic [127:0] data);
+    in_valid = 1'b1;
+    in_ping = ping;
+    in_data = data;
+    align_clk();
+    last_beat_edge = cycle;
+    in_valid = 1'b0;
+    in_ping = 1'b0;
+    in_data = {4{$urandom()}};
+  endtask
+
+  task automatic wait_config_idle();
+    for (int poll = 0; poll < 400; poll++) begin
+      if (stop_program)
+        return;
+      apb_access(1'b0, REG_STATUS, 32'h0, 1'b0);
+      if (apb_done && !apb_error && apb_rdata[2] == 1'b0)
+        return;
+    end
+    fail("STATUS bit 2 (configuration transfer busy) still set after 400 polls");
+  endtask
+
+  task automatic program_write(input int step);
+    logic [15:0] address;
+    logic [31:0] data;
+    int resets_before;
+    address = prog[step][47:32];
+    data = prog[step][31:0];
+    resets_before = resets_applied;
+    apb_access(1'b1, address, data, 1'b0);
+    if (resets_applied != resets_before || stop_program)
+      return;
+    if (!apb_done)
+      fail($sformatf("program step %0d: write of 0x%04h did not complete", step, address));
+    else if (apb_error)
+      fail($sformatf("program step %0d: write of 0x%04h ended with pslverr", step, address));
+    else
+      shadow[int'(address)] = data;
+  endtask
+
+  task automatic case_beat(input int step);
+    if (last_beat_edge > 0)
+      wait_edge(last_beat_edge + PERIOD);
+    else
+      align_clk();
+    if (stop_program)
+      return;
+    if (prog[step][128])
+      ping_kinds.push_back(PING_CASE);
+    drive_beat(prog[step][128], prog[step][127:0]);
+    case_beats_sent++;
+  endtask
+
+  // A write of SPREAD with its own value starts a full transfer and changes nothing
+  task automatic same_value_write();
+    logic [31:0] value;
+    value = shadow_or(REG_SPREAD, 32'h0000_FFFF);
+    reg_write(REG_SPREAD, value);
+  endtask
+
+  task automatic next_phase_wait();
+    if (write_phase_step < 0 || last_beat_edge == 0)
+      return;
+    wait_edge(last_beat_edge + write_phase);
+    write_phase = (write_phase + write_phase_step) % PERIOD;
+  endtask
+
+  // Run program steps first to last - 1, pacing beats as the case format says
+  task automatic run_program(input int first, input int last);
+    bit writes_pending;
+    logic [7:0] kind;
+    writes_pending = 1'b0;
+    for (int step = first; step < last && step < prog_count; step++) begin
+      if (stop_program)
+        return;
+      kind = prog[step][143:136];
+      if (kind == 8'h00) begin
+        if (!writes_pending)
+          next_phase_wait();
+        writes_pending = 1'b1;
+        program_write(step);
+      end else if (kind == 8'h01) begin
+        if (!writes_pending && extra_config_writes && last_beat_edge > 0) begin
+          next_phase_wait();
+          same_value_write();
+          writes_pending = 1'b1;
+        end
+        if (writes_pending)
+          wait_config_idle();
+        writes_pending = 1'b0;
+        case_beat(step);
+      end else if (kind == 8'h02) begin
+        return;
+      end else begin
+        fail($sformatf("program step %0d has kind 0x%02h", step, kind));
+        return;
+      end
+    end
+  endtask
+
+  task automatic send_quiet(input bit ping);
+    if (last_beat_edge > 0)
+      wait_edge(last_beat_edge + PERIOD);
+    else
+      align_clk();
+    if (ping)
+      ping_kinds.push_back(PING_QUIET);
+    drive_beat(ping, '0);
+    quiet_sent++;
+  endtask
+
+  // Resets
+  task automatic core_reset_begin();
+    stop_program = 1'b1;
+    rst_n = 1'b0;
+    resets_applied++;
+    restart_case();
+    case_beats_sent = 0;
+    last_beat_edge = 0;
+  endtask
+
+  task automatic apb_reset_begin();
+    presetn = 1'b0;
+    resets_applied++;
+  endtask
+
+  task automatic apb_reset_end();
+    presetn = 1'b1;
+    apb_release_pcycle = pcycle;
+  endtask
+
+  task automatic core_reset_pulse(input real low_ns);
+    core_reset_begin();
+    #(low_ns);
+    rst_n = 1'b1;
+    stop_program = 1'b0;
+  endtask
+
+  // Wait for the core to leave reset and take its bank
+  task automatic wait_core_ready();
+    wait_pclk(8);
+    for (int poll = 0; poll < 200; poll++) begin
+      apb_access(1'b0, REG_STATUS, 32'h0, 1'b0);
+      if (apb_done && !apb_error && apb_rdata[1] == 1'b1 && apb_rdata[2] == 1'b0)
+        return;
+    end
+    fail($sformatf("STATUS 0x%08h: core not ready or transfer busy 200 polls after reset", apb_rdata));
+  endtask
+
+  // STATUS bit 0 is set after a core reset and cleared by writing 1
+  task automatic clear_reset_seen(input bit expect_set);
+    logic [31:0] value;
+    reg_read(REG_STATUS, value);
+    if (expect_set && value[0] !== 1'b1)
+      fail($sformatf("STATUS 0x%08h: bit 0 not set after a reset", value));
+    reg_write(REG_STATUS, 32'h1);
+    reg_read(REG_STATUS, value);
+    if (value[0] !== 1'b0)
+      fail($sformatf("STATUS 0x%08h: bit 0 still set after writing 1", value));
+  endtask
+
+  task automatic start_bench();
+    in_data = '0;
+    core_checks = 1'b0;
+    apb_checks = 1'b0;
+    restart_case();
+
+    // A beat during reset is ignored
+    #100.0;
+    in_valid = 1'b1;
+    in_ping = 1'b1;
+    #(clk_period);
+    in_valid = 1'b0;
+    in_ping = 1'b0;
+
+    // Release rst_n, then presetn
+    #(130.0 + real'($urandom_range(40)));
+    @(posedge clk);
+    #(clk_skew);
+    rst_n = 1'b1;
+    @(posedge pclk);
+    #(pclk_skew);
+    apb_reset_end();
+    repeat (4) @(posedge clk);
+    core_checks = 1'b1;
+    wait_pclk(4);
+    apb_checks = 1'b1;
+    note($sformatf("test %s, seed %0d, clk %0.3f ns, pclk %0.1f ns: out of reset",
+                   test_name, seed, clk_period, pclk_period));
+  endtask
+
+  // Case checks
+  function automatic int records_expected_missing();
+    int missing;
+    missing = 0;
+    for (int k = 0; k < rec_count; k++)
+      if (!rec_seen[k])
+        missing++;
+    return missing;
+  endfunction
+
+  // Wait until every expected output has come, or the streams have been quiet for a while
+  task automatic drain(input bit expect_all);
+    longint quiet_start;
+    forever begin
+      align_clk();
+      if (expect_all && ang_pos >= case_beats_sent && case_samples >= case_beats_sent
+          && records_expected_missing() == 0 && record_beat == 0)
+        break;
+      quiet_start = last_activity > last_beat_edge ? last_activity : last_beat_edge;
+      if (cycle - quiet_start > 24 * PERIOD)
+        break;
+    end
+    wait_pclk(24);
+  endtask
+
+  task automatic report_missing();
+    int shown;
+    if (case_samples + ang_missing != case_beats_sent || ang_pos != case_beats_sent)
+      fail($sformatf("case %s: %0d of %0d angle sample beats received (%0d counted missing)",
+                     case_name, case_samples, case_beats_sent, ang_missing));
+    shown = 0;
+    for (int k = 0; k < rec_count; k++) begin
+      if (!rec_seen[k]) begin
+        shown++;
+        if (shown <= 5)
+          fail($sformatf("case %s: no record for sample count %0d (record %0d)",
+                         case_name, longint'(tgt_exp[k * 18][63:32]) + count_offset, k));
+      end
+    end
+    if (shown > 5)
+      fail($sformatf("case %s: %0d records missing in all", case_name, shown));
+  endtask
+
+  task automatic check_counter(input logic [15:0] address, input string name, input int expected);
+    logic [31:0] value;
+    if (expected < 0)
+      return;
+    reg_read(address, value);
+    if (value !== 32'(expected))
+      fail($sformatf("%s reads %0d, expected %0d", name, value, expected));
+  endtask
+
+  task automatic check_counters(input int overrun, input int sat, input int ang_drop,
+                                input int tgt_drop, input int stale, input int records);
+    check_counter(REG_OVERRUN, "OVERRUN_COUNT", overrun);
+    check_counter(REG_SAT, "SAT_COUNT", sat);
+    check_counter(REG_ANG_DROP, "ANG_DROP_COUNT", ang_drop);
+    check_counter(REG_TGT_DROP, "TGT_DROP_COUNT", tgt_drop);
+    check_counter(REG_STALE, "STALE_COUNT", stale);
+    check_counter(REG_RECORDS, "RECORD_COUNT", records & 16'hFFFF);
+  endtask
+
+  // Load and run a whole case from a core reset, and check every output
+  task automatic run_case_exact(input string label);
+    int errors_before;
+    errors_before = errors;
+    run_program(0, prog_count);
+    note($sformatf("%s: %0d beats sent, draining", label, case_beats_sent));
+    drain(1'b1);
+    report_missing();
+    check_counters(0, sat_expected, 0, 0, 0, records_received);
+    note($sformatf("%s: %0d angle beats and %0d of %0d records checked, %0d new errors",
+                   label, case_samples, case_records, rec_count, errors - errors_before));
+  endtask
+
+  // Core reset and a fresh start of the case
+  task automatic fresh_core(input real low_ns);
+    core_reset_pulse(low_ns);
+    wait_core_ready();
+    clear_reset_seen(1'b1);
+  endtask
+
+  // Tests
+  task automatic test_workload();
+    longint worst;
+    longint spacing;
+    int first_record;
+    int last_record;
+    longint span;
+    load_case("workload");
+    start_bench();
+    run_case_exact("workload");
+
+    // Mean sample spacing after the first few samples; the latency of single samples varies
+    worst = 0;
+    for (int i = 5; i < sample_cycles.size(); i++) begin
+      spacing = sample_cycles[i] - sample_cycles[i - 1];
+      if (spacing > worst)
+        worst = spacing;
+    end
+    if (sample_cycles.size() < 16) begin
+      fail("workload: too few sample beats for a throughput figure");
+      $display("FIGURE sample_cycles %0d", 99999);
+    end else begin
+      span = sample_cycles[sample_cycles.size() - 1] - sample_cycles[4];
+      $display("FIGURE sample_cycles %0d",
+               (2 * span + sample_cycles.size() - 5) / (2 * (sample_cycles.size() - 5)));
+      note($sformatf("largest single sample spacing %0d clk cycles", worst));
+    end
+
+    // Mean record spacing while samples still arrive
+    first_record = 1;
+    last_record = -1;
+    for (int i = 0; i < record_cycles.size(); i++)
+      if (record_cycles[i] <= last_beat_edge)
+        last_record = i;
+    if (last_record - first_record < 2) begin
+      fail($sformatf("workload: only %0d records during the sample stream", last_record + 1));
+      $display("FIGURE record_cycles %0d", 99999);
+    end else begin
+      span = record_cycles[last_record] - record_cycles[first_record];
+      $display("FIGURE record_cycles %0d",
+               (span + (last_record - first_record) - 1) / (last_record - first_record));
+    end
+  endtask
+
+  task automatic test_pings();
+    load_case("pings");
+    start_bench();
+    ang_stall_pct = 20;
+    tgt_stall_pct = 20;
+    run_case_exact("pings");
+  endtask
+
+  task automatic test_random();
+    load_case("random");
+    start_bench();
+    ang_stall_pct = 30;
+    tgt_stall_pct = 30;
+    run_case_exact("random");
+  endtask
+
+  // Angle stream back-pressure across pings
+  task automatic test_angle_backpressure();
+    int pings;
+    int first_len;
+    int drops;
+    load_case("pings");
+    start_bench();
+    pings = ping_start_beats.size();
+    first_len = pings > 1 ? ping_start_beats[1] : beat_steps.size();
+
+    // Hold inside the first ping, across the second ping's start, and up to the third's
+    ang_hold_from.push_back(first_len / 3);
+    ang_hold_to.push_back(first_len / 3 + 7);
+    if (pings > 1) begin
+      ang_hold_from.push_back(ping_start_beats[1] - 6);
+      ang_hold_to.push_back(ping_start_beats[1] + 3);
+    end
+    if (pings > 2) begin
+      ang_hold_from.push_back(ping_start_beats[2] - 8);
+      ang_hold_to.push_back(ping_start_beats[2] + 1);
+    end
+    foreach (ang_hold_from[i])
+      note($sformatf("ang_ready low from beat %0d to beat %0d", ang_hold_from[i], ang_hold_to[i]));
+    tgt_stall_pct = 10;
+
+    run_program(0, prog_count);
+    drain(1'b0);
+    drops = ang_missing + (case_beats_sent - ang_pos);
+    note($sformatf("angle back-pressure: %0d of %0d samples arrived, %0d dropped, %0d markers (%0d with ang_ping)",
+                   case_samples, case_beats_sent, drops, markers_seen, markers_with_ping));
+    if (drops == 0)
+      fail("angle back-pressure dropped no sample");
+    if (markers_seen == 0)
+      fail("angle back-pressure gave no gap marker");
+    if (pings > 1 && markers_with_ping == 0)
+      fail("no gap marker carried ang_ping, though a ping's first sample was dropped");
+    for (int k = 0; k < rec_count; k++)
+      if (!rec_seen[k])
+        fail($sformatf("record %0d missing: the target stream must not lose records to angle drops", k));
+    check_counters(0, sat_expected, drops, 0, 0, records_received);
+  endtask
+
+  // Target stream back-pressure until queued windows are overwritten
+  int tail_beats = 360;
+
+  task automatic test_target_backpressure();
+    int beats;
+    logic [31:0] tgt_drops;
+    logic [31:0] stale;
+    load_case("workload");
+    start_bench();
+    void'($value$plusargs("tail=%d", tail_beats));
+    beats = beat_steps.size() + tail_beats;
+    tgt_hold_from.push_back(4);
+    tgt_hold_to.push_back(beats - 2);
+    note($sformatf("tgt_ready low from beat 4 to beat %0d of %0d", beats - 2, beats));
+
+    // The case, then a quiet ping long enough to overwrite every queued window
+    run_program(0, prog_count);
+    note($sformatf("case sent, %0d records so far; quiet ping of %0d beats", records_received, tail_beats));
+    for (int i = 0; i < tail_beats; i++) begin
+      send_quiet(i == 0);
+      case_beats_sent++;
+    end
+    case_beats_sent -= tail_beats;
+    tgt_hold_to.delete();
+    tgt_hold_from.delete();
+    note("tgt_ready high, draining");
+    drain(1'b0);
+
+    reg_read(REG_TGT_DROP, tgt_drops);
+    reg_read(REG_STALE, stale);
+    note($sformatf("target back-pressure: %0d records, TGT_DROP_COUNT %0d, STALE_COUNT %0d, %0d targets in the case",
+                   case_records, tgt_drops, stale, rec_count));
+    if (records_received + int'(tgt_drops) + int'(stale) != rec_count)
+      fail($sformatf("records %0d + TGT_DROP_COUNT %0d + STALE_COUNT %0d differ from the %0d accepted targets",
+                     records_received, tgt_drops, stale, rec_count));
+    if (stale == 0)
+      fail("no target went stale under target back-pressure");
+    if (tgt_drops == 0)
+      fail("no target was dropped at a full queue");
+    if (case_samples != beat_steps.size() || quiet_samples != tail_beats)
+      fail($sformatf("%0d case and %0d quiet angle beats, expected %0d and %0d",
+                     case_samples, quiet_samples, beat_steps.size(), tail_beats));
+    check_counters(0, sat_expected, 0, -1, -1, records_received);
+  endtask
+
+  // Input overrun in a quiet ping ahead of the case
+  int burst_count = 4;
+
+  task automatic test_overrun();
+    logic [31:0] overruns;
+    int bursts;
+    int processed;
+    load_case("short");
+    start_bench();
+    quiet_gaps_allowed = 1'b1;
+    run_program(0, beat_steps[0]);
+    wait_config_idle();
+
+    // Bursts of extra beats a few cycles after a regular one
+    void'($value$plusargs("bursts=%d", burst_count));
+    bursts = 0;
+    for (int i = 0; i < 40; i++) begin
+      send_quiet(i == 0);
+      if (i >= 2 && i % 3 == 2 && bursts < burst_count) begin
+        longint regular;
+        int gap;
+        regular = last_beat_edge;
+        gap = 1 + (i % 4);
+        for (int extra = 0; extra < 2 + i % 2; extra++) begin
+          repeat (gap - 1) align_clk();
+          drive_beat(1'b0, '0);
+          quiet_sent++;
+        end
+        last_beat_edge = regular;
+        bursts++;
+      end
+    end
+    if (!$test$plusargs("no_settle"))
+      repeat (2 * PERIOD) align_clk();
+    wait_pclk(24);
+    reg_read(REG_OVERRUN, overruns);
+    processed = quiet_samples;
+    note($sformatf("overrun: %0d quiet beats sent in %0d bursts, %0d processed, OVERRUN_COUNT %0d",
+                   quiet_sent, bursts, processed, overruns));
+    if (int'(overruns) < bursts)
+      fail($sformatf("OVERRUN_COUNT %0d, expected at least one per burst (%0d)", overruns, bursts));
+    if (processed + int'(overruns) != quiet_sent)
+      fail($sformatf("%0d quiet samples processed + OVERRUN_COUNT %0d differ from %0d beats sent",
+                     processed, overruns, quiet_sent));
+    if (quiet_gaps != 0)
+      note($sformatf("%0d index gaps without a marker in the quiet ping", quiet_gaps));
+
+    // The case itself is processed exactly
+    run_program(beat_steps[0], prog_count);
+    drain(1'b1);
+    report_missing();
+    if (count_offset != longint'(processed))
+      fail($sformatf("case started at sample count %0d, expected %0d", count_offset, processed));
+    check_counters(int'(overruns), sat_expected, 0, 0, 0, records_received);
+    note($sformatf("overrun: case checked, %0d records", case_records));
+  endtask
+
+  // Configuration writes at every phase of the sample period
+  task automatic test_config();
+    load_case("config");
+    start_bench();
+    run_case_exact("config as written");
+
+    fresh_core(200.0);
+    write_phase_step = 53;
+    write_phase = 7;
+    extra_config_writes = 1'b1;
+    run_case_exact("config at shifting phases");
+    write_phase_step = -1;
+    extra_config_writes = 1'b0;
+  endtask
+
+  // Register file and memory windows
+  task automatic test_tables();
+    logic [15:0] rw_regs [5];
+    logic [31:0] rw_masks [5];
+    logic [31:0] rw_resets [5];
+    logic [15:0] unmapped [12];
+    logic [31:0] value;
+    int checked;
+    int per_window [4];
+    int written [4];
+    int seen [4];
+
+    load_case("tables");
+    start_bench();
+
+    // Reset values
+    expect_reg(REG_ID, ID_VALUE, '1, "ID");
+    expect_reg(REG_STATUS, 32'h1, 32'hFFFF_FFF9, "STATUS after reset");
+    expect_reg(REG_CAPABILITY, CAPABILITY_VALUE, '1, "CAPABILITY");
+    rw_regs = '{REG_REPLICA_LEN, REG_SHIFT, REG_THRESHOLD, REG_ECHO, REG_SPREAD};
+    rw_masks = '{32'h0000_01FF, 32'h0000_001F, 32'h7FFF_FFFF, 32'h0000_0F0F, 32'h0000_FFFF};
+    rw_resets = '{32'h0, 32'h0, 32'h7FFF_FFFF, 32'h0000_0F01, 32'h0000_FFFF};
+    foreach (rw_regs[i])
+      expect_reg(rw_regs[i], rw_resets[i], '1, "reset value");
+    check_counters(0, 0, 0, 0, 0, 0);
+    wait_core_ready();
+    expect_reg(REG_STATUS, 32'h3, '1, "STATUS once the core is ready");
+
+    // Writable bits and reserved bits
+    foreach (rw_regs[i]) begin
+      reg_write(rw_regs[i], 32'hFFFF_FFFF);
+      expect_reg(rw_regs[i], rw_masks[i], '1, "all ones written");
+      reg_write(rw_regs[i], 32'h0);
+      expect_reg(rw_regs[i], 32'h0, '1, "zero written");
+      reg_write(rw_regs[i], rw_resets[i]);
+    end
+    reg_write(REG_ID, 32'h0);
+    expect_reg(REG_ID, ID_VALUE, '1, "ID after a write");
+    reg_write(REG_CAPABILITY, 32'h0);
+    expect_reg(REG_CAPABILITY, CAPABILITY_VALUE, '1, "CAPABILITY after a write");
+    reg_write(REG_RECORDS, 32'hFFFF);
+    expect_reg(REG_RECORDS, 32'h0, '1, "RECORD_COUNT after a write");
+    clear_reset_seen(1'b1);
+
+    // Unmapped addresses
+    unmapped = '{16'h0038, 16'h00FC, 16'h0800, 16'h0FFC, 16'h1800, 16'h1FFC, 16'h2200, 16'h3000,
+                 16'h3FFC, 16'h8000, 16'hA000, 16'hFFFC};
+    foreach (unmapped[i]) begin
+      apb_access(1'b0, unmapped[i], 32'h0, 1'b0);
+      if (!apb_done || apb_error !== 1'b1 || apb_rdata !== 32'h0)
+        fail($sformatf("read of unmapped 0x%04h: done %0b pslverr %0b data 0x%08h",
+                       unmapped[i], apb_done, apb_error, apb_rdata));
+      apb_access(1'b1, unmapped[i], 32'hDEAD_BEEF, 1'b0);
+      if (!apb_done || apb_error !== 1'b1)
+        fail($sformatf("write of unmapped 0x%04h: done %0b pslverr %0b", unmapped[i], apb_done, apb_error));
+    end
+    note("registers, reset values and unmapped addresses checked");
+
+    // The case, then read back a spread of every window
+    ang_stall_pct = 15;
+    tgt_stall_pct = 15;
+    run_case_exact("tables");
+    // About 24 words of every window, spread over what the program wrote
+    checked = 0;
+    per_window = '{0, 0, 0, 0};
+    written = '{0, 0, 0, 0};
+    seen = '{0, 0, 0, 0};
+    foreach (shadow[address])
+      if (is_window(16'(address)))
+        written[address[14:13]]++;
+    foreach (shadow[address]) begin
+      logic [15:0] a;
+      a = 16'(address);
+      if (is_window(a)) begin
+        seen[a[14:13]]++;
+        if (seen[a[14:13]] % (written[a[14:13]] / 24 + 1) == 0) begin
+          reg_read(a, value);
+          if (a[15:12] == 4'h1 ? value !== {8'h00, shadow[address][23:0]} : value !== shadow[address])
+            fail($sformatf("window 0x%04h reads 0x%08h, written 0x%08h", a, value, shadow[address]));
+          checked++;
+          per_window[a[14:13]]++;
+        end
+      end
+    end
+    note($sformatf("%0d window words read back (replica %0d, refgain %0d, along %0d, athwart %0d)",
+                   checked, per_window[0], per_window[1], per_window[2], per_window[3]));
+    foreach (per_window[i])
+      if (per_window[i] < 8 && per_window[i] < written[i])
+        fail($sformatf("only %0d words of window %0d read back", per_window[i], i));
+  endtask
+
+  // Resets of each domain, alone and together
+  task automatic first_cycle_accesses(input bit window_first, input bit core_in_reset);
+    if (window_first) begin
+      apb_access(1'b1, SPARE_TAP_A, 32'h00AB_CDEF, 1'b1);
+      if (!apb_done)
+        fail("window write in the first pclk cycle after reset did not complete");
+      else if (apb_error !== 1'b1)
+        fail($sformatf("window write in the first pclk cycle after a reset (core %0b) ended without pslverr (%0d wait states)",
+                       core_in_reset, apb_waits));
+      apb_access(1'b0, REG_ID, 32'h0, 1'b1);
+    end else begin
+      apb_access(1'b0, REG_ID, 32'h0, 1'b1);
+    end
+    if (!apb_done || apb_error || apb_rdata !== ID_VALUE)
+      fail($sformatf("ID read after reset: done %0b pslverr %0b data 0x%08h", apb_done, apb_error, apb_rdata));
+    if (!window_first) begin
+      apb_access(1'b0, SPARE_TAP_A, 32'h0, 1'b1);
+      if (!apb_done)
+        fail("window read after reset did not complete");
+      else if (apb_error !== 1'b1)
+        fail($sformatf("window read right after a reset (core %0b) ended without pslverr (%0d wait states)",
+                       core_in_reset, apb_waits));
+    end
+  endtask
+
+  // Write and read back a register and a window word
+  task automatic write_read_back(input string label);
+    logic [31:0] echo;
+    logic [31:0] tap;
+    echo = {20'h0, 4'($urandom_range(8, 15)), 4'h0, 4'($urandom_range(1, 7))};
+    tap = {8'h00, 24'($urandom())};
+    reg_write(REG_ECHO, echo);
+    expect_reg(REG_ECHO, echo, '1, {label, ": ECHO read-back"});
+    apb_access(1'b1, SPARE_TAP_B, tap, 1'b0);
+    if (!apb_done || apb_error)
+      fail($sformatf("%s: window write done %0b pslverr %0b", label, apb_done, apb_error));
+    apb_access(1'b0, SPARE_TAP_B, 32'h0, 1'b0);
+    if (!apb_done || apb_error || apb_rdata !== tap)
+      fail($sformatf("%s: window read-back done %0b pslverr %0b data 0x%08h, written 0x%08h",
+                     label, apb_done, apb_error, apb_rdata, tap));
+  endtask
+
+  // Round a time up to whole clk cycles
+  function automatic int clk_cycles(input real ns);
+    return int'(ns / clk_period) + 1;
+  endfunction
+
+  // Reset one domain at every clk cycle of a configuration transfer or a window write
+  task automatic reset_sweep(input bit core_domain, input bit window, input int span);
+    logic [31:0] threshold;
+    int completed;
+    completed = 0;
+    for (int offset = 0; offset <= span; offset++) begin
+      threshold = {1'b0, 31'($urandom())};
+      align_clk();
+      fork
+        begin
+          if (window)
+            apb_access(1'b1, SPARE_TAP_A, {8'h00, 24'($urandom())}, 1'b0);
+          else
+            apb_access(1'b1, REG_THRESHOLD, threshold, 1'b0);
+        end
+        begin
+          repeat (offset) @(posedge clk);
+          #(clk_skew + real'($urandom_range(60)) / 10.0);
+          if (core_domain) begin
+            core_reset_begin();
+            #200.0;
+            rst_n = 1'b1;
+            stop_program = 1'b0;
+          end else begin
+            apb_reset_begin();
+            #200.0;
+            apb_reset_end();
+          end
+        end
+      join
+      if (apb_done && !apb_error)
+        completed++;
+
+      // The registers keep their values under a core reset and return to reset under presetn
+      if (core_domain) begin
+        wait_core_ready();
+        if (!window && apb_done && !apb_error)
+          expect_reg(REG_THRESHOLD, threshold, '1, "THRESHOLD after a core reset");
+      end else begin
+        wait_pclk(4);
+        expect_reg(REG_THRESHOLD, 32'h7FFF_FFFF, '1, "THRESHOLD after presetn");
+        wait_core_ready();
+      end
+      write_read_back($sformatf("%s reset at offset %0d of a %s", core_domain ? "core" : "APB", offset,
+                                window ? "window write" : "configuration transfer"));
+    end
+    note($sformatf("%s reset swept over %0d cycles of a %s (%0d accesses completed before it)",
+                   core_domain ? "core" : "APB", span + 1, window ? "window write" : "configuration transfer",
+                   completed));
+  endtask
+
+  task automatic test_resets();
+    real start_ns;
+    int config_span;
+    int window_span;
+    longint duration;
+    longint start_cycle;
+    int stream_beats;
+
+    load_case("short");
+    start_bench();
+    clear_reset_seen(1'b1);
+    stream_beats = beat_steps.size() > 4 ? 3 : beat_steps.size() - 1;
+
+    // Core reset during the sample stream
+    run_program(0, beat_steps[stream_beats]);
+    repeat (150) align_clk();
+    note($sformatf("core reset after beat %0d, %0d angle beats checked", stream_beats, case_samples));
+    #(real'($urandom_range(80)) / 10.0);
+    core_reset_begin();
+    #50.0;
+    drive_beat(1'b1, {4{$urandom()}});
+    expect_reg(REG_STATUS, 32'h1, 32'h3, "STATUS while the core is in reset");
+    reg_write(REG_STATUS, 32'h1);
+    expect_reg(REG_STATUS, 32'h1, 32'h1, "STATUS bit 0 after writing 1 while the core is in reset");
+    expect_reg(REG_THRESHOLD, shadow_or(REG_THRESHOLD, 32'h7FFF_FFFF), '1, "THRESHOLD while the core is in reset");
+    apb_access(1'b0, SPARE_TAP_A, 32'h0, 1'b0);
+    if (!apb_done || apb_error !== 1'b1)
+      fail("window read while rst_n is low did not end with pslverr");
+    drive_beat(1'b0, {4{$urandom()}});
+    @(posedge pclk);
+    #(pclk_skew);
+    rst_n = 1'b1;
+    stop_program = 1'b0;
+    first_cycle_accesses(1'b0, 1'b1);
+    wait_core_ready();
+    clear_reset_seen(1'b1);
+    check_counters(0, 0, 0, 0, 0, 0);
+
+    // Reload; beats before the first ping are discarded without a count
+    run_program(0, beat_steps[0]);
+    wait_config_idle();
+    send_quiet(1'b0);
+    send_quiet(1'b0);
+    last_beat_edge = 0;
+    start_cycle = cycle;
+    run_case_exact("replay after a core reset in the stream");
+    duration = cycle - start_cycle;
+
+    // Core reset during a window write of the setup
+    fresh_core(200.0);
+    run_program(0, setup_writes / 2);
+    fork
+      program_write(setup_writes / 2);
+      begin
+        wait_pclk(1);
+        #(real'($urandom_range(100)) / 10.0);
+        core_reset_begin();
+        #200.0;
+        @(posedge pclk);
+        #(pclk_skew);
+        rst_n = 1'b1;
+        stop_program = 1'b0;
+      end
+    join
+    note($sformatf("core reset during a setup write: done %0b pslverr %0b", apb_done, apb_error));
+    first_cycle_accesses(1'b1, 1'b1);
+    wait_core_ready();
+    clear_reset_seen(1'b1);
+    run_case_exact("replay after a core reset in a window write");
+
+    // presetn alone during the stream: the core keeps its configuration for the ping
+    fresh_core(200.0);
+    run_program(0, beat_steps[stream_beats]);
+    repeat (100) align_clk();
+    note("presetn alone during the stream");
+    start_ns = $realtime;
+    apb_reset_begin();
+    psel = 1'b1;
+    pwrite = 1'b1;
+    paddr = REG_SHIFT;
+    pwdata = 32'h0000_0007;
+    wait_pclk(2);
+    penable = 1'b1;
+    wait_pclk(4);
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    #(start_ns + 200.0 - $realtime + real'($urandom_range(100)) / 10.0);
+    apb_reset_end();
+    apb_access(1'b0, REG_STATUS, 32'h0, 1'b1);
+    if (!apb_done || apb_error || apb_rdata[0] !== 1'b1 || apb_rdata[2] === 1'bx)
+      fail($sformatf("STATUS read in the first cycle after presetn: done %0b pslverr %0b data 0x%08h",
+                     apb_done, apb_error, apb_rdata));
+    first_cycle_accesses(1'b1, 1'b0);
+    expect_reg(REG_SHIFT, 32'h0, '1, "SHIFT after presetn (a write during presetn must not be taken)");
+    expect_reg(REG_THRESHOLD, 32'h7FFF_FFFF, '1, "THRESHOLD after presetn");
+    expect_reg(REG_ECHO, 32'h0000_0F01, '1, "ECHO after presetn");
+    expect_reg(REG_REPLICA_LEN, 32'h0, '1, "REPLICA_LEN after presetn");
+
+    // The rest of this ping still matches the model
+    for (int b = stream_beats; b < beat_steps.size(); b++) begin
+      if (b > 0 && prog[beat_steps[b]][128])
+        break;
+      case_beat(beat_steps[b]);
+    end
+    drain(1'b0);
+    if (case_samples != case_beats_sent || ang_pos != case_beats_sent)
+      fail($sformatf("presetn alone: %0d of %0d angle beats arrived", case_samples, case_beats_sent));
+    note($sformatf("presetn alone: %0d angle beats and %0d records checked", case_samples, case_records));
+
+    // Reset sweeps over a configuration transfer and a window write
+    align_clk();
+    start_ns = $realtime;
+    reg_write(REG_THRESHOLD, 32'h1234_5678);
+    wait_config_idle();
+    config_span = clk_cycles($realtime - start_ns) + 6;
+    start_ns = $realtime;
+    apb_access(1'b1, SPARE_TAP_A, 32'h0012_3456, 1'b0);
+    window_span = clk_cycles($realtime - start_ns) + 4;
+    note($sformatf("configuration transfer spans %0d clk cycles, window write %0d", config_span, window_span));
+    if (config_span > 120)
+      config_span = 120;
+    if (window_span > 120)
+      window_span = 120;
+    reset_sweep(1'b1, 1'b0, config_span);
+    reset_sweep(1'b1, 1'b1, window_span);
+    reset_sweep(1'b0, 1'b0, config_span);
+    reset_sweep(1'b0, 1'b1, window_span);
+
+    // Both resets at their minimum length from a random point of the case
+    fresh_core(200.0);
+    ang_stall_pct = 25;
+    tgt_stall_pct = 25;
+    fork
+      run_program(0, prog_count);
+      begin
+        repeat (int'(($urandom() % 1000) * duration / 1000)) @(posedge clk);
+        #(real'($urandom_range(86)) / 10.0);
+        note("both resets");
+        core_reset_begin();
+        apb_reset_begin();
+        #200.0;
+        rst_n = 1'b1;
+        apb_reset_end();
+      end
+    join
+    first_cycle_accesses(1'b1, 1'b1);
+    stop_program = 1'b0;
+    wait_core_ready();
+    clear_reset_seen(1'b1);
+    expect_reg(REG_THRESHOLD, 32'h7FFF_FFFF, '1, "THRESHOLD after both resets");
+    check_counters(0, 0, 0, 0, 0, 0);
+    shadow.delete();
+    run_case_exact("replay after both resets");
+  endtask
+
+  // Main
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", case_root));
+    case (test_name)
+      "workload", "pings", "angle_backpressure", "random", "overrun": watchdog_us = 1500;
+      "resets", "tables": watchdog_us = 2500;
+      default: watchdog_us = 4000;
+    endcase
+    void'($urandom(seed));
+    case (test_name)
+      "workload":          test_workload();
+      "angle_backpressure": test_angle_backpressure();
+      "target_backpressure": test_target_backpressure();
+      "pings":             test_pings();
+      "resets":            test_resets();
+      "config":            test_config();
+      "tables":            test_tables();
+      "overrun":           test_overrun();
+      "random":            test_random();
+      default:             fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_bench();
+  end
+
+endmodule
