@@ -179,8 +179,9 @@ index says where the ping's data resume. The input can't be stalled, so a low
 Target stream
 -------------
 
-A record is 18 beats, sent back to back while ``tgt_ready`` allows, with
-``tgt_last`` on beat 17.
+A record is 18 beats, sent in order with ``tgt_last`` on beat 17. The
+correction produces about one bin beat every 4 cycles, so ``tgt_valid`` can
+be low between the beats of a record.
 
 .. list-table:: record
    :header-rows: 1
@@ -404,5 +405,8 @@ While ``rst_n`` is low the core ignores ``in_valid`` and holds ``ang_valid`` and
 ``tgt_valid`` low. While the core is in reset (from ``rst_n`` low until 4
 ``pclk`` cycles after the core has left reset) a window access completes at
 once with ``pslverr``, and a window access in flight when the core reset begins
-ends with ``pslverr``. Register accesses are always served. While ``presetn`` is
-low ``pready`` is low and no access is taken.
+ends with ``pslverr``. The APB side can't see a core reset that ends while
+``presetn`` is low, so after ``presetn`` ends it treats the core as just out of
+reset: a window access in the first 8 ``pclk`` cycles after ``presetn`` ends
+also completes with ``pslverr``. Register accesses are always served. While
+``presetn`` is low ``pready`` is low and no access is taken.

@@ -210,9 +210,10 @@ module tse_apb #(
   end
 
   // Link to the core end
-  // The core is taken as up when the APB reset ends. Nothing is sent until
-  // the synchronizers have filled, and the core end is used only from 4
-  // cycles after it is seen to leave reset.
+  // After an APB reset the core is treated as just out of reset, because a
+  // core reset that ended during the APB reset can't be seen. Nothing is
+  // sent until the synchronizers have filled, and the core end is used only
+  // from 4 cycles after it is seen up.
   logic [1:0] settle_count;
   logic [2:0] core_up_count;
   logic       settled;
@@ -221,7 +222,7 @@ module tse_apb #(
   always_ff @(posedge pclk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       settle_count <= 2'd0;
-      core_up_count <= 3'd4;
+      core_up_count <= 3'd0;
     end else begin
       if (!settled) begin
         settle_count <= settle_count + 2'd1;
