@@ -31,9 +31,13 @@ module tse_fifo #(
   assign full = (count == COUNT_BITS'(DEPTH));
   assign pop_data = store[read_pointer];
 
-  // Storage has no reset; the count guards every read
-  always_ff @(posedge clk) begin
-    if (do_push) begin
+  // Clear the storage too, so that the head is never unknown after reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        store[entry] <= '0;
+      end
+    end else if (do_push) begin
       store[write_pointer] <= push_data;
     end
   end
