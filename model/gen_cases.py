@@ -273,7 +273,7 @@ def require(condition, message):
 def case_workload():
     case = Case("workload", 101)
     rng = case.rng
-    length = 224
+    length = tm.MAX_REPLICA_LEN
     shift = 5
     samples = 128
     last_target = 94

@@ -8,7 +8,7 @@ import os
 import random
 import sys
 
-N_MAC = 2
+N_MAC = 1
 MAX_REPLICA_LEN = 112 * N_MAC
 
 ID_VALUE = 0x54534501

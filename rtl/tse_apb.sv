@@ -1,7 +1,7 @@
 // APB slave and registers
 
 module tse_apb #(
-  parameter int unsigned N_MAC = 2
+  parameter int unsigned N_MAC = 1
 ) (
   input  logic        pclk,
   input  logic        apb_rst_n,

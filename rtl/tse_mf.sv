@@ -1,7 +1,7 @@
 // Matched filter
 
 module tse_mf #(
-  parameter int unsigned N_MAC = 2
+  parameter int unsigned N_MAC = 1
 ) (
   input  logic               clk,
   input  logic               rst_n,

@@ -28,8 +28,7 @@ module tse_tb;
   localparam logic [15:0] WIN_ATHWART = 16'h6000;
 
   // Expected constants
-  localparam logic [31:0] ID_VALUE         = 32'h5453_4501;
-  localparam logic [31:0] CAPABILITY_VALUE = 32'h00E0_0002;
+  localparam logic [31:0] ID_VALUE = 32'h5453_4501;
 
   // Replica taps above the longest filter, free for traffic during a ping
   localparam logic [15:0] SPARE_TAP_A = 16'h1000 + 16'd4 * 16'd500;
@@ -112,6 +111,10 @@ module tse_tb;
   real         pclk_period = 20.0;
   real         pclk_skew = 2.5;
   longint      watchdog_us = 6000;
+
+  // Lane count of the build, for the expected CAPABILITY
+  int unsigned n_mac = 1;
+  logic [31:0] capability_value = 32'h0070_0001;
 
   // Clocks, with pclk started off the clk grid
   longint cycle = 0;
@@ -1246,7 +1249,7 @@ module tse_tb;
     // Reset values
     expect_reg(REG_ID, ID_VALUE, '1, "ID");
     expect_reg(REG_STATUS, 32'h1, 32'hFFFF_FFF9, "STATUS after reset");
-    expect_reg(REG_CAPABILITY, CAPABILITY_VALUE, '1, "CAPABILITY");
+    expect_reg(REG_CAPABILITY, capability_value, '1, "CAPABILITY");
     rw_regs = '{REG_REPLICA_LEN, REG_SHIFT, REG_THRESHOLD, REG_ECHO, REG_SPREAD};
     rw_masks = '{32'h0000_01FF, 32'h0000_001F, 32'h7FFF_FFFF, 32'h0000_0F0F, 32'h0000_FFFF};
     rw_resets = '{32'h0, 32'h0, 32'h7FFF_FFFF, 32'h0000_0F01, 32'h0000_FFFF};
@@ -1267,7 +1270,7 @@ module tse_tb;
     reg_write(REG_ID, 32'h0);
     expect_reg(REG_ID, ID_VALUE, '1, "ID after a write");
     reg_write(REG_CAPABILITY, 32'h0);
-    expect_reg(REG_CAPABILITY, CAPABILITY_VALUE, '1, "CAPABILITY after a write");
+    expect_reg(REG_CAPABILITY, capability_value, '1, "CAPABILITY after a write");
     reg_write(REG_RECORDS, 32'hFFFF);
     expect_reg(REG_RECORDS, 32'h0, '1, "RECORD_COUNT after a write");
     clear_reset_seen(1'b1);
@@ -1578,6 +1581,8 @@ module tse_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cases=%s", case_root));
+    if ($value$plusargs("n_mac=%d", n_mac))
+      capability_value = {7'd0, 9'(112 * n_mac), 14'd0, 2'(n_mac)};
     case (test_name)
       "workload", "pings", "angle_backpressure", "random", "overrun": watchdog_us = 1500;
       "resets", "tables": watchdog_us = 2500;
