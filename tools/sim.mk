@@ -1,0 +1,31 @@
+# Simulation checks of tse
+# The Makefile includes this file after its own variables (SYNTH_DIR,
+# PNR_RESULTS) and takes the fourstate, scan-shift and bench-nmac targets.
+
+POPPY ?= poppy
+SIM_THREADS ?= 2
+SIM_DIR := build/simchecks
+SIM_CACHE := $(abspath $(SIM_DIR)/cache)
+SCAN_NETLIST ?= $(PNR_RESULTS)/3_place.v
+POPPY_SIM := $(POPPY) sim --timescale 1ns/1ps -nospecify --seed 1 \
+  --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --cache $(SIM_CACHE)
+
+.PHONY: fourstate scan-shift bench-nmac
+
+# Bench from X on the RTL and the synthesized netlist
+fourstate: $(SYNTH_DIR)/netlist.v
+	@echo "make: four-state runs of the bench on the RTL and $<"
+	env POPPY=$(POPPY) THREADS=$(SIM_THREADS) BUILD=$(SIM_DIR)/fourstate tools/fourstate.sh $<
+
+# Scan shift through every chain of the stitched netlist
+scan-shift: $(SCAN_NETLIST)
+	@echo "make: scan shift through the chains of $<"
+	python3 scripts/scan_shift.py --build $(SIM_DIR)/scan --simulator "$(POPPY_SIM)" $<
+
+# Bench at N_MAC 2 and 3
+# Registers start at 0, as in the sign-off's build of the bench, so that
+# these runs judge the lane count alone. Unknowns after reset are left to
+# the four-state check.
+bench-nmac:
+	@echo "make: bench at N_MAC 2 and 3"
+	env SIMULATOR="$(POPPY_SIM) --x-initial 0" BUILD=$(SIM_DIR)/nmac scripts/bench_nmac.sh 2 3
