@@ -356,7 +356,7 @@ Where requests meet
    * - table write and a record in progress
      - Each bin of a record reads u_refgain and both beam tables once, while the record is unloaded. A write that completed before the record's peak was accepted is used by every bin; for a write in flight during the unload the order is free, bin by bin.
    * - configuration write and a sample period
-     - THRESHOLD, ECHO and SPREAD apply at the start (capture cycle) of the first sample period after the bank reached the core. REPLICA_LEN and SHIFT apply only from the next beat with ``in_ping``. A bank that arrives while the matched filter is idle applies at once.
+     - THRESHOLD, ECHO and SPREAD apply at the start (capture cycle) of the first sample period after the bank reached the core. REPLICA_LEN and SHIFT apply only from the next beat with ``in_ping``. A bank that arrives while the matched filter is idle applies at once. The bank reaches the core no sooner than 3 ``clk`` cycles after the write completes, so a beat that arrives within 3 ``clk`` cycles of the write still sees the previous bank.
    * - two configuration writes in quick succession
      - Each write starts a transfer of the whole bank, and a write during a transfer sends the bank again when it ends, so the last values always arrive.
    * - back-pressure on the angle stream and new samples
