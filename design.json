@@ -36,7 +36,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=angle_backpressure", "+test=target_backpressure", "+test=pings",
                  "+test=resets +seed=3", "+test=config +seed=5", "+test=tables +seed=2", "+test=overrun +seed=4",
-                 "+test=random +seed=7"]
+                 "+test=random +seed=7", "+test=queue", "+test=race", "+test=scan_reset +pclk_ns=40"]
   },
   "spec": "doc/plan.rst",
   "model": "model/tse_model.py",

@@ -410,3 +410,9 @@ ends with ``pslverr``. The APB side can't see a core reset that ends while
 reset: a window access in the first 8 ``pclk`` cycles after ``presetn`` ends
 also completes with ``pslverr``. Register accesses are always served. While
 ``presetn`` is low ``pready`` is low and no access is taken.
+
+Outside scan mode, a register access whose setup phase begins within 2
+``pclk`` cycles after ``presetn`` rises can take up to 2 wait states, because
+the reset synchronizer still holds the APB side. In scan mode
+(``scan_mode`` = 1) the synchronizers are bypassed, so such an access completes
+without a wait state.

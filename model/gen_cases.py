@@ -628,6 +628,220 @@ def case_short():
     require(len(model.records) == 1 and model.records[0]["index"] == 4, "short case needs one target at 4")
 
 
+# Case 7: queue
+
+def case_queue():
+    case = Case("queue", 707)
+    rng = case.rng
+    length = 8
+    rounds = 8
+    long_samples = 30
+    targets = 10
+    short_samples = 3
+    case.replica(strong_tap_replica(rng, length))
+    case.table_slot("start")
+    case.config(replica_len=length, shift=5, threshold=0x7FFFFFFF, echo=0x0F01, spread=0xFFFF)
+
+    # Each round ends a long ping with a target on every second sample up to
+    # its last, so every window is clipped at the ping end, and a short ping
+    # of nonzero samples follows. The next ping then starts while most of
+    # those targets still wait in the queue, and a window that took in the
+    # short ping's samples would no longer match. Ten targets a round move
+    # the queue's write pointer by ten, so over eight rounds the last two
+    # targets of a round, decided at the ping end, fill every queue entry.
+    first_target = long_samples - 2 * targets + 1
+    strong = []
+    for _ in range(rounds):
+        signal = silence(long_samples)
+        for i in range(long_samples):
+            if i >= first_target and (i - first_target) % 2 == 0:
+                amplitude = rng.uniform(12000, 20000)
+                along = cell_angle(rng.randint(12, 19), rng.randint(2, 13))
+                athwart = cell_angle(rng.randint(12, 19), rng.randint(2, 13))
+            else:
+                amplitude = rng.uniform(500, 2500)
+                along = rng.randrange(TURN)
+                athwart = rng.randrange(TURN)
+            add_echo(signal, i, [1.0], amplitude, along, athwart, phase=rng.uniform(0, 2 * math.pi))
+        first = sum(1 for s in case.steps if s[0] == "sample")
+        strong.extend(first + i for i in range(first_target, long_samples, 2))
+        case.ping(signal)
+
+        signal = silence(short_samples)
+        for i in range(short_samples):
+            add_echo(signal, i, [1.0], rng.uniform(1500, 2500), rng.randrange(TURN), rng.randrange(TURN),
+                     phase=rng.uniform(0, 2 * math.pi))
+        case.ping(signal)
+
+    # end the last short ping with a one-sample ping
+    flush = silence(1)
+    add_noise(rng, flush, 100)
+    case.ping(flush)
+
+    # place the threshold between the weak and the strong powers
+    model = probe(case)
+    codes = [s["code"] for s in model.samples]
+    strong_low = min(codes[i] for i in strong)
+    weak_high = max(codes[i] for i in range(len(codes)) if i not in strong)
+    require(weak_high < strong_low, "weak and strong powers overlap")
+    threshold = (weak_high + strong_low) // 2
+    case.steps = [s for s in case.steps if s[:2] != ("write", tm.REG_THRESHOLD)]
+    case.steps.insert(case.steps.index(("tables", "start")) + 1, ("write", tm.REG_THRESHOLD, threshold))
+
+    model = probe(case)
+    along, athwart = used_cells(model)
+    tables = {"start": refgain_writes([(rng.randint(-2000, 2000), rng.randint(-2000, 2000)) for _ in range(64)])}
+    tables["start"] += beam_writes(tm.WIN_BEAM_ALONG, {a: random_beam_word(rng, 2000) for a in along})
+    tables["start"] += beam_writes(tm.WIN_BEAM_ATHWART, {a: random_beam_word(rng, 2000) for a in athwart})
+    model = write_case(case, case.program(tables))
+
+    require([t["count"] for t in model.records] == strong, "targets are not the strong samples")
+    require(all(t["clipped"] and t["echo_length"] == 1 for t in model.records),
+            "every record must be clipped and of echo length 1")
+    ends = {(k % 16) for k, t in enumerate(model.records) if t["index"] >= long_samples - 3}
+    require(len(ends) == 16, "targets decided at a ping end reach only %d queue entries" % len(ends))
+    print("  %d rounds of a %d-sample ping with a target on every second sample from %d, and a %d-sample ping" % (
+        rounds, long_samples, first_target, short_samples))
+
+
+# Case 8: spread
+
+def case_spread():
+    case = Case("spread", 808)
+    rng = case.rng
+    length = 8
+    spacing = 18
+    case.replica(strong_tap_replica(rng, length))
+    case.table_slot("start")
+    case.config(replica_len=length, shift=5, threshold=1 << 29, echo=0x0F01, spread=0xFFFF)
+
+    # Envelopes by back count; the oldest sample of the echo, 2 to 5 samples
+    # before the peak, holds the extreme angle.
+    envelopes = {
+        2: [0.3, 0.7, 0.85, 1.0, 0.85, 0.3],
+        3: [0.3, 0.6, 0.7, 0.85, 1.0, 0.8, 0.3],
+        4: [0.3, 0.6, 0.65, 0.75, 0.9, 1.0, 0.3],
+        5: [0.3, 0.55, 0.6, 0.7, 0.8, 0.9, 1.0, 0.7, 0.3],
+    }
+
+    # list echoes as (back count, drifting angle, drift per sample)
+    echoes = []
+    for back in (2, 3, 4, 5):
+        for name in ("along", "athwart"):
+            for drift in (0x100, -0x100):
+                echoes.append((back, name, drift))
+    rng.shuffle(echoes)
+    samples = spacing * (len(echoes) + 1)
+    peaks = [spacing * (e + 1) for e in range(len(echoes))]
+
+    signal = silence(samples)
+    add_noise(rng, signal, 40)
+    for peak, (back, name, drift) in zip(peaks, echoes):
+        envelope = envelopes[back]
+        step = {"along": (drift, 0), "athwart": (0, drift)}[name]
+        add_echo(signal, peak, envelope, rng.uniform(10000, 14000), cell_angle(rng.randint(13, 18), 7),
+                 cell_angle(rng.randint(13, 18), 7), phase=rng.uniform(0, 2 * math.pi),
+                 along_step=step[0], athwart_step=step[1], phase_step=rng.uniform(-0.3, 0.3))
+    case.ping(signal)
+    flush = silence(1)
+    add_noise(rng, flush, 40)
+    case.ping(flush)
+
+    # Read the spreads, then set SPREAD after each peak so that bit 5 of the
+    # oldest sample's angle decides. Where that bit is 1, inverting it
+    # widens the spread by 32, so SPREAD sits 0 to 31 above the spread and
+    # the target is accepted. Where it is 0, inverting it narrows the spread
+    # by 32, so SPREAD sits 1 to 32 below and the target is rejected.
+    model = probe(case)
+    found = {d["index"]: d for d in model.decisions if d["ping"] == 0}
+    codes = [s["code"] for s in model.samples]
+    between = {}
+    expected = {}
+    for e, (peak, (back, name, drift)) in enumerate(zip(peaks, echoes)):
+        require(peak in found, "no candidate at %d" % peak)
+        d = found[peak]
+        require(d["back"] == back, "echo at %d has back count %d, not %d" % (peak, d["back"], back))
+        angles = [model.samples[peak + offset][name] for offset in range(-d["back"], d["forward"] + 1)]
+        signed = [tm.to_signed(a, 16) for a in angles]
+        oldest = signed[0]
+        require(oldest == (min(signed) if drift > 0 else max(signed)), "echo at %d: oldest sample is no extreme" % peak)
+        spread = d["spread_" + name]
+        other = d["spread_" + ("athwart" if name == "along" else "along")]
+        bit = (oldest >> 5) & 1
+        widens = (bit == 1) == (drift > 0)
+        margin = [0, 31, 15, 7][e % 4]
+        limit = spread + margin if widens else spread - 1 - margin
+        require(other < limit - 32, "echo at %d: the other spread is too wide" % peak)
+        between[peak + 1] = [("write", tm.REG_SPREAD, limit)]
+        expected[peak] = widens
+        for i in range(peak - 8, peak + 9):
+            require(i == peak or i not in found, "extra candidate at %d" % i)
+        require(max(codes[peak - 9], codes[peak + 9]) < 1 << 29, "echoes at %d overlap" % peak)
+
+    case.steps = [s for s in case.steps if s[0] != "sample"]
+    case.ping(signal, between)
+    case.ping(flush)
+    model = probe(case)
+    along, athwart = used_cells(model)
+    tables = {"start": refgain_writes([(rng.randint(-2000, 2000), rng.randint(-2000, 2000)) for _ in range(64)])}
+    tables["start"] += beam_writes(tm.WIN_BEAM_ALONG, {a: random_beam_word(rng, 2000) for a in along})
+    tables["start"] += beam_writes(tm.WIN_BEAM_ATHWART, {a: random_beam_word(rng, 2000) for a in athwart})
+    model = write_case(case, case.program(tables))
+
+    status = {d["index"]: d["status"] for d in model.decisions if d["ping"] == 0}
+    for peak, (back, name, drift) in zip(peaks, echoes):
+        want = "accepted" if expected[peak] else "spread"
+        require(status.get(peak) == want, "echo at %d: %s, expected %s" % (peak, status.get(peak), want))
+    print("  %d echoes at SPREAD limits, %d accepted, %d rejected by spread" % (
+        len(peaks), sum(expected.values()), len(peaks) - sum(expected.values())))
+
+
+# Case 9: race
+
+RACE_PINGS = 9
+RACE_SAMPLES = 5
+
+
+def case_race():
+    case = Case("race", 909)
+    rng = case.rng
+    length = 16
+    short_length = 12
+    case.replica(strong_tap_replica(rng, length, small=300))
+    case.config(replica_len=length, shift=5, threshold=0x7FFFFFFF, echo=0x0F01, spread=0xFFFF)
+
+    # Every ping but the first writes SHIFT or REPLICA_LEN right after its
+    # first beat. The model applies the write from the next ping, which is
+    # what the hardware must do when the write completes a few cycles
+    # before that first beat.
+    values = {tm.REG_SHIFT: [6, 5], tm.REG_REPLICA_LEN: [short_length, length]}
+    races = []
+    for ping in range(RACE_PINGS):
+        signal = silence(RACE_SAMPLES)
+        add_noise(rng, signal, 6000)
+        between = {}
+        if ping > 0:
+            address = tm.REG_SHIFT if ping % 2 else tm.REG_REPLICA_LEN
+            value = values[address][(ping - 1) // 2 % 2]
+            between[1] = [("write", address, value)]
+            races.append((ping, address, value))
+        case.ping(signal, between)
+
+    # Check that each race changes the ping's output if the write wins
+    model = write_case(case, case.program({}))
+    for ping, address, value in races:
+        steps = list(case.steps)
+        first = [i for i, s in enumerate(steps) if s[0] == "sample" and s[1]][ping]
+        moved = steps.pop(first + 1)
+        steps.insert(first, moved)
+        early = Case(case.name, 0)
+        early.steps = steps
+        other = tm.run_steps(early.program({}))
+        differ = sum(1 for a, b in zip(model.ang_beats, other.ang_beats) if a[0] == ping and a != b)
+        require(differ == RACE_SAMPLES, "ping %d: a write that wins the race changes only %d beats" % (ping, differ))
+    print("  %d races, SHIFT and REPLICA_LEN written after each ping's first beat" % len(races))
+
+
 CASES = {
     "workload": case_workload,
     "pings": case_pings,
@@ -635,6 +849,9 @@ CASES = {
     "tables": case_tables,
     "config": case_config,
     "short": case_short,
+    "queue": case_queue,
+    "spread": case_spread,
+    "race": case_race,
 }
 
 

@@ -119,6 +119,7 @@ module tse_tb;
   // Clocks, with pclk started off the clk grid
   longint cycle = 0;
   longint pcycle = 0;
+  real    last_clk_ns = 0.0;
 
   initial begin
     real period;
@@ -129,12 +130,17 @@ module tse_tb;
       #(clk_period / 2.0);
       clk = 1'b1;
       cycle = cycle + 1;
+      last_clk_ns = $realtime;
       #(clk_period / 2.0);
       clk = 1'b0;
     end
   end
 
   initial begin
+    real period;
+    if ($value$plusargs("pclk_ns=%f", period))
+      pclk_period = period;
+    pclk_skew = pclk_period / 8.0;
     #3.3;
     forever begin
       #(pclk_period / 2.0);
@@ -877,6 +883,11 @@ module tse_tb;
     stop_program = 1'b0;
   endtask
 
+  // Shortest reset in both clocks
+  function automatic real reset_low_ns();
+    return 10.0 * pclk_period > 200.0 ? 10.0 * pclk_period + pclk_skew : 200.0;
+  endfunction
+
   // Wait for the core to leave reset and take its bank
   task automatic wait_core_ready();
     wait_pclk(8);
@@ -914,8 +925,10 @@ module tse_tb;
     in_valid = 1'b0;
     in_ping = 1'b0;
 
-    // Release rst_n, then presetn
+    // Release rst_n, then presetn, after at least 10 cycles of a slow pclk
     #(130.0 + real'($urandom_range(40)));
+    if (reset_low_ns() > 200.0)
+      #(reset_low_ns() - 200.0);
     @(posedge clk);
     #(clk_skew);
     rst_n = 1'b1;
@@ -1576,6 +1589,295 @@ module tse_tb;
     run_case_exact("replay after both resets");
   endtask
 
+  // Each record shows in RECORD_COUNT within 16 pclk cycles of its last beat
+  bit record_watch = 1'b0;
+  int record_count_checks = 0;
+
+  task automatic watch_record_count();
+    int seen;
+    seen = records_received;
+    while (record_watch) begin
+      wait (records_received != seen || !record_watch);
+      if (!record_watch)
+        break;
+      seen = records_received;
+
+      // Take the setup phase at the 16th pclk edge after the beat
+      wait_pclk(15);
+      apb_access(1'b0, REG_RECORDS, 32'h0, 1'b1);
+      if (!apb_done || apb_error || apb_rdata !== 32'(seen & 16'hFFFF))
+        fail($sformatf("RECORD_COUNT 16 pclk cycles after record %0d: done %0b pslverr %0b data %0d",
+                       seen, apb_done, apb_error, apb_rdata));
+      else
+        record_count_checks++;
+    end
+  endtask
+
+  // Queued targets across two ping starts, and echoes at the SPREAD limit
+  task automatic test_queue();
+    // Reset the core while candidates wait for their decision, once on each parity of the history
+    load_case("queue");
+    start_bench();
+    run_program(0, beat_steps[19] + 1);
+    repeat (400) align_clk();
+    note("core reset while candidates wait for their decision, after beat 19");
+    fresh_core(reset_low_ns());
+    load_case("short");
+    run_case_exact("short after a core reset");
+    fresh_core(reset_low_ns());
+    load_case("queue");
+    run_program(0, beat_steps[20] + 1);
+    repeat (400) align_clk();
+    note("core reset while candidates wait for their decision, after beat 20");
+    fresh_core(reset_low_ns());
+
+    // Check every decision at the SPREAD limit
+    load_case("spread");
+    run_case_exact("spread after a core reset");
+
+    // Check that windows clipped at a ping end stay clipped across the next ping start
+    fresh_core(reset_low_ns());
+    load_case("queue");
+    run_program(0, beat_steps[0]);
+    wait_config_idle();
+    record_watch = 1'b1;
+    fork
+      watch_record_count();
+      begin
+        run_program(beat_steps[0], prog_count);
+        note($sformatf("queue: %0d beats sent, draining", case_beats_sent));
+        drain(1'b1);
+        record_watch = 1'b0;
+      end
+    join
+    report_missing();
+    check_counters(0, sat_expected, 0, 0, 0, records_received);
+    note($sformatf("queue: %0d angle beats and %0d of %0d records checked, RECORD_COUNT read %0d times",
+                   case_samples, case_records, rec_count, record_count_checks));
+    if (record_count_checks < rec_count)
+      fail($sformatf("RECORD_COUNT checked after only %0d of %0d records", record_count_checks, rec_count));
+  endtask
+
+  // Ping beat k clk cycles after the completion of the configuration write at step + 1
+  task automatic race_beat(input int step, input int lead);
+    longint target;
+    real done_ns;
+    wait_edge(last_beat_edge + PERIOD);
+    target = 0;
+    fork
+      program_write(step + 1);
+      begin
+        // The access completes at the pclk edge after pready is seen
+        do
+          @(negedge pclk);
+        while (!(psel && penable && pready === 1'b1));
+        done_ns = $realtime + pclk_period / 2.0;
+        target = cycle + longint'($rtoi((done_ns - last_clk_ns) / clk_period)) + lead;
+        wait_edge(target);
+        ping_kinds.push_back(PING_CASE);
+        drive_beat(1'b1, prog[step][127:0]);
+        case_beats_sent++;
+      end
+    join
+    if (last_beat_edge != target)
+      fail($sformatf("race beat taken at clk cycle %0d, planned for %0d", last_beat_edge, target));
+  endtask
+
+  // Replica reads and same-value writes around every beat
+  bit traffic_on = 1'b0;
+
+  task automatic replica_traffic();
+    int sent;
+    int offset;
+    int tap;
+    int touches;
+    int skipped;
+    longint due;
+    logic [15:0] address;
+    sent = case_beats_sent;
+    touches = 0;
+    skipped = 0;
+    while (traffic_on) begin
+      wait (case_beats_sent != sent || !traffic_on);
+      if (!traffic_on)
+        break;
+      sent = case_beats_sent;
+
+      // Sweep from 30 clk cycles before the next beat to 20 after it, then over the tap reads
+      if (sent < beat_steps.size() / 2)
+        offset = -30 + sent % 51;
+      else
+        offset = 20 + sent * 53 % 420;
+      due = last_beat_edge + PERIOD + offset;
+      if (cycle >= due - 1) begin
+        skipped++;
+        continue;
+      end
+      wait_edge(due);
+      tap = (sent * 37) % 112;
+      address = WIN_REPLICA + 16'(4 * tap);
+      if (sent % 2 == 1) begin
+        apb_access(1'b1, address, shadow_or(address, 32'h0), 1'b0);
+        if (!apb_done || apb_error)
+          fail($sformatf("replica write of tap %0d near beat %0d: done %0b pslverr %0b", tap, sent, apb_done, apb_error));
+      end else begin
+        apb_access(1'b0, address, 32'h0, 1'b0);
+        if (!apb_done || apb_error || apb_rdata !== {8'h00, shadow_or(address, 32'h0)[23:0]})
+          fail($sformatf("replica read of tap %0d near beat %0d: done %0b pslverr %0b data 0x%08h",
+                         tap, sent, apb_done, apb_error, apb_rdata));
+      end
+      touches++;
+    end
+    note($sformatf("replica traffic: %0d accesses around the beats, %0d offsets skipped", touches, skipped));
+    if (touches < 100)
+      fail($sformatf("only %0d replica accesses during the workload", touches));
+  endtask
+
+  // Counters read 0 after a core reset, never a count from before it
+  task automatic counters_after_reset(input int resets);
+    logic [31:0] value;
+    int reads;
+    reads = 0;
+    quiet_gaps_allowed = 1'b1;
+    for (int i = 0; i < resets; i++) begin
+      // Overrun the input once
+      wait_core_ready();
+      send_quiet(1'b1);
+      drive_beat(1'b0, '0);
+      drive_beat(1'b0, '0);
+      quiet_sent += 2;
+      repeat (3 * PERIOD) align_clk();
+      reg_read(REG_OVERRUN, value);
+      if (value == 0)
+        fail("OVERRUN_COUNT still 0 after a burst of beats");
+
+      // Release rst_n at a new point of the pclk cycle, then read every second pclk cycle, on either edge parity
+      core_reset_begin();
+      #(reset_low_ns());
+      @(posedge pclk);
+      #(0.3 + real'(i % 12) * pclk_period / 12.0);
+      rst_n = 1'b1;
+      stop_program = 1'b0;
+      if ((i / 3) % 2 == 1)
+        wait_pclk(1);
+      for (int r = 0; r < 10; r++) begin
+        apb_access(1'b0, REG_OVERRUN, 32'h0, 1'b1);
+        reads++;
+        if (!apb_done || apb_error || apb_rdata !== 32'h0)
+          fail($sformatf("OVERRUN_COUNT read %0d after core reset %0d: done %0b pslverr %0b data %0d",
+                         r, i, apb_done, apb_error, apb_rdata));
+      end
+    end
+    quiet_gaps_allowed = 1'b0;
+    note($sformatf("%0d core resets, %0d counter reads right after them", resets, reads));
+  endtask
+
+  // Configuration writes racing a ping's first beat, and replica traffic
+  task automatic test_race();
+    int lead;
+    int races;
+    int segment;
+    logic [15:0] address;
+
+    // Race each write with the first beat of its ping, which it must not reach
+    load_case("race");
+    start_bench();
+    lead = 1;
+    races = 0;
+    segment = 0;
+    for (int step = beat_steps[0] + 1; step < prog_count - 1; step++) begin
+      address = prog[step + 1][47:32];
+      if (prog[step][143:136] == 8'h01 && prog[step][128] && prog[step + 1][143:136] == 8'h00
+          && (address == REG_SHIFT || address == REG_REPLICA_LEN)) begin
+        run_program(segment, step);
+        race_beat(step, lead);
+        note($sformatf("%s written to 0x%0h, ping beat %0d clk cycles after the write",
+                       address == REG_SHIFT ? "SHIFT" : "REPLICA_LEN", prog[step + 1][31:0], lead));
+        lead = lead % 3 + 1;
+        races++;
+        segment = step + 2;
+        wait_config_idle();
+      end
+    end
+    run_program(segment, prog_count);
+    note($sformatf("race: %0d races, %0d beats sent, draining", races, case_beats_sent));
+    drain(1'b1);
+    report_missing();
+    check_counters(0, sat_expected, 0, 0, 0, records_received);
+    if (races < 6)
+      fail($sformatf("race case has only %0d racing writes", races));
+    note($sformatf("race: %0d angle beats checked", case_samples));
+
+    // Sweep replica window accesses around the beats
+    fresh_core(reset_low_ns());
+    load_case("workload");
+    run_program(0, beat_steps[0]);
+    wait_config_idle();
+    traffic_on = 1'b1;
+    fork
+      replica_traffic();
+      begin
+        run_program(beat_steps[0], prog_count);
+        traffic_on = 1'b0;
+      end
+    join
+    note($sformatf("workload with replica traffic: %0d beats sent, draining", case_beats_sent));
+    drain(1'b1);
+    report_missing();
+    check_counters(0, sat_expected, 0, 0, 0, records_received);
+    note($sformatf("workload with replica traffic: %0d angle beats and %0d of %0d records checked",
+                   case_samples, case_records, rec_count));
+
+    counters_after_reset(12);
+  endtask
+
+  // Scan mode with scan_en low. Both reset synchronizers are bypassed, so the
+  // APB registers leave reset as presetn rises, and a register access whose
+  // setup phase is sampled at the first pclk edge after that completes with
+  // no wait state. The run uses the tester's 40 ns pclk, at which the core
+  // takes a window access before the access phase's first pclk edge.
+  task automatic test_scan_reset();
+    logic [31:0] threshold;
+    int quick;
+    scan_mode = 1'b1;
+    load_case("short");
+    start_bench();
+    quick = 0;
+    for (int i = 0; i < 16; i++) begin
+      wait_pclk(2);
+      apb_reset_begin();
+      #(reset_low_ns());
+
+      // Release at i/16 of the pclk cycle and select at once
+      @(posedge pclk);
+      #(0.5 + real'(i) * (pclk_period - 1.0) / 16.0);
+      apb_reset_end();
+      apb_access(1'b0, i % 2 ? REG_ID : REG_THRESHOLD, 32'h0, 1'b1);
+      if (!apb_done || apb_error || apb_rdata !== (i % 2 ? ID_VALUE : 32'h7FFF_FFFF) || apb_waits != 0)
+        fail($sformatf("first access after presetn in scan mode: done %0b pslverr %0b data 0x%08h, %0d wait states",
+                       apb_done, apb_error, apb_rdata, apb_waits));
+      else
+        quick++;
+
+      // Write and read back at once
+      threshold = {1'b0, 31'($urandom())};
+      apb_access(1'b1, REG_THRESHOLD, threshold, 1'b1);
+      if (!apb_done || apb_error || apb_waits != 0)
+        fail($sformatf("THRESHOLD write after presetn in scan mode: done %0b pslverr %0b, %0d wait states",
+                       apb_done, apb_error, apb_waits));
+      apb_access(1'b0, REG_THRESHOLD, 32'h0, 1'b1);
+      if (!apb_done || apb_error || apb_rdata !== threshold || apb_waits != 0)
+        fail($sformatf("THRESHOLD read-back after presetn in scan mode: done %0b pslverr %0b data 0x%08h, %0d wait states",
+                       apb_done, apb_error, apb_rdata, apb_waits));
+    end
+    note($sformatf("scan mode: %0d of 16 first accesses after presetn without a wait state", quick));
+
+    // Run the case with the synchronizers bypassed
+    wait_core_ready();
+    clear_reset_seen(1'b1);
+    run_case_exact("short in scan mode");
+  endtask
+
   // Main
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
@@ -1585,7 +1887,7 @@ module tse_tb;
       capability_value = {7'd0, 9'(112 * n_mac), 14'd0, 2'(n_mac)};
     case (test_name)
       "workload", "pings", "angle_backpressure", "random", "overrun": watchdog_us = 1500;
-      "resets", "tables": watchdog_us = 2500;
+      "resets", "tables", "scan_reset": watchdog_us = 2500;
       default: watchdog_us = 4000;
     endcase
     void'($urandom(seed));
@@ -1599,6 +1901,9 @@ module tse_tb;
       "tables":            test_tables();
       "overrun":           test_overrun();
       "random":            test_random();
+      "queue":             test_queue();
+      "race":              test_race();
+      "scan_reset":        test_scan_reset();
       default:             fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
