@@ -1,0 +1,234 @@
+# Build of tse
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DEFAULT_GOAL := help
+
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
+# Sources
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC := flow/constraints/tse.sdc
+SIGNOFF_CONFIG := signoff/tse.toml
+SRAM_MACROS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# Build folders
+PLATFORM_DIR := $(abspath build/platform/ihp-sg13g2)
+STAMPS := build/stamps
+N_MAC ?=
+SYNTH_NAME := $(if $(N_MAC),synth_nmac$(N_MAC),synth)
+SYNTH_DIR := build/$(SYNTH_NAME)
+SYNTH_PARAMETERS := $(if $(N_MAC),N_MAC=$(N_MAC))
+PNR_DIR := build/pnr
+PNR_RESULTS := $(PNR_DIR)/results/ihp-sg13g2/tse/base
+VIEWS_DIR := build/views
+NUM_CORES ?= 8
+
+SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+
+# Stage margins from the technology set-up
+setup_margin = $(shell awk -F'\t' '$$1 == "$(1)" {print $$2}' flow/tech/margins.tsv)
+hold_margin = $(shell awk -F'\t' '$$1 == "$(1)" {print $$3}' flow/tech/margins.tsv)
+
+include tools/tools.mk
+include tools/sim.mk
+
+.PHONY: help lint platform synth floorplan place early equivalence cts route final gds views signoff clean FORCE
+.PHONY: ci-lock-bench ci-synth ci-floorplan ci-place ci-early ci-equivalence
+
+help:
+	@echo "targets: lint platform synth [N_MAC=1|2|3] floorplan place early equivalence cts route final gds views signoff"
+	@echo "simulation: fourstate scan-shift bench-nmac"
+
+# Content stamps
+# A stage is redone when the hash of its inputs changes, not their dates.
+# Each stamp is rewritten only when its content differs.
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@{ printf '%s\n' $(STAMP_VALUES_$*); sha256sum $(STAMP_FILES_$*); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "make: inputs of $* changed"; fi
+
+FORCE:
+
+# Technology set-up
+STAMP_FILES_platform = $(wildcard flow/tech/*)
+STAMP_VALUES_platform = $(FLOW_HOME) $(PDK_ROOT)
+
+platform: $(PLATFORM_DIR)/config.mk
+
+$(PLATFORM_DIR)/config.mk: $(STAMPS)/platform.sha
+	@echo "make: technology set-up into $(PLATFORM_DIR)"
+	tclsh flow/tech/make_platform.tcl $(PLATFORM_DIR)
+
+# Lint
+# The kit's cell and SRAM models are read as libraries, and only findings in
+# the project's own RTL or errors anywhere fail the target.
+LINT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(foreach macro,$(SRAM_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(macro).v)
+
+lint:
+	@echo "make: lint of the RTL"
+	$(run_lint)
+	@echo "make: Verilator lint of the RTL"
+	mkdir -p build/lint
+	verilator --lint-only -Wall -Wno-fatal -Wno-SPECIFYIGN --timescale 1ns/1ps --top-module tse \
+	  flow/settings/lint.vlt $(addprefix -v ,$(LINT_MODELS)) $(RTL_FILES) 2>&1 | tee build/lint/verilator.log
+	@! grep -E '^%Error|^%Warning-[A-Z0-9_]+: ($(subst $(eval) ,|,$(RTL_FILES)))' build/lint/verilator.log
+
+# Synthesis
+STAMP_FILES_$(SYNTH_NAME) = $(RTL_FILES) $(SDC) tools/synth.tcl $(STAMPS)/platform.sha
+STAMP_VALUES_$(SYNTH_NAME) = $(SYNTH_PARAMETERS)
+
+synth: $(SYNTH_DIR)/netlist.v
+	@cat $(SYNTH_DIR)/summary.txt
+
+$(STAMPS)/$(SYNTH_NAME).sha: $(PLATFORM_DIR)/config.mk
+
+$(SYNTH_DIR)/netlist.v: $(STAMPS)/$(SYNTH_NAME).sha
+	@echo "make: synthesis of tse $(SYNTH_PARAMETERS) into $(SYNTH_DIR)"
+	$(call run_synthesis,$(SYNTH_DIR),$(SYNTH_PARAMETERS))
+
+# Floorplan, with the scan swap and the power grid
+STAMP_FILES_floorplan = $(SYNTH_DIR)/netlist.v $(SDC) flow/config.mk \
+  flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/pdn.tcl \
+  $(wildcard flow/scripts/scan_cells.tcl) \
+  tools/tools.mk $(STAMPS)/platform.sha
+STAMP_VALUES_floorplan = $(call setup_margin,place) $(call hold_margin,place)
+
+floorplan: $(PNR_RESULTS)/2_floorplan.odb
+
+$(STAMPS)/floorplan.sha: $(SYNTH_DIR)/netlist.v
+
+$(PNR_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
+	@echo "make: floorplan with the router"
+	mkdir -p $(PNR_RESULTS)
+	cp $(SYNTH_DIR)/netlist.v $(PNR_RESULTS)/1_2_yosys.v
+	cp $(SDC) $(PNR_RESULTS)/1_2_yosys.sdc
+	$(call run_layout,place,do-1_synth do-floorplan)
+
+# Placement through detailed placement, with the chains stitched
+STAMP_FILES_place = $(STAMPS)/floorplan.sha flow/scripts/scan_stitch.tcl
+
+place: $(PNR_RESULTS)/3_place.odb
+
+$(STAMPS)/place.sha: $(PNR_RESULTS)/2_floorplan.odb
+
+$(PNR_RESULTS)/3_place.odb: $(STAMPS)/place.sha
+	@echo "make: placement with the router"
+	$(call run_layout,place,do-place)
+
+$(PNR_RESULTS)/3_place.def: $(PNR_RESULTS)/3_place.odb
+	@echo "make: writing the placed design as DEF"
+	$(call write_def,$<,$@)
+
+$(PNR_RESULTS)/3_place.v: $(PNR_RESULTS)/3_place.odb
+	@echo "make: writing the placed netlist"
+	$(call write_netlist,$<,$@)
+
+# Early sign-off on the placed design
+early: $(PNR_RESULTS)/3_place.def
+	@echo "make: early sign-off of $<"
+	signoff run $(SIGNOFF_CONFIG) --early $<
+
+# Equivalence of the placed netlist with the RTL
+equivalence: $(PNR_RESULTS)/3_place.v $(SYNTH_DIR)/netlist.v
+	@echo "make: equivalence of $< with the RTL"
+	$(call run_equivalence,build/equivalence,$<,$(SYNTH_DIR),$(SYNTH_PARAMETERS))
+
+# Clock tree
+STAMP_FILES_cts = $(STAMPS)/place.sha flow/settings/post_cts.tcl tools/hooks/pre_cts.tcl
+STAMP_VALUES_cts = $(call setup_margin,cts) $(call hold_margin,cts)
+
+cts: $(PNR_RESULTS)/4_cts.odb
+
+$(STAMPS)/cts.sha: $(PNR_RESULTS)/3_place.odb
+
+$(PNR_RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
+	@echo "make: clock tree with the router"
+	$(call run_layout,cts,do-cts)
+
+# Global and detailed routing, with filler cells
+STAMP_FILES_route = $(STAMPS)/cts.sha flow/settings/pre_global_route.tcl
+STAMP_VALUES_route = $(call setup_margin,grt) $(call hold_margin,grt)
+
+route: $(PNR_RESULTS)/5_route.odb
+
+$(STAMPS)/route.sha: $(PNR_RESULTS)/4_cts.odb
+
+$(PNR_RESULTS)/5_route.odb: $(STAMPS)/route.sha
+	@echo "make: routing with the router"
+	$(call run_layout,grt,do-route)
+
+# Metal fill and final reports
+STAMP_FILES_final = $(STAMPS)/route.sha
+
+final: $(PNR_RESULTS)/6_final.odb
+
+$(STAMPS)/final.sha: $(PNR_RESULTS)/5_route.odb
+
+$(PNR_RESULTS)/6_final.odb: $(STAMPS)/final.sha
+	@echo "make: metal fill and final reports with the router"
+	$(call run_layout,route,do-finish)
+
+$(PNR_RESULTS)/6_final.def: $(PNR_RESULTS)/6_final.odb
+	@echo "make: writing the final design as DEF"
+	$(call write_def,$<,$@)
+
+# GDS
+STAMP_FILES_gds = $(STAMPS)/final.sha
+
+gds: $(PNR_RESULTS)/6_final.gds
+
+$(STAMPS)/gds.sha: $(PNR_RESULTS)/6_final.odb
+
+$(PNR_RESULTS)/6_final.gds: $(STAMPS)/gds.sha
+	@echo "make: GDS merge"
+	$(call run_layout,route,do-gds)
+
+# Hand-off views: LEF, Liberty per corner, netlist, SPEF, SDC
+# Each corner's timing view is written in a session of its own and from the
+# constraints without port drivers, since a driver would be counted into
+# every arc of the view and the canonical SDC names the slow library.
+views: $(PNR_RESULTS)/6_final.odb
+	@echo "make: hand-off views into $(VIEWS_DIR)"
+	@test -f $(PNR_RESULTS)/6_final.spef || { echo "make: no extracted SPEF in $(PNR_RESULTS)"; exit 1; }
+	cp $(PNR_RESULTS)/6_final.odb $(PNR_RESULTS)/6_views.odb
+	cp $(PNR_RESULTS)/6_final.spef $(PNR_RESULTS)/6_views.spef
+	grep -v '^set_driving_cell' $(PNR_RESULTS)/6_final.sdc > $(PNR_RESULTS)/6_views.sdc
+	$(call run_layout,route,do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=fast)
+	$(call run_layout,route,do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=slow)
+	mkdir -p $(VIEWS_DIR)
+	cp $(PNR_RESULTS)/tse.lef $(PNR_RESULTS)/tse_slow.lib $(PNR_RESULTS)/tse_fast.lib $(VIEWS_DIR)/
+	cp $(PNR_RESULTS)/6_final.v $(VIEWS_DIR)/tse.v
+	cp $(PNR_RESULTS)/6_final.spef $(VIEWS_DIR)/tse.spef
+	cp $(SDC) $(VIEWS_DIR)/tse.sdc
+
+# Whole sign-off
+signoff: $(PNR_RESULTS)/6_final.gds $(PNR_RESULTS)/6_final.def $(SYNTH_DIR)/netlist.v
+	@echo "make: sign-off of tse"
+	signoff run $(SIGNOFF_CONFIG)
+
+# Steps of continuous integration
+ci-lock-bench:
+	@echo "make: lock, design and bench checks"
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
+
+ci-synth: synth
+
+ci-floorplan: $(PNR_RESULTS)/3_place.def
+	@echo "make: floorplan and scan targets on the placed design"
+	env FLOORPLAN_DEF=$(abspath $<) PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -exit scripts/check_floorplan.tcl
+
+ci-place: place
+
+ci-early: early
+
+ci-equivalence: equivalence
+
+clean:
+	rm -rf build/platform build/stamps build/synth build/synth_nmac* build/pnr build/equivalence build/views

@@ -1,0 +1,64 @@
+# Layout flow settings for tse
+
+TSE_FLOW := $(patsubst %/,%,$(dir $(abspath $(DESIGN_CONFIG))))
+TSE_ROOT := $(patsubst %/,%,$(dir $(TSE_FLOW)))
+TSE_SYNTH_DIR ?= $(TSE_ROOT)/build/synth
+
+# Design
+export DESIGN_NAME = tse
+export DESIGN_NICKNAME = tse
+export PLATFORM = ihp-sg13g2
+export VERILOG_FILES = $(sort $(wildcard $(TSE_ROOT)/rtl/*.sv))
+export SYNTH_NETLIST_FILES = $(TSE_SYNTH_DIR)/netlist.v
+export SDC_FILE = $(TSE_ROOT)/flow/constraints/tse.sdc
+
+# The flow times func with scan_en left free, so that its net is buffered
+# and timed like any other
+export TSE_MODE = layout
+export TSE_SDC = $(SDC_FILE)
+
+# Corners, with the SRAM views in both
+SRAM_MACROS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+export CORNERS = slow fast
+export LOAD_ADDITIONAL_FILES = 0
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/gds/$(macro).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+
+# Run
+export NUM_CORES ?= 8
+export OR_SEED = 7
+export SKIP_REPORT_METRICS ?= 0
+
+# Floorplan
+# The outline is a 4:1 rectangle at 52% utilization, counting cells and
+# macros over the core. The floorplan script sizes it and places macros and
+# pins on it.
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 0.25
+export FOOTPRINT_TCL = $(TSE_FLOW)/scripts/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(TSE_FLOW)/scripts/scan_swap.tcl
+export PDN_TCL = $(TSE_FLOW)/scripts/pdn.tcl
+export REMOVE_ABC_BUFFERS = 1
+
+# Placement
+# The chains are stitched by location once the cells have places.
+export POST_GLOBAL_PLACE_TCL = $(TSE_FLOW)/scripts/scan_stitch.tcl
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Clock tree
+# The Liberty fanout limit of 8 holds on clock nets too, so leaf clusters
+# take at most 8 sinks and the trunk is buffered at least every 160 um.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 160
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TSE_FLOW)/settings/post_cts.tcl
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(TSE_FLOW)/settings/pre_global_route.tcl
+
+# Finish
+export USE_FILL = 1

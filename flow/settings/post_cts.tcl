@@ -1,0 +1,19 @@
+# Timing repair after the clock tree
+
+# Reread the constraints against the built tree
+set ::clock_tree_built 1
+source $::env(TSE_SDC)
+estimate_parasitics -placement
+
+# Repair setup first, then hold with the delay cells freed
+repair_timing_helper -setup
+unset_dont_use $::env(HOLD_ONLY_CELLS)
+repair_timing_helper -hold
+set_dont_use $::env(HOLD_ONLY_CELLS)
+
+# Legalize the new cells
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

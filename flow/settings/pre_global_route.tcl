@@ -1,0 +1,4 @@
+# Global routing layers
+
+# Apply the layer adjustments again, since only the floorplan step reads them
+source $::env(PLATFORM_DIR)/fastroute.tcl
