@@ -1,0 +1,63 @@
+# Tool commands of the tse build
+
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+TOOL_THREADS ?= 2
+
+# Settings of the generated platform, read when a recipe runs
+platform_setting = $$(sed -n 's/^export $(1) = //p' $(PLATFORM_DIR)/config.mk)
+
+# Synthesis: $(1) output folder, $(2) top parameters
+define run_synthesis
+	mkdir -p $(1)
+	env PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(abspath $(1)) SYNTH_TOP=tse \
+	  SYNTH_MACROS="$(SRAM_MACROS)" SYNTH_THREADS=$(TOOL_THREADS) \
+	  SYNTH_PARAMETERS="$(2)" SDC_FILE=$(abspath $(SDC)) SYNTH_FILES="$(abspath $(RTL_FILES))" \
+	  DONT_USE_CELLS="$(call platform_setting,DONT_USE_CELLS)" \
+	  SCAN_CELLS="$(call platform_setting,SCAN_CELLS)" \
+	  $(GATESYN) tools/synth.tcl 2>&1 | tee $(1)/synth.log
+endef
+
+# The router: one call of the layout flow, $(1) stage, $(2) flow targets.
+# The stage margins of flow/tech/margins.tsv go to the repair steps.
+define run_layout
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  -o $(abspath $(PNR_RESULTS))/1_2_yosys.v -o $(abspath $(PNR_RESULTS))/1_2_yosys.sdc \
+	  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(PNR_DIR)) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) TSE_SYNTH_DIR=$(abspath $(SYNTH_DIR)) \
+	  OPENROAD_EXE=$(LAYPNR) PNR_SEED=7 NUM_CORES=$(NUM_CORES) \
+	  PRE_CTS_TCL=$(abspath tools/hooks/pre_cts.tcl) \
+	  SETUP_SLACK_MARGIN=$(call setup_margin,$(1)) HOLD_SLACK_MARGIN=$(call hold_margin,$(1)) \
+	  $(2)
+endef
+
+# Write a saved stage as DEF or Verilog: $(1) .odb, $(2) output
+define write_def
+	env ODB_FILE=$(abspath $(1)) DEF_FILE=$(abspath $(2)) $(LAYPNR) -exit $(FLOW_HOME)/scripts/write_def.tcl
+endef
+
+define write_netlist
+	env ODB_FILE=$(abspath $(1)) VERILOG_FILE=$(abspath $(2)) $(LAYPNR) -exit $(FLOW_HOME)/scripts/write_verilog.tcl
+endef
+
+# A layout script on a saved stage: $(1) script, $(2) .odb, $(3) DEF
+define run_layout_script
+	env ODB_FILE=$(abspath $(2)) DEF_FILE=$(abspath $(3)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  RESULTS_DIR=$(abspath $(PNR_RESULTS)) $(LAYPNR) -exit $(1)
+endef
+
+# Equivalence: $(1) work folder, $(2) netlist, $(3) synthesis folder, $(4) parameters
+define run_equivalence
+	EQCHECK_THREADS=$(TOOL_THREADS) tools/eqcheck.sh $(1) $(2) $(3)/stages "$(4)" \
+	  "$(foreach file,$(SLOW_LIBS),$(file))" $(RTL_FILES)
+endef
+
+# Lint of the RTL
+# The clock gate's model is a user primitive, which gatesyn can't build, so
+# the cell is declared by its ports alone.
+define run_lint
+	mkdir -p build/lint
+	printf 'module sg13g2_slgcp_1 (input CLK, input GATE, input SCE, output GCLK);\nendmodule\n' > build/lint/cells.v
+	$(GATESYN) lint --top tse --rules chip --empty-blackboxes --ours build/lint/cells.v \
+	  $(addprefix --ours ,$(filter-out %/sg13g2_udp.v %/sg13g2_stdcell.v,$(LINT_MODELS))) $(RTL_FILES)
+endef
