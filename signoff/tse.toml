@@ -137,3 +137,9 @@ scheme = "other"
 from = ["rst_n", "presetn"]
 modes = ["shift"]
 reason = "scan_mode bypasses the reset synchronizers, so the reset pins drive the flops' clears directly while the tester holds them static"
+
+# Decks
+# The extra IHP rules run on one core for over an hour on this die; they are
+# left to the release run, which leaves them out above 10,000 cells too.
+[decks]
+extra_rules = false
