@@ -35,6 +35,7 @@ hold_margin = $(shell awk -F'\t' '$$1 == "$(1)" {print $$3}' flow/tech/margins.t
 
 include tools/tools.mk
 include tools/sim.mk
+include scripts/checks.mk
 
 .PHONY: help lint platform synth floorplan place early equivalence cts route final gds views signoff clean FORCE
 .PHONY: ci-lock-bench ci-synth ci-floorplan ci-place ci-early ci-equivalence
@@ -209,9 +210,20 @@ views: $(PNR_RESULTS)/6_final.odb
 	cp $(SDC) $(VIEWS_DIR)/tse.sdc
 
 # Whole sign-off
-signoff: $(PNR_RESULTS)/6_final.gds $(PNR_RESULTS)/6_final.def $(SYNTH_DIR)/netlist.v
+# The sign-off command, then the project's own checks of what it doesn't
+# measure; every one runs, and the target fails if any of them failed.
+OWN_CHECKS := fourstate scan-shift bench-nmac utilization rc-correlation margin-correlation
+
+signoff: $(PNR_RESULTS)/6_final.gds $(PNR_RESULTS)/6_final.def $(SYNTH_DIR)/netlist.v views
 	@echo "make: sign-off of tse"
-	signoff run $(SIGNOFF_CONFIG)
+	failed=""; \
+	signoff run $(SIGNOFF_CONFIG) || failed="signoff"; \
+	for check in $(OWN_CHECKS); do \
+	  echo "make: own check $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make: sign-off failed:$$failed"; exit 1; fi; \
+	echo "make: sign-off and own checks passed"
 
 # Steps of continuous integration
 ci-lock-bench:

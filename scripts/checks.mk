@@ -1,0 +1,40 @@
+# Correlation and utilization checks of tse
+
+CHECKS_DIR := build/correlation
+CHECKS_THREADS ?= 2
+
+.PHONY: rc-correlation margin-correlation utilization
+
+# RC correlation on the routed layout
+# RC_EXTRACT=1 extracts the DEF afresh instead of reading the flow's SPEF.
+rc-correlation:
+	@echo "make: RC correlation of the routed layout"
+	mkdir -p $(CHECKS_DIR)
+	env PLATFORM_DIR=$(PLATFORM_DIR) RC_WORK=$(abspath $(CHECKS_DIR)) RC_DEF="$(RC_DEF)" RC_EXTRACT="$(RC_EXTRACT)" \
+	  openroad -no_init -exit -threads $(CHECKS_THREADS) scripts/rc_correlation.tcl 2>&1 | tee $(CHECKS_DIR)/rc_lengths.log
+	env RC_WORK=$(abspath $(CHECKS_DIR)) RC_SPEF="$(RC_SPEF)" RC_EXTRACT="$(RC_EXTRACT)" \
+	  python3 scripts/rc_correlation.py 2>&1 | tee $(CHECKS_DIR)/rc_correlation.log
+
+# Stage-margin correlation, routed endpoints first
+margin-correlation:
+	@echo "make: stage-margin correlation of placement against the routed layout"
+	mkdir -p $(CHECKS_DIR)
+	env PLATFORM_DIR=$(PLATFORM_DIR) MARGIN_WORK=$(abspath $(CHECKS_DIR)) MARGIN_STAGE=final \
+	  MARGIN_FINAL_DEF="$(MARGIN_FINAL_DEF)" MARGIN_SPEF="$(MARGIN_SPEF)" \
+	  openroad -no_init -exit -threads $(CHECKS_THREADS) scripts/margin_correlation.tcl 2>&1 | tee $(CHECKS_DIR)/margin_final.log
+	env PLATFORM_DIR=$(PLATFORM_DIR) MARGIN_WORK=$(abspath $(CHECKS_DIR)) MARGIN_STAGE=place \
+	  MARGIN_PLACE_DEF="$(MARGIN_PLACE_DEF)" \
+	  openroad -no_init -exit -threads $(CHECKS_THREADS) scripts/margin_correlation.tcl 2>&1 | tee $(CHECKS_DIR)/margin_place.log
+	env MARGIN_WORK=$(abspath $(CHECKS_DIR)) python3 scripts/margin_correlation.py 2>&1 | tee $(CHECKS_DIR)/margin_correlation.log
+
+# Utilization at the floorplan and of the final layout
+# The floorplan is only saved in the router's own database, so it is written
+# out as DEF first.
+utilization:
+	@echo "make: core utilization"
+	@test -f $(PNR_RESULTS)/2_floorplan.odb || { echo "make: no floorplan in $(PNR_RESULTS)"; exit 1; }
+	mkdir -p $(CHECKS_DIR)
+	$(call write_def,$(PNR_RESULTS)/2_floorplan.odb,$(CHECKS_DIR)/2_floorplan.def)
+	env PLATFORM_DIR=$(PLATFORM_DIR) UTILIZATION_FLOORPLAN_DEF=$(abspath $(CHECKS_DIR))/2_floorplan.def \
+	  UTILIZATION_FINAL_DEF="$(UTILIZATION_FINAL_DEF)" \
+	  openroad -no_init -exit -threads $(CHECKS_THREADS) scripts/utilization.tcl 2>&1 | tee $(CHECKS_DIR)/utilization.log
