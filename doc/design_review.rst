@@ -30,7 +30,7 @@ First review
      - Long back-pressure on the target stream lets the ring overwrite a queued window. Sample p+480 rewrites word p-32, so with tgt_ready low for 2 ms a record would carry 31 newer samples under the old header.
      - serious
      - Each entry keeps its free-running sample count. A target whose window has been overwritten is dropped at load time and counted in STALE_COUNT.
-     - +test=tgt_backpressure
+     - +test=target_backpressure
    * - R3
      - A window can cross a ping start or reach unwritten ring words. A target 10 samples before a ping's end waits for samples only the next ping writes, and a target 20 samples into the first ping after reset with a short replica loads words never written (unknown in a four-state simulation).
      - serious
@@ -45,12 +45,12 @@ First review
      - A dropped angle beat can hide a ping start or shift the range. With ang_ready low for 2,400 cycles across a ping start the beat with ang_ping is lost, and any drop moves later samples by one range cell.
      - serious
      - ang_ping is held until a beat carries it, and the first beat after a drop is marked. S4 below completes the fix.
-     - +test=ang_backpressure
+     - +test=angle_backpressure
    * - R6
      - A configuration bank can land in any cycle of a sample period. Landing in cycle 200 with a new L compresses q0 and q1 with one replica length and q2 and q3 with another, and a shorter L below the tap counter can overrun the period.
      - moderate
      - The bank applies at cycle 0 of a period or while the matched filter is idle, and the replica length only at in_ping.
-     - +test=config_phase
+     - +test=config and +test=race
    * - R7
      - The record budget left out the correction. With one shared multiplier the 8 multiplies of a bin make a record about 990 cycles long.
      - moderate
@@ -65,7 +65,7 @@ First review
      - N_MAC = 3 was called infeasible, but a four-cycle group with a held tap reads each history macro once a cycle and the replica three times a group.
      - moderate
      - Tap-group schedule with one accumulator per quadrant. The RTL supports N_MAC 1 to 3.
-     - +test=random at N_MAC 1 and 3, in a simulation outside sign-off because sign-off overrides no parameter
+     - every bench run at N_MAC 2 and 3 (make bench-nmac), in a simulation outside sign-off because sign-off overrides no parameter; N_MAC = 1 is the default that sign-off runs
    * - R10
      - The fallback for a narrow core moved a macro out of the wrong row. At 0.4 mm2 of cells the core is 3.14 mm wide, the north row needs 3.02 mm plus spacing, and moving u_refgain out of the south row doesn't help.
      - serious
@@ -133,7 +133,7 @@ effects of resets and of changes made while data are in flight. Nothing was run.
      - After dropped angle beats the receiver can't recover the range of the samples that follow.
      - serious
      - A gap marker carrying the next sample's in-ping index precedes the first sample beat after a drop, and a sample is sent only if the FIFO has room for both.
-     - +test=ang_backpressure
+     - +test=angle_backpressure
    * - S5
      - A core reset can corrupt the replica and the tables, and nothing reloads them.
      - serious

@@ -499,7 +499,8 @@ The matched filter needs
    2 + 4 ceil(L / N_MAC) + 7
 
 cycles (capture, history write, the tap groups, and the seven-cycle tap path).
-At L = 224 and N_MAC = 2 the last accumulate lands in cycle 457. The remaining
+At the full replica (L = 112 N_MAC) the last accumulate lands in cycle 457 for
+every lane count. The remaining
 23 cycles move the four accumulators to the angle unit, which then works on that
 sample while the matched filter runs the next. The taps hold the replica for
 448 cycles of each period, and the other 32 cycles take replica writes. Because
@@ -561,6 +562,28 @@ area + macro area) / core area:
 A_cells is the cell area of the scan-swapped netlist from the first synthesis,
 and placement repair and the clock tree then add 15 to 20% of it. The first
 synthesis record in runs/ gives A_cells and the resulting outline.
+
+The first synthesis gave 55,829 cells at N_MAC = 1, 59,686 at 2 and 63,776 at
+3. One lane comes nearest the planned 32,000 cells, so N_MAC is 1 and the
+replica holds up to 112 taps. With the synthesis buffers removed, tie cells
+added and the flops swapped to scan, A_cells is 1,035,863 um2, and the outline
+frozen at RTL freeze is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - width (um)
+     - height (um)
+     - area (um2)
+   * - core
+     - 3,838.56
+     - 960.12
+     - 3,685,478
+   * - die
+     - 3,874.08
+     - 997.92
+     - 3,866,022
 
 .. list-table::
    :header-rows: 1
