@@ -7,7 +7,7 @@ CHECKS_THREADS ?= 2
 
 # RC correlation on the routed layout
 # RC_EXTRACT=1 extracts the DEF afresh instead of reading the flow's SPEF.
-rc-correlation:
+rc-correlation: $(PNR_RESULTS)/6_final.def
 	@echo "make: RC correlation of the routed layout"
 	mkdir -p $(CHECKS_DIR)
 	env PLATFORM_DIR=$(PLATFORM_DIR) RC_WORK=$(abspath $(CHECKS_DIR)) RC_DEF="$(RC_DEF)" RC_EXTRACT="$(RC_EXTRACT)" \
@@ -16,7 +16,7 @@ rc-correlation:
 	  python3 scripts/rc_correlation.py 2>&1 | tee $(CHECKS_DIR)/rc_correlation.log
 
 # Stage-margin correlation, routed endpoints first
-margin-correlation:
+margin-correlation: $(PNR_RESULTS)/3_place.def $(PNR_RESULTS)/6_final.def
 	@echo "make: stage-margin correlation of placement against the routed layout"
 	mkdir -p $(CHECKS_DIR)
 	env PLATFORM_DIR=$(PLATFORM_DIR) MARGIN_WORK=$(abspath $(CHECKS_DIR)) MARGIN_STAGE=final \
