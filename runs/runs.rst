@@ -60,5 +60,18 @@ decisions that followed.
      - 1,128,042
      - first-layout.rst
 
-The last row is SIGNOFF PASS. Its main figures are in signoff.csv, and the
-stage-margin and RC correlation of that run are still missed.
+   * - second layout, sign-off
+     - 405904d
+     - GDS, whole sign-off
+     - +0.49 (flow)
+     - 0
+     - -0.0006
+     - 0
+     - 0
+     -
+     - second-layout.rst
+
+The first layout's sign-off row is SIGNOFF PASS. Its main figures are in
+signoff.csv, and the stage-margin and RC correlation of that run are still
+missed. The second layout improved the stage-margin figure but missed hold by
+0.6 ps at one SRAM input, so it was not kept.
