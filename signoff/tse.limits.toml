@@ -95,3 +95,19 @@ max = 480
 [[goal]]
 figure = "bench_record_cycles"
 max = 960
+
+# Outline fixed at RTL freeze: a 4:1 core at 52% utilization, die 3,874.08 x 997.92 um
+[[goal]]
+figure = "die_area_um2"
+min = 3866000
+max = 3866050
+
+[[goal]]
+figure = "die_width_um"
+min = 3874.05
+max = 3874.11
+
+[[goal]]
+figure = "die_height_um"
+min = 997.89
+max = 997.95
