@@ -84,7 +84,10 @@ module tse_correct (
   );
 
   // Record fields; angle cells count from -180 degrees
-  logic [63:0] header_first;
+  logic [63:1] header_first;
+  logic [15:0] record_along;
+  logic [15:0] record_athwart;
+  logic [30:0] record_code;
   logic [63:0] header_second;
   logic [4:0]  along_cell;
   logic [3:0]  along_fraction;
@@ -94,15 +97,20 @@ module tse_correct (
 
   always_ff @(posedge clk) begin
     if (rec_start) begin
-      header_first <= {rec_count, rec_index, rec_length, rec_shift, rec_exponent, rec_clipped, 1'b0};
-      header_second <= {rec_along, rec_athwart, 1'b0, rec_code};
-      along_cell <= {~rec_along[15], rec_along[14:11]};
-      along_fraction <= rec_along[10:7];
-      athwart_cell <= {~rec_athwart[15], rec_athwart[14:11]};
-      athwart_fraction <= rec_athwart[10:7];
+      header_first <= {rec_count, rec_index, rec_length, rec_shift, rec_exponent, rec_clipped};
+      record_along <= rec_along;
+      record_athwart <= rec_athwart;
+      record_code <= rec_code;
       level_offset <= {3'd0, rec_exponent} + 6'd10 + {1'b0, rec_shift};
     end
   end
+
+  // Wire the zero header bit and the table cells from the stored fields
+  assign header_second = {record_along, record_athwart, 1'b0, record_code};
+  assign along_cell = {~record_along[15], record_along[14:11]};
+  assign along_fraction = record_along[10:7];
+  assign athwart_cell = {~record_athwart[15], record_athwart[14:11]};
+  assign athwart_fraction = record_athwart[10:7];
 
   // Record control
   logic        record_open;
@@ -228,10 +236,18 @@ module tse_correct (
   end
 
   // Table commands, seven cycles after the bin was taken
-  logic [63:0] window_mask;
+  // A window write sets one half of a table word, so each table keeps its
+  // data word once and one mask bit for each half.
   logic        window_slot;
+  logic [1:0]  window_halves;
+  logic [31:0] refgain_data;
+  logic [1:0]  refgain_halves;
+  logic [31:0] along_data;
+  logic [1:0]  along_halves;
+  logic [31:0] athwart_data;
+  logic [1:0]  athwart_halves;
 
-  assign window_mask = win_high ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+  assign window_halves = {win_high, !win_high};
   assign window_slot = window_step[6];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -239,18 +255,18 @@ module tse_correct (
       refgain_enable <= 1'b0;
       refgain_write <= 1'b0;
       refgain_addr <= '0;
-      refgain_wdata <= '0;
-      refgain_wmask <= '0;
+      refgain_data <= '0;
+      refgain_halves <= '0;
       along_enable <= 1'b0;
       along_write <= 1'b0;
       along_addr <= '0;
-      along_wdata <= '0;
-      along_wmask <= '0;
+      along_data <= '0;
+      along_halves <= '0;
       athwart_enable <= 1'b0;
       athwart_write <= 1'b0;
       athwart_addr <= '0;
-      athwart_wdata <= '0;
-      athwart_wmask <= '0;
+      athwart_data <= '0;
+      athwart_halves <= '0;
     end else begin
       refgain_enable <= pipe_valid[7] || (window_slot && win_sel == 2'd1);
       along_enable <= pipe_valid[7] || (window_slot && win_sel == 2'd2);
@@ -268,15 +284,22 @@ module tse_correct (
         athwart_addr <= win_addr;
       end
       if (window_slot) begin
-        refgain_wdata <= {win_wdata, win_wdata};
-        refgain_wmask <= window_mask;
-        along_wdata <= {win_wdata, win_wdata};
-        along_wmask <= window_mask;
-        athwart_wdata <= {win_wdata, win_wdata};
-        athwart_wmask <= window_mask;
+        refgain_data <= win_wdata;
+        refgain_halves <= window_halves;
+        along_data <= win_wdata;
+        along_halves <= window_halves;
+        athwart_data <= win_wdata;
+        athwart_halves <= window_halves;
       end
     end
   end
+
+  assign refgain_wdata = {refgain_data, refgain_data};
+  assign refgain_wmask = {{32{refgain_halves[1]}}, {32{refgain_halves[0]}}};
+  assign along_wdata = {along_data, along_data};
+  assign along_wmask = {{32{along_halves[1]}}, {32{along_halves[0]}}};
+  assign athwart_wdata = {athwart_data, athwart_data};
+  assign athwart_wmask = {{32{athwart_halves[1]}}, {32{athwart_halves[0]}}};
 
   // Table read data
   logic [63:0] refgain_word;
@@ -443,7 +466,7 @@ module tse_correct (
   // Output queue
   logic [64:0] push_word;
 
-  assign push_word = header_push ? {1'b0, (headers_left == 2'd2) ? header_first : header_second} : {pipe_bin[STAGES] == 6'd63, level_out, packed_levels};
+  assign push_word = header_push ? {1'b0, (headers_left == 2'd2) ? {header_first, 1'b0} : header_second} : {pipe_bin[STAGES] == 6'd63, level_out, packed_levels};
 
   tse_fifo #(
     .WIDTH (65),

@@ -41,7 +41,7 @@ module tse_fft (
   output logic signed [17:0] bin_q
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     IDLE,
     LOAD,
     PASS,
@@ -161,6 +161,7 @@ module tse_fft (
   logic       unload_read;
   logic [6:0] unload_k;
   logic       unload_valid [2];
+  logic [35:0] write_word;
 
   assign head_pop = (state == IDLE) && head_valid;
   assign take = head_pop && !head_stale;
@@ -269,7 +270,7 @@ module tse_fft (
         rec_exponent <= rec_exponent + (magnitude_seen[1] ? 3'd2 : (magnitude_seen[0] ? 3'd1 : 3'd0));
         magnitude_seen <= '0;
       end else if (work_enable && work_write) begin
-        magnitude_seen <= magnitude_seen | magnitude(work_wdata[35:18]) | magnitude(work_wdata[17:0]);
+        magnitude_seen <= magnitude_seen | magnitude(write_word[35:18]) | magnitude(write_word[17:0]);
       end
     end
   end
@@ -523,21 +524,22 @@ module tse_fft (
   assign load_word = load_inside ? {{2{ring_word[31]}}, ring_word[31:16], {2{ring_word[15]}}, ring_word[15:0]} : 36'd0;
 
   // Work memory commands
+  // A work word holds 36 bits, and the rest of the macro word is written as zero.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       work_enable <= 1'b0;
       work_write <= 1'b0;
       work_addr <= '0;
-      work_wdata <= '0;
+      write_word <= '0;
     end else begin
       work_enable <= load_write || pass_read || round_valid || unload_read;
       work_write <= load_write || round_valid;
       if (load_write) begin
         work_addr <= load_position;
-        work_wdata <= {28'd0, load_word};
+        write_word <= load_word;
       end else if (round_valid) begin
         work_addr <= round_addr;
-        work_wdata <= {28'd0, output_i, output_q};
+        write_word <= {output_i, output_q};
       end else if (pass_read) begin
         work_addr <= pass_address(pass, tick[6:3], tick[1:0]);
       end else if (unload_read) begin
@@ -545,6 +547,8 @@ module tse_fft (
       end
     end
   end
+
+  assign work_wdata = {28'd0, write_word};
 
   // Unload reads in flight
   always_ff @(posedge clk or negedge rst_n) begin

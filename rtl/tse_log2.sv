@@ -108,7 +108,8 @@ module tse_log2 (
   end
 
   // Look up the segment
-  logic [8:0] base_3;
+  // The table stays below 256 for the 64 segments, so base_3 holds eight bits.
+  logic [7:0] base_3;
   logic [2:0] slope_3;
   logic [7:0] rest_3;
   logic [5:0] exponent_3;
@@ -119,7 +120,7 @@ module tse_log2 (
   assign next = table_value({1'b0, fraction_2[13:8]} + 7'd1);
 
   always_ff @(posedge clk) begin
-    base_3 <= base;
+    base_3 <= base[7:0];
     slope_3 <= 3'(next - base);
     rest_3 <= fraction_2[7:0];
     exponent_3 <= exponent_2;

@@ -379,11 +379,16 @@ module tse_mf #(
     end
   end
 
+  // Replica words hold 24 bits, and the rest of the macro word is written as zero
+  logic [23:0] replica_wdata;
+
   always_ff @(posedge clk) begin
     if (window_start) begin
-      rep_wdata <= {8'd0, win_wdata[23:0]};
+      replica_wdata <= win_wdata[23:0];
     end
   end
+
+  assign rep_wdata = {8'd0, replica_wdata};
 
   // Register the replica data, which is also the window read data
   always_ff @(posedge clk) begin
