@@ -33,11 +33,10 @@ export OR_SEED = 7
 export SKIP_REPORT_METRICS ?= 0
 
 # Floorplan
-# The outline is a 4:1 rectangle at 52% utilization, counting cells and
-# macros over the core. The floorplan script sizes it and places macros and
-# pins on it.
-export CORE_UTILIZATION = 52
-export CORE_ASPECT_RATIO = 0.25
+# The outline was frozen at RTL freeze, a 4:1 core that the netlist of then
+# filled to 52%. The floorplan script places macros and pins on it.
+export DIE_AREA = 0 0 3874.08 997.92
+export CORE_AREA = 17.76 18.90 3856.32 979.02
 export FOOTPRINT_TCL = $(TSE_FLOW)/scripts/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(TSE_FLOW)/scripts/scan_swap.tcl
 export PDN_TCL = $(TSE_FLOW)/scripts/pdn.tcl

@@ -49,6 +49,8 @@ proc um {value} {
 # tracks apart, 129 um, and the macro spacing of 15 um is rounded to sites.
 set target_utilization 52.0
 set utilization_tolerance 1.0
+set frozen_die {0 0 3874.08 997.92}
+set frozen_core {17.76 18.90 3856.32 979.02}
 set target_aspect 4.0
 set aspect_tolerance 0.01
 set core_margin 17.5
@@ -92,9 +94,13 @@ if {[file exists $settings_file]} {
 }
 
 puts "Settings"
-foreach {name wanted} [list CORE_UTILIZATION $target_utilization CORE_ASPECT_RATIO [expr {1.0 / $target_aspect}]] {
+foreach {name wanted} [list DIE_AREA $frozen_die CORE_AREA $frozen_core] {
   set value [expr {[dict exists $config $name] ? [dict get $config $name] : "unset"}]
-  judge [expr {[string is double -strict $value] && abs($value - $wanted) < 1e-6}] "$name is $value, plan $wanted"
+  set same [expr {[llength $value] == 4}]
+  foreach have $value want $wanted {
+    set same [expr {$same && [string is double -strict $have] && abs($have - $want) < 1e-6}]
+  }
+  judge $same "$name is $value, frozen $wanted"
 }
 foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER} wanted $routing_layers {
   set variable [string tolower [string range $name 0 2]]_routing_layer
@@ -139,6 +145,13 @@ set core_height [expr {[$core yMax] - [$core yMin]}]
 
 # Outline
 puts "Outline"
+set outline [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]] \
+  [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+set same 1
+foreach have $outline want [concat $frozen_die $frozen_core] {
+  set same [expr {$same && abs($have - $want) < 0.005}]
+}
+judge $same "die and core $outline um are the frozen outline"
 set aspect [expr {double($core_width) / $core_height}]
 judge [expr {abs($aspect / $target_aspect - 1) <= $aspect_tolerance}] \
   "core [um $core_width] x [um $core_height] um is [format %.3f $aspect] to 1, plan $target_aspect within [expr {100 * $aspect_tolerance}]%"
@@ -324,7 +337,11 @@ foreach name $south {
 set tech [ord::get_db_tech]
 set lowest [[$tech findLayer Metal2] getRoutingLevel]
 set highest [[$tech findLayer [lindex $routing_layers 1]] getRoutingLevel]
-foreach side {north south west} {
+set south_end [$core xMin]
+foreach name $south {
+  set south_end [expr {max($south_end, [[$macro_inst($name) getBBox] xMax])}]
+}
+foreach side {north south east_south west} {
   set count($side) 0
   set strays($side) {}
 }
@@ -335,8 +352,10 @@ foreach bterm [$block getBTerms] {
   set name [plain [$bterm getName]]
   if {[regexp {^(clk|rst_n|in_valid|in_ping|in_data\[\d+\])$} $name]} {
     set side north
-  } elseif {[regexp {^(ang|tgt)_} $name]} {
+  } elseif {[regexp {^ang_} $name]} {
     set side south
+  } elseif {[regexp {^tgt_} $name]} {
+    set side east_south
   } else {
     set side west
   }
@@ -357,6 +376,9 @@ foreach bterm [$block getBTerms] {
     south {
       set ok [expr {[$box yMin] == [$die yMin] && [info exists gap(south)] && $x > [lindex $gap(south) 0] && $x < [lindex $gap(south) 1]}]
     }
+    east_south {
+      set ok [expr {[$box yMin] == [$die yMin] && $x > $south_end && $x < [$core xMax]}]
+    }
     west {
       set ok [expr {[$box xMin] == [$die xMin] && $y > $south_top && $y < $north_bottom}]
     }
@@ -370,7 +392,8 @@ foreach bterm [$block getBTerms] {
 }
 foreach {side text} {
   north "sample input, clk and rst_n pins in the north gap"
-  south "stream pins in the south gap"
+  south "angle stream pins in the south gap"
+  east_south "target stream pins on the south edge east of the south row"
   west "APB and scan pins on the west edge between the rows"
 } {
   set off [expr {[llength $strays($side)] ? ", off: [lrange $strays($side) 0 3]" : ""}]

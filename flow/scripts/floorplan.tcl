@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] scan_cells.tcl]
 
-foreach name {CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN PLACE_SITE} {
+foreach name {PLACE_SITE} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "floorplan: $name is not set"
   }
@@ -98,13 +98,17 @@ foreach inst $flops {
   set swap_area [expr {$swap_area + double([$twin getWidth] * [$twin getHeight] - [$master getWidth] * [$master getHeight]) / $dbu / $dbu}]
 }
 
-# Size the core
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect [expr {1.0 / $::env(CORE_ASPECT_RATIO)}]
+# Report the utilization of the frozen outline
+# The die and core were fixed at RTL freeze and come from DIE_AREA and
+# CORE_AREA, so the cell area only sets the utilization here.
+set core [$block getCoreArea]
+set core_lx [$core xMin]
+set core_ly [$core yMin]
+set core_ux [$core xMax]
+set core_uy [$core yMax]
+set core_width [expr {$core_ux - $core_lx}]
+set core_height [expr {$core_uy - $core_ly}]
 set total_area [expr {$cell_area - $buffer_area + $tie_area + $swap_area + $macro_area}]
-set core_area [expr {$total_area / $utilization}]
-set core_width [expr {round(sqrt($core_area * $aspect) * $dbu / $site_width) * $site_width}]
-set core_height [expr {round(sqrt($core_area / $aspect) * $dbu / $row_height) * $row_height}]
 set final_utilization [expr {100.0 * $total_area * $dbu * $dbu / (double($core_width) * $core_height)}]
 
 puts "floorplan: outline"
@@ -114,41 +118,9 @@ puts [format "  %-28s %8d %14.1f um2" "tie cells added" $tie_count $tie_area]
 puts [format "  %-28s %8d %14.1f um2" "flops swapped to scan" [llength $flops] $swap_area]
 puts [format "  %-28s %8d %14.1f um2" "macros" $macro_count $macro_area]
 puts [format "  %-28s %8s %14.1f um2" "total" "" $total_area]
-puts [format "  %-28s %8s %14.1f um2" "core at $::env(CORE_UTILIZATION)%" "" $core_area]
+set die [$block getDieArea]
 puts "  core [um $core_width] x [um $core_height] um, [format %.3f [expr {double($core_width) / $core_height}]] to 1, utilization [format %.2f $final_utilization]%"
-
-# Set the die a core margin wider
-# The margins are whole sites and rows, so that rows and tracks stay in step.
-set margin [expr {round($::env(CORE_MARGIN) * $dbu)}]
-set margin_x [expr {(($margin + $site_width - 1) / $site_width) * $site_width}]
-set margin_y [expr {(($margin + $row_height - 1) / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-puts "  die [um $die_width] x [um $die_height] um"
-
-initialize_floorplan \
-  -die_area [list 0 0 [um $die_width] [um $die_height]] \
-  -core_area [list [um $margin_x] [um $margin_y] [um [expr {$margin_x + $core_width}]] [um [expr {$margin_y + $core_height}]]] \
-  -site $::env(PLACE_SITE)
-
-# Make the tracks again
-# A new floorplan drops the tracks that the flow made for the first one.
-if {[info exists ::env(MAKE_TRACKS)] && $::env(MAKE_TRACKS) ne ""} {
-  source $::env(MAKE_TRACKS)
-} elseif {[file exists [file join $::env(PLATFORM_DIR) make_tracks.tcl]]} {
-  source [file join $::env(PLATFORM_DIR) make_tracks.tcl]
-} else {
-  make_tracks
-}
-
-set core [$block getCoreArea]
-set core_lx [$core xMin]
-set core_ly [$core yMin]
-set core_ux [$core xMax]
-set core_uy [$core yMax]
-if {$core_ux - $core_lx != $core_width || $core_uy - $core_ly != $core_height} {
-  error "floorplan: the core came out [um [expr {$core_ux - $core_lx}]] x [um [expr {$core_uy - $core_ly}]] um"
-}
+puts "  die [um [expr {[$die xMax] - [$die xMin]}]] x [um [expr {[$die yMax] - [$die yMin]}]] um"
 
 # Macro rows, west to east
 # Each row lines a core edge with its pins toward the logic band between the
@@ -344,7 +316,8 @@ foreach inst $placed {
 
 # Sort the ports by edge
 set north_ports {}
-set south_ports {}
+set angle_ports {}
+set target_ports {}
 set west_ports {}
 set scan_ports {}
 foreach bterm [$block getBTerms] {
@@ -354,8 +327,10 @@ foreach bterm [$block getBTerms] {
   set name [plain [$bterm getName]]
   if {[regexp {^(rst_n|in_valid|in_ping|in_data\[\d+\])$} $name]} {
     lappend north_ports [$bterm getName]
-  } elseif {[regexp {^(ang|tgt)_} $name]} {
-    lappend south_ports [$bterm getName]
+  } elseif {[regexp {^ang_} $name]} {
+    lappend angle_ports [$bterm getName]
+  } elseif {[regexp {^tgt_} $name]} {
+    lappend target_ports [$bterm getName]
   } elseif {[regexp {^(pclk|presetn|psel|penable|pwrite|pready|pslverr|scan_en|scan_mode|(paddr|pwdata|prdata)\[\d+\])$} $name]} {
     lappend west_ports [$bterm getName]
   } elseif {[regexp {^scan_(in|out)\[(\d+)\]$} $name -> direction chain]} {
@@ -420,8 +395,25 @@ lappend west_ports $scan_port(in,[lindex $chains end]) $scan_port(out,[lindex $c
 # Place the other pins in their stretch of edge
 set_io_pin_constraint -pin_names $north_ports \
   -region top:[um [expr {[lindex $north_gap 0] + $pin_margin}]]-[um [expr {[lindex $north_gap 1] - $pin_margin}]]
-set_io_pin_constraint -pin_names $south_ports \
+set_io_pin_constraint -pin_names $angle_ports \
   -region bottom:[um [expr {[lindex $south_gap 0] + $pin_margin}]]-[um [expr {[lindex $south_gap 1] - $pin_margin}]]
+
+# Place the target stream east of the south row
+# The correction reads u_refgain and both beam tables, which stand at the east
+# end, so its output stream leaves there rather than through the south gap.
+set south_end $core_lx
+foreach inst $placed {
+  set box [$inst getBBox]
+  if {[$box yMin] == $core_ly} {
+    set south_end [expr {max($south_end, [$box xMax])}]
+  }
+}
+set target_low [expr {$south_end + $keepout + $pin_margin}]
+set target_high [expr {$core_ux - $pin_margin}]
+if {$target_high - $target_low < [lindex $south_gap 1] - [lindex $south_gap 0] - 2 * $pin_margin} {
+  error "floorplan: only [um [expr {$target_high - $target_low}]] um east of the south row for the target stream"
+}
+set_io_pin_constraint -pin_names $target_ports -region bottom:[um $target_low]-[um $target_high]
 set_io_pin_constraint -pin_names $west_ports \
   -region left:[um $band_low]-[um $band_high]
 place_pins -hor_layers $pin_layer(HORIZONTAL) -ver_layers $pin_layer(VERTICAL)
@@ -436,4 +428,4 @@ foreach bterm [$block getBTerms] {
   }
 }
 set clk_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-puts "floorplan: [llength [$block getBTerms]] pins placed, clk at x [um [expr {([$clk_box xMin] + [$clk_box xMax]) / 2}]] um, north gap [um [lindex $north_gap 0]] to [um [lindex $north_gap 1]] um"
+puts "floorplan: [llength [$block getBTerms]] pins placed, clk at x [um [expr {([$clk_box xMin] + [$clk_box xMax]) / 2}]] um, north gap [um [lindex $north_gap 0]] to [um [lindex $north_gap 1]] um, target stream [um $target_low] to [um $target_high] um"
