@@ -78,7 +78,8 @@ def read_spef(path):
 
 def read_table(path):
     with open(path) as handle:
-        return {row["layer"]: row for row in csv.DictReader(handle, delimiter="\t")}
+        lines = [line for line in handle if not line.startswith("#")]
+    return {row["layer"]: row for row in csv.DictReader(lines, delimiter="\t")}
 
 
 def fit(columns, values):
@@ -118,6 +119,8 @@ def main():
     # Keep the signal nets that have wires and an extracted total
     lengths, vias, counts, capacitance, resistance = [], [], [], [], []
     clock_length = clock_capacitance = clock_resistance = 0.0
+    clock_layers = np.zeros(len(METALS))
+    clock_vias = None
     unmatched = 0
     for row in rows:
         name = plain(row["net"])
@@ -129,6 +132,9 @@ def main():
             continue
         total_c, total_r = extracted[name]
         if row["use"] == "CLOCK":
+            clock_layers += np.array(wire)
+            row_vias = np.array([float(row[cut]) for cut in cuts])
+            clock_vias = row_vias if clock_vias is None else clock_vias + row_vias
             clock_length += sum(wire)
             clock_capacitance += total_c
             clock_resistance += total_r
@@ -216,6 +222,24 @@ def main():
         mean_c = total_c * 1e3 / length
         print(f"{use:8} {length / 1e3:10.1f}  {set_r:7.3f} {mean_r:7.3f} {set_r / mean_r:9.2f}  "
               f"{set_c:7.4f} {mean_c:7.4f} {set_c / mean_c:9.2f}")
+
+    # Write the per-layer summary that the layer RC table is fitted from
+    summary = work / "rc_summary.tsv"
+    if clock_vias is None:
+        clock_vias = np.zeros(len(cuts))
+    with open(summary, "w") as handle:
+        handle.write(f"# Per-layer summary of the extraction {spef.name} on {len(lengths)} signal nets, "
+                     f"written by scripts/rc_correlation.py\n")
+        handle.write("item\tkind\tr_ohm\tr_error_ohm\tc_ff_per_um\tc_error_ff_per_um\t"
+                     "signal_amount\tclock_amount\n")
+        for index, metal in enumerate(METALS):
+            handle.write(f"{metal}\tlayer\t{r_fit[index]:.6g}\t{r_error[index]:.3g}\t{c_fit[index] * 1e3:.6g}\t"
+                         f"{c_error[index] * 1e3:.3g}\t{lengths[:, index].sum():.1f}\t{clock_layers[index]:.1f}\n")
+        for position, index in enumerate(used_cuts):
+            handle.write(f"{cuts[index]}\tcut\t{r_fit[len(METALS) + position]:.6g}\t"
+                         f"{r_error[len(METALS) + position]:.3g}\t\t\t{vias[:, index].sum():.1f}\t"
+                         f"{clock_vias[index]:.1f}\n")
+    print(f"rc: per-layer summary written to {summary}")
 
     # Keep the figures
     out = work / "rc_correlation.tsv"

@@ -23,7 +23,7 @@ proc words {args} {
 
 proc read_table {path} {
   set handle [open $path]
-  set lines [split [string trimright [read $handle] "\n"] "\n"]
+  set lines [lsearch -all -inline -not -glob [split [string trimright [read $handle] "\n"] "\n"] "#*"]
   close $handle
   set header [split [lindex $lines 0] "\t"]
   set rows {}
@@ -99,36 +99,43 @@ foreach cell [concat $clock_buffers $clock_inverters] {
   }
 }
 
-# Check the RC table against the kit's values
+# Check the RC table against the kit
+# The table is fitted to the kit's own extraction rules, so each layer and
+# via of the kit's RC set-up must have a positive value, and each via its
+# technology LEF resistance per cut within 10%.
 set handle [open [file join $kit setRC.tcl]]
 set kit_rc [read $handle]
 close $handle
+set handle [open [file join $kit lef sg13g2_tech.lef]]
+regsub -all -line {#.*$} [read $handle] {} tech_lef
+close $handle
 set rc_rows [read_table [file join $here layer_rc.tsv]]
+set rc_layers [lmap row $rc_rows {dict get $row layer}]
+set kit_layers [lmap {whole name} [regexp -all -inline -- {set_layer_rc -(?:layer|via) (\S+)} $kit_rc] {set name}]
+foreach layer [concat $kit_layers signal clock] {
+  if {$layer ni $rc_layers} {
+    fail "layer_rc.tsv has no row for $layer, which the kit's RC set-up names"
+  }
+}
 foreach row $rc_rows {
   set layer [dict get $row layer]
   set resistance [dict get $row resistance_kohm_per_um]
   set capacitance [dict get $row capacitance_pf_per_um]
-  switch -- $layer {
-    signal - clock {
-      set pattern "set_wire_rc -$layer -resistance (\\S+) -capacitance (\\S+)"
+  if {$layer ni [concat $kit_layers signal clock]} {
+    fail "$layer of layer_rc.tsv is not a layer of the kit's RC set-up"
+  }
+  if {![string is double -strict $resistance] || $resistance <= 0} {
+    fail "$layer resistance '$resistance' is not a positive number"
+  }
+  if {[string match *Via* $layer]} {
+    if {![regexp -- "LAYER $layer\\s.*?RESISTANCE\\s+(\\S+)\\s*;" $tech_lef -> lef_ohms]} {
+      fail "the technology LEF gives no resistance for $layer"
     }
-    default {
-      if {[string match *Via* $layer]} {
-        set pattern "set_layer_rc -via $layer -resistance (\\S+)"
-      } else {
-        set pattern "set_layer_rc -layer $layer -resistance (\\S+) -capacitance (\\S+)"
-      }
+    if {abs($resistance * 1e3 / $lef_ohms - 1) > 0.10} {
+      fail "$layer resistance [expr {$resistance * 1e3}] ohm is not within 10% of the technology LEF's $lef_ohms ohm a cut"
     }
-  }
-  set kit_capacitance ""
-  if {![regexp -- $pattern $kit_rc -> kit_resistance kit_capacitance]} {
-    fail "the kit's setRC.tcl has no value for $layer"
-  }
-  if {$resistance < $kit_resistance} {
-    fail "$layer resistance $resistance is below the kit's $kit_resistance"
-  }
-  if {$kit_capacitance ne "" && $capacitance < $kit_capacitance} {
-    fail "$layer capacitance $capacitance is below the kit's $kit_capacitance"
+  } elseif {![string is double -strict $capacitance] || $capacitance <= 0} {
+    fail "$layer capacitance '$capacitance' is not a positive number"
   }
 }
 
