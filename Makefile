@@ -142,7 +142,7 @@ equivalence: $(PNR_RESULTS)/3_place.v $(SYNTH_DIR)/netlist.v
 	$(call run_equivalence,build/equivalence,$<,$(SYNTH_DIR),$(SYNTH_PARAMETERS))
 
 # Clock tree
-STAMP_FILES_cts = $(STAMPS)/place.sha flow/settings/post_cts.tcl tools/hooks/pre_cts.tcl
+STAMP_FILES_cts = $(STAMPS)/place.sha flow/settings/post_cts.tcl flow/scripts/sram_clock.tcl tools/hooks/pre_cts.tcl
 STAMP_VALUES_cts = $(call setup_margin,cts) $(call hold_margin,cts)
 
 cts: $(PNR_RESULTS)/4_cts.odb
@@ -191,23 +191,10 @@ $(PNR_RESULTS)/6_final.gds: $(STAMPS)/gds.sha
 	@echo "make: GDS merge"
 	$(call run_layout,route,do-gds)
 
-# Hand-off views: LEF, Liberty per corner, netlist, SPEF, SDC
-# Each corner's timing view is written in a session of its own and from the
-# constraints without port drivers, since a driver would be counted into
-# every arc of the view and the canonical SDC names the slow library.
-views: $(PNR_RESULTS)/6_final.odb
-	@echo "make: hand-off views into $(VIEWS_DIR)"
-	@test -f $(PNR_RESULTS)/6_final.spef || { echo "make: no extracted SPEF in $(PNR_RESULTS)"; exit 1; }
-	cp $(PNR_RESULTS)/6_final.odb $(PNR_RESULTS)/6_views.odb
-	cp $(PNR_RESULTS)/6_final.spef $(PNR_RESULTS)/6_views.spef
-	grep -v '^set_driving_cell' $(PNR_RESULTS)/6_final.sdc > $(PNR_RESULTS)/6_views.sdc
-	$(call run_layout,route,do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=fast)
-	$(call run_layout,route,do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=slow)
-	mkdir -p $(VIEWS_DIR)
-	cp $(PNR_RESULTS)/tse.lef $(PNR_RESULTS)/tse_slow.lib $(PNR_RESULTS)/tse_fast.lib $(VIEWS_DIR)/
-	cp $(PNR_RESULTS)/6_final.v $(VIEWS_DIR)/tse.v
-	cp $(PNR_RESULTS)/6_final.spef $(VIEWS_DIR)/tse.spef
-	cp $(SDC) $(VIEWS_DIR)/tse.sdc
+# Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC
+# scripts/views.mk writes them from the signed layout into $(VIEWS_DIR).
+views: $(PNR_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory views-write
 
 # Whole sign-off
 # The sign-off command, then the project's own checks of what it doesn't

@@ -56,7 +56,8 @@ read_def [need $def]
 
 # Time func, with the tree's clocks after routing and ideal clocks before
 # The constraints place the port budgets at the tree's mean clock arrival,
-# which they can only find once the routed parasitics are in.
+# which they can only find once the routed parasitics are in. At placement
+# the SRAM clock pins get the planned latency, as in the layout flow.
 set ::SIGNOFF_MODE func
 if {$stage eq "final"} {
   puts "margin: reading $spef"
@@ -65,6 +66,7 @@ if {$stage eq "final"} {
   read_sdc [need $sdc]
 } else {
   set ::clock_tree_built 0
+  set ::env(TSE_PLANNED_LATENCY) 1
   read_sdc [need $sdc]
   source [need [file join $platform setRC.tcl]]
   estimate_parasitics -placement

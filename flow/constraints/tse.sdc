@@ -42,8 +42,26 @@ set_clock_uncertainty -setup 0.26 [get_clocks clk]
 set_clock_uncertainty -setup 0.6 [get_clocks pclk]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk pclk}]
 
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+if {$tree_built} {
   set_propagated_clock [all_clocks]
+}
+
+# Planned clock arrival at the SRAMs
+# The tree clocks the SRAMs 0.9 ns ahead of the registers at the slow corner,
+# which covers their input hold of up to 0.93 ns without delay cells and gives
+# their 6.7 ns clock-to-output path the same time back. Before the tree, the
+# layout flow and the placement correlation time that plan as ideal latency.
+# Sign-off times the built tree, and a pin latency would override it there.
+set sram_clock_advance 0.9
+set sram_clock_pins [get_pins -quiet {*/A_CLK}]
+set planned_latency [expr {$mode eq "layout" || [info exists ::env(TSE_PLANNED_LATENCY)]}]
+if {$planned_latency && [llength $sram_clock_pins]} {
+  if {$tree_built} {
+    unset_clock_latency $sram_clock_pins
+  } else {
+    set_clock_latency -[expr {$sram_clock_advance}] $sram_clock_pins
+  }
 }
 
 # On-chip variation

@@ -5,6 +5,11 @@ set ::clock_tree_built 1
 source $::env(TSE_SDC)
 estimate_parasitics -placement
 
+# Clock the SRAMs ahead of the registers
+source [file join [file dirname [file dirname [info script]]] scripts sram_clock.tcl]
+estimate_parasitics -placement
+report_clock_skew -setup
+
 # Repair setup first, then hold with the delay cells freed
 repair_timing_helper -setup
 unset_dont_use $::env(HOLD_ONLY_CELLS)
