@@ -287,3 +287,38 @@ foreach chain [lsort -integer [array names chain_order]] {
     [llength $chain_order($chain)] [expr {double($length) / $dbu / 1000}] \
     [plain [[lindex $chain_order($chain) 0] getName]] [plain [[lindex $chain_order($chain) end] getName]]]
 }
+
+# Buffer the scan ports
+# The ports were still constant or unread when the flow buffered its ports,
+# so without this the chain ends would meet the ports directly. Each port
+# gets a buffer beside its pin, which detailed placement legalizes.
+set port_master [[ord::get_db] findMaster sg13g2_buf_2]
+set core [$block getCoreArea]
+foreach name [lsort [array names port]] {
+  set bterm $port($name)
+  set net [$bterm getNet]
+  lassign [center $bterm] x y
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$port_master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$port_master getHeight])}]
+  set label [string map {( _ , _ ) {}} scan_port_$name]
+  set buffer [odb::dbInst_create $block $port_master ${label}_buf]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set inner [odb::dbNet_create $block ${label}_net]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+  }
+}
+puts "scan: [array size port] scan ports buffered"
