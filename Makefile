@@ -23,6 +23,8 @@ SYNTH_DIR := build/$(SYNTH_NAME)
 SYNTH_PARAMETERS := $(if $(N_MAC),N_MAC=$(N_MAC))
 PNR_DIR := build/pnr
 PNR_RESULTS := $(PNR_DIR)/results/ihp-sg13g2/tse/base
+ECO_RESULTS := $(PNR_DIR)/results/ihp-sg13g2/tse/eco
+ECO_DIR := build/eco
 VIEWS_DIR := build/views
 NUM_CORES ?= 8
 
@@ -37,11 +39,11 @@ include tools/tools.mk
 include tools/sim.mk
 include scripts/checks.mk
 
-.PHONY: help lint platform synth floorplan place early equivalence cts route final gds views signoff clean FORCE
+.PHONY: help lint platform synth floorplan place early equivalence cts route final eco gds views signoff clean FORCE
 .PHONY: ci-lock-bench ci-synth ci-floorplan ci-place ci-early ci-equivalence
 
 help:
-	@echo "targets: lint platform synth [N_MAC=1|2|3] floorplan place early equivalence cts route final gds views signoff"
+	@echo "targets: lint platform synth [N_MAC=1|2|3] floorplan place early equivalence cts route final eco gds views signoff"
 	@echo "simulation: fourstate scan-shift bench-nmac"
 
 # Content stamps
@@ -180,20 +182,47 @@ $(PNR_RESULTS)/6_final.def: $(PNR_RESULTS)/6_final.odb
 	@echo "make: writing the final design as DEF"
 	$(call write_def,$<,$@)
 
-# GDS
-STAMP_FILES_gds = $(STAMPS)/final.sha
+# Post-route repair on sign-off's extraction
+# Sign-off extracts the routed layout, the repair reads that extraction at
+# both corners, and the repaired layout goes through the flow's final report
+# as its own variant. Without an endpoint below the route margins the layout
+# is kept as it is.
+STAMP_FILES_eco = $(STAMPS)/final.sha flow/scripts/eco.tcl
+STAMP_VALUES_eco = $(call setup_margin,route) $(call hold_margin,route)
 
-gds: $(PNR_RESULTS)/6_final.gds
+eco: $(ECO_RESULTS)/6_final.odb
 
-$(STAMPS)/gds.sha: $(PNR_RESULTS)/6_final.odb
+$(STAMPS)/eco.sha: $(PNR_RESULTS)/6_final.odb $(PNR_RESULTS)/6_final.def
 
-$(PNR_RESULTS)/6_final.gds: $(STAMPS)/gds.sha
+$(ECO_RESULTS)/6_final.odb: $(STAMPS)/eco.sha
+	@echo "make: post-route repair"
+	signoff run $(SIGNOFF_CONFIG) -D variant=base --only parasitics --out $(ECO_DIR)/extraction
+	mkdir -p $(ECO_RESULTS)
+	env ECO_INPUT=$(abspath $(PNR_RESULTS))/6_final.odb ECO_OUTPUT=$(abspath $(ECO_RESULTS))/6_1_fill.odb \
+	  ECO_SPEF_SLOW=$(abspath $(ECO_DIR))/extraction/parasitics/slow_1p08V_125C.spef \
+	  ECO_SPEF_FAST=$(abspath $(ECO_DIR))/extraction/parasitics/fast_1p32V_m40C.spef \
+	  ECO_REPORT=$(abspath $(ECO_DIR))/eco.rpt ECO_THREADS=$(NUM_CORES) TSE_SDC=$(abspath $(SDC)) TSE_MODE=layout \
+	  SRAM_MACROS="$(SRAM_MACROS)" SETUP_SLACK_MARGIN=$(call setup_margin,route) HOLD_SLACK_MARGIN=$(call hold_margin,route) \
+	  $(call run_layout_script,flow/scripts/eco.tcl,$(PNR_RESULTS)/6_final.odb,$(ECO_DIR)/unused.def) 2>&1 | tee $(ECO_DIR)/eco.log
+	cp $(PNR_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(call run_layout,route,FLOW_VARIANT=eco do-6_report)
+
+$(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_final.odb
+
+# GDS of the repaired layout
+STAMP_FILES_gds = $(STAMPS)/eco.sha
+
+gds: $(ECO_RESULTS)/6_final.gds
+
+$(STAMPS)/gds.sha: $(ECO_RESULTS)/6_final.odb
+
+$(ECO_RESULTS)/6_final.gds: $(STAMPS)/gds.sha
 	@echo "make: GDS merge"
-	$(call run_layout,route,do-gds)
+	$(call run_layout,route,FLOW_VARIANT=eco do-gds)
 
 # Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC
 # scripts/views.mk writes them from the signed layout into $(VIEWS_DIR).
-views: $(PNR_RESULTS)/6_final.gds
+views: $(ECO_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory views-write
 
 # Whole sign-off
@@ -201,7 +230,7 @@ views: $(PNR_RESULTS)/6_final.gds
 # measure; every one runs, and the target fails if any of them failed.
 OWN_CHECKS := fourstate scan-shift bench-nmac utilization rc-correlation margin-correlation
 
-signoff: $(PNR_RESULTS)/6_final.gds $(PNR_RESULTS)/6_final.def $(SYNTH_DIR)/netlist.v views
+signoff: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.def $(SYNTH_DIR)/netlist.v views
 	@echo "make: sign-off of tse"
 	failed=""; \
 	signoff run $(SIGNOFF_CONFIG) || failed="signoff"; \
@@ -230,4 +259,4 @@ ci-early: early
 ci-equivalence: equivalence
 
 clean:
-	rm -rf build/platform build/stamps build/synth build/synth_nmac* build/pnr build/equivalence build/views
+	rm -rf build/platform build/stamps build/synth build/synth_nmac* build/pnr build/eco build/equivalence build/views

@@ -5,18 +5,29 @@ CHECKS_THREADS ?= 2
 
 .PHONY: rc-correlation margin-correlation utilization
 
+# The signed layout and sign-off's extraction of it
+# Sign-off writes a SPEF for each corner from one OpenRCX model, so the slow
+# corner's stands for all.
+SIGNED_DEF ?= $(abspath $(ECO_RESULTS))/6_final.def
+SIGNOFF_SPEF ?= $(abspath build/signoff/tse/parasitics)/slow_1p08V_125C.spef
+RC_DEF ?= $(SIGNED_DEF)
+RC_SPEF ?= $(SIGNOFF_SPEF)
+MARGIN_FINAL_DEF ?= $(SIGNED_DEF)
+MARGIN_SPEF ?= $(SIGNOFF_SPEF)
+UTILIZATION_FINAL_DEF ?= $(SIGNED_DEF)
+
 # RC correlation on the routed layout
-# RC_EXTRACT=1 extracts the DEF afresh instead of reading the flow's SPEF.
-rc-correlation: $(PNR_RESULTS)/6_final.def
+# RC_EXTRACT=1 extracts the DEF afresh instead of reading sign-off's SPEF.
+rc-correlation: $(ECO_RESULTS)/6_final.def
 	@echo "make: RC correlation of the routed layout"
 	mkdir -p $(CHECKS_DIR)
 	env PLATFORM_DIR=$(PLATFORM_DIR) RC_WORK=$(abspath $(CHECKS_DIR)) RC_DEF="$(RC_DEF)" RC_EXTRACT="$(RC_EXTRACT)" \
 	  openroad -no_init -exit -threads $(CHECKS_THREADS) scripts/rc_correlation.tcl 2>&1 | tee $(CHECKS_DIR)/rc_lengths.log
-	env RC_WORK=$(abspath $(CHECKS_DIR)) RC_SPEF="$(RC_SPEF)" RC_EXTRACT="$(RC_EXTRACT)" \
+	env RC_WORK=$(abspath $(CHECKS_DIR)) RC_SPEF="$(if $(filter 1,$(RC_EXTRACT)),,$(RC_SPEF))" RC_EXTRACT="$(RC_EXTRACT)" \
 	  python3 scripts/rc_correlation.py 2>&1 | tee $(CHECKS_DIR)/rc_correlation.log
 
 # Stage-margin correlation, routed endpoints first
-margin-correlation: $(PNR_RESULTS)/3_place.def $(PNR_RESULTS)/6_final.def
+margin-correlation: $(PNR_RESULTS)/3_place.def $(ECO_RESULTS)/6_final.def
 	@echo "make: stage-margin correlation of placement against the routed layout"
 	mkdir -p $(CHECKS_DIR)
 	env PLATFORM_DIR=$(PLATFORM_DIR) MARGIN_WORK=$(abspath $(CHECKS_DIR)) MARGIN_STAGE=final \

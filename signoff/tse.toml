@@ -2,14 +2,17 @@
 include = "signoff/tse.limits.toml"
 design = "design.json"
 
-# The layout stage that the checks read; -D stage=3_place reads the placed design
+# The layout that the checks read: the repaired one, or -D variant=base for
+# the flow's own before repair; -D variant=base -D stage=3_place reads the
+# placed design
 [vars]
 stage = "6_final"
+variant = "eco"
 
 [files]
 synth = "build/synth/netlist.v"
-def = "build/pnr/results/ihp-sg13g2/tse/base/$stage.def"
-gds = "build/pnr/results/ihp-sg13g2/tse/base/6_final.gds"
+def = "build/pnr/results/ihp-sg13g2/tse/$variant/$stage.def"
+gds = "build/pnr/results/ihp-sg13g2/tse/$variant/6_final.gds"
 
 # Modes, from one constraints file
 [[mode]]
