@@ -131,6 +131,8 @@ def main():
             unmatched += 1
             continue
         total_c, total_r = extracted[name]
+        if total_c <= 0 or total_r <= 0:
+            continue
         if row["use"] == "CLOCK":
             clock_layers += np.array(wire)
             row_vias = np.array([float(row[cut]) for cut in cuts])
@@ -159,8 +161,14 @@ def main():
     print(f"rc: fitting {len(lengths)} signal nets")
 
     # Fit C per layer, and R per layer with the vias
-    c_fit, c_error = fit(lengths, capacitance)
-    r_fit, r_error = fit(np.hstack([lengths, vias[:, used_cuts]]), resistance)
+    # Each net's residual counts relative to its own total. A plain fit of the
+    # totals follows the few longest nets, and its Metal1 C moved by 22%
+    # between two layouts where this one moved by under 1%.
+    c_weight = 1.0 / capacitance
+    r_weight = 1.0 / resistance
+    c_fit, c_error = fit(lengths * c_weight[:, None], capacitance * c_weight)
+    r_columns = np.hstack([lengths, vias[:, used_cuts]])
+    r_fit, r_error = fit(r_columns * r_weight[:, None], resistance * r_weight)
 
     # Judge each layer
     print()
