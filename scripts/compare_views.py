@@ -133,6 +133,8 @@ def main():
     parser.add_argument("--work", required=True, help="folder for the sessions' files")
     parser.add_argument("--corner", nargs=2, action="append", required=True, metavar=("NAME", "LIBERTY"),
                         help="corner name and its Liberty files, separated by spaces")
+    parser.add_argument("--block-spef", nargs=2, action="append", default=[], metavar=("NAME", "SPEF"),
+                        help="parasitics of the block at a corner, in place of the views' SPEF")
     parser.add_argument("--tolerance", type=float, required=True, help="largest difference in ps")
     parser.add_argument("--threads", type=int, default=4)
     arguments = parser.parse_args()
@@ -153,8 +155,12 @@ def main():
     model_sdc = os.path.join(arguments.work, "views_top.sdc")
     write_model_sdc(arguments.sdc, model_sdc)
 
+    block_spefs = dict(arguments.block_spef)
     failed = []
     for corner, libraries in arguments.corner:
+        block_spef = block_spefs.get(corner, spef)
+        if not os.path.isfile(block_spef):
+            raise SystemExit(f"compare: missing {block_spef}")
         model_lib = os.path.join(models, f"tse_{corner}.lib")
         if not os.path.isfile(model_lib):
             raise SystemExit(f"compare: missing {model_lib}")
@@ -165,8 +171,8 @@ def main():
         # Time the block and the model at this corner alone
         block_table = os.path.join(arguments.work, f"block_{corner}.tsv")
         model_table = os.path.join(arguments.work, f"model_{corner}.tsv")
-        run_timing(f"block at {corner}", {
-            "VIEWS_LIBERTY": libraries, "VIEWS_NETLIST": netlist, "VIEWS_TOP": "tse", "VIEWS_SPEF": spef,
+        run_timing(f"block at {corner} with {block_spef}", {
+            "VIEWS_LIBERTY": libraries, "VIEWS_NETLIST": netlist, "VIEWS_TOP": "tse", "VIEWS_SPEF": block_spef,
             "VIEWS_SDC": arguments.sdc, "VIEWS_TABLE": block_table,
         }, os.path.join(arguments.work, f"block_{corner}.log"), arguments.threads)
         run_timing(f"model {model_lib}", {

@@ -83,10 +83,17 @@ views-sdc-check:
 	@echo "make: $(INTEGRATION_SDC) reads cleanly and matches the layout"
 
 # Timing models against the block's own timing
+# VIEWS_SIGNOFF_RC names a folder of sign-off's parasitics (the parasitics
+# folder of a sign-off run on the same layout), which the block is then timed
+# with in place of the flow's single extraction corner.
+VIEWS_SIGNOFF_RC ?=
+VIEWS_BLOCK_SPEFS := $(if $(VIEWS_SIGNOFF_RC),--block-spef slow $(VIEWS_SIGNOFF_RC)/slow_1p08V_125C.spef \
+  --block-spef typ $(VIEWS_SIGNOFF_RC)/typ_1p20V_25C.spef --block-spef fast $(VIEWS_SIGNOFF_RC)/fast_1p32V_m40C.spef)
+
 views-check:
 	@echo "make: timing models against the routed block, within $(VIEWS_TOLERANCE_PS) ps"
 	@test -f $(VIEWS_WORK)/results/6_views.sdc || { echo "make: no views in $(VIEWS_DIR), run make views"; exit 1; }
-	python3 scripts/compare_views.py --views $(VIEWS_DIR) $(if $(VIEWS_MODELS),--models $(VIEWS_MODELS)) \
+	python3 scripts/compare_views.py --views $(VIEWS_DIR) $(if $(VIEWS_MODELS),--models $(VIEWS_MODELS)) $(VIEWS_BLOCK_SPEFS) \
 	  --sdc $(VIEWS_WORK)/results/6_views.sdc --work $(VIEWS_WORK)/compare --tolerance $(VIEWS_TOLERANCE_PS) \
 	  --threads $(VIEWS_THREADS) --corner slow "$(VIEWS_LIBS_slow)" --corner typ "$(VIEWS_LIBS_typ)" \
 	  --corner fast "$(VIEWS_LIBS_fast)" 2>&1 | tee $(VIEWS_WORK)/compare.log
