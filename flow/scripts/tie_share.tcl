@@ -115,11 +115,13 @@ foreach name [lsort [array names loads]] {
   set groups [tie_groups $loads($name) $tie_fanout $tie_span]
   set widest 0
   foreach group $groups {
-    while {[$block findInst tie_share_$index] ne "NULL" || [$block findNet tie_share_$index] ne "NULL"} {
+    # Keep instance and net names apart, since Verilog gives both one namespace
+    while {[$block findInst tie_share_$index] ne "NULL" || [$block findNet tie_share_$index] ne "NULL"
+        || [$block findInst tie_share_net_$index] ne "NULL" || [$block findNet tie_share_net_$index] ne "NULL"} {
       incr index
     }
     set inst [odb::dbInst_create $block $master tie_share_$index]
-    set net [odb::dbNet_create $block tie_share_$index]
+    set net [odb::dbNet_create $block tie_share_net_$index]
     [$inst findITerm $tie_output($name)] connect $net
     set sum_x 0
     set sum_y 0
