@@ -547,6 +547,235 @@ written. A target is therefore stale if the latest sample in the ring has count
 p + 479 or more when its load starts, that is after about 448 sample periods of
 back-pressure beyond its normal wait.
 
+Size
+----
+
+At N_MAC = 1 the block synthesizes to 55,829 standard cells and 9,284
+registers (first synthesis, RTL of commit 405904d, slow corner, registers
+kept). The specification estimated about 32,000 cells. About half of the cell
+area is flip-flops, and the estimate did not count the registers at their full
+width. The cells of each unit, with the FIFOs, synchronizers and clock gates it
+contains, come from a second synthesis of the same RTL in which the units stay
+apart after optimization across their borders. That run gives 55,952 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - registers
+   * - peak detector
+     - 13,986
+     - 3,308
+   * - spectrum unit
+     - 10,726
+     - 1,057
+   * - correction
+     - 10,663
+     - 1,848
+   * - matched filter
+     - 8,220
+     - 1,175
+   * - angle unit
+     - 8,216
+     - 935
+   * - control
+     - 2,519
+     - 695
+   * - input
+     - 574
+     - 262
+   * - top level and memory wrappers
+     - 1,048
+     - 4
+   * - total
+     - 55,952
+     - 9,284
+
+Kept registers
+~~~~~~~~~~~~~~
+
+Synthesis keeps every register of the RTL under its own name, because the
+sign-off compares the register names of the netlist with those of the RTL. It
+still drops the 84 register bits that nothing reads, so no kept register is
+unloaded. A synthesis of the same RTL under the free register policy drops 444
+more, which are constant or equal to another register from reset on. The 340
+of them that serve no function were removed from the RTL after freeze, with
+the synthesis report as the reason. The others stay for the reason given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - bits
+     - class
+     - outcome
+   * - u_fft.work_wdata[63:36], u_mf.rep_wdata[31:24]
+     - 36
+     - constant, memory bits above the word
+     - removed, the macro pins are tied low
+   * - u_correct.header_first[0], header_second[31]
+     - 2
+     - constant, zero header bits
+     - removed
+   * - u_correct.u_log2.base_3[8], u_fft.state[2]
+     - 2
+     - constant, unused top bits
+     - removed
+   * - u_correct.along_cell, along_fraction, athwart_cell, athwart_fraction
+     - 18
+     - equal to header_second bits
+     - removed, wired from the stored angles
+   * - upper halves of u_correct.refgain_wdata, along_wdata, athwart_wdata
+     - 96
+     - equal to the lower halves
+     - removed
+   * - u_correct.refgain_wmask, along_wmask, athwart_wmask
+     - 186
+     - equal to one bit for each half
+     - removed, two mask bits stay for each table
+   * - bit 1 of u_correct.high_high_i/q, low_low_i/q, square_i/q
+     - 6
+     - constant, bit 1 of a square
+     - kept, part of the word lengths
+   * - u_mf.length[8:7], lowest[8]
+     - 3
+     - constant at N_MAC = 1
+     - kept, used at N_MAC = 2 and 3
+   * - u_fft.window_first[6], window_last[6]
+     - 2
+     - constant, the peak detector's bounds stay below 64
+     - kept, the spectrum unit takes 7-bit bounds
+   * - u_peak.candidate[0]
+     - 1
+     - constant
+     - kept, read by the slot scan
+   * - data, mask, write and address bits shared by the three table interfaces
+     - 74
+     - equal across the tables
+     - kept, one interface register set beside each macro
+   * - sign bits of along_comp, athwart_comp, the four blend terms and the FFT low products, and the sum and difference LSBs of the butterfly outputs
+     - 16
+     - equal to a neighbor bit
+     - kept, part of the word lengths
+   * - u_fft.unload_valid
+     - 2
+     - equal to u_correct.pipe_valid stages
+     - kept, each unit times its own reads
+   * - total
+     - 444
+     -
+     - 340 removed
+
+A synthesis of the RTL with these registers removed (commit 0bbd460) gives
+54,742 cells and 8,944 registers. Its layout estimate meets the clock with
+0.27 ns to spare, against 0.19 ns before.
+
+Tie cells
+~~~~~~~~~
+
+Synthesis drives every constant pin of the core from one tie-high and one
+tie-low net, and gives each of the eight scan outputs a tie cell of its own
+until the chains are stitched. Its netlist holds 10 tie cells. The floorplan
+step then gives every tied pin a cell of its own, which adds 6,349. Every flop
+of the kit has a reset pin, so the registers without a reset account for most
+of them. The clock gates' test enables are driven by scan_en and need none.
+The pins below are those of the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tied pin
+     - value
+     - pins
+   * - reset pin of a register without a reset
+     - 1
+     - 5,047
+   * - SRAM BIST port, held off (enable, clock, selects, address, data, masks)
+     - 0
+     - 1,030
+   * - SRAM bit masks of the memories that write whole words
+     - 1
+     - 256
+   * - SRAM delay select
+     - 1
+     - 10
+   * - register data input (first stage of the two reset synchronizers)
+     - 1
+     - 2
+   * - register data input (bits that are constant by construction)
+     - 0
+     - 6
+   * - scan outputs until the chains are stitched
+     - 0
+     - 8
+   * - total
+     -
+     - 6,359
+
+The scan stitch removes the eight tie cells on the scan outputs. The repair
+after global placement then merges the tie cells of register pins that stand
+close, up to the fan-out limit of 8, and leaves each SRAM pin its own. A
+placement of the first synthesis's netlist keeps 2,084 tie cells this way,
+1,296 of them on SRAM pins and 788 on the 5,055 register pins. Skipping the
+floorplan's tie repair does not help, because global placement then buffers
+the two constant nets of 5,315 and 1,036 pins with inverter trees.
+
+The tie-sharing step after global placement takes every tied pin off its tie
+cell, groups the pins of each value by location, at most 8 to a group and
+within 120 um, and gives each group one tie cell at its centre. The new cells
+and nets are set dont_touch, because the repair would otherwise give each SRAM
+pin its own tie cell again. On the same placed design it leaves 940 tie cells,
+and detailed placement makes every cell legal. The repair still reports about
+215 of the shared constant nets as holding too many pins or too much wire, and
+leaves them so. No crosstalk analysis has been run on these nets, so whether a
+shared constant net into an SRAM pin is safe from its neighbors is not
+checked. On a layout of the changed RTL with this step, the sign-off's fanout
+items find no tie net above 8 loads, and its rtl, structure, crossings and
+slack checks pass. The one electrical failure of that run is a clock buffer
+with 9 loads, which the tie cells do not touch. The flow does not run the
+step yet.
+
+Planned size
+~~~~~~~~~~~~
+
+Plan on about 54,700 cells from synthesis at N_MAC = 1, which is 1.7 times
+the specification's estimate. Placement adds about 7,400 cells to the
+synthesized count with the flow's own tie cells and about 5,900 with shared
+tie cells. The outline is not changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - standard cells
+     - tie cells
+     - run
+   * - specification's estimate
+     - about 32,000
+     -
+     -
+   * - synthesized at RTL freeze
+     - 55,829
+     - 10
+     - first synthesis, commit 405904d
+   * - synthesized, 340 registers removed
+     - 54,742
+     - 10
+     - synthesis of commit 0bbd460
+   * - placed, at RTL freeze
+     - 63,207
+     - 2,084
+     - placement of the first synthesis's netlist, seed 7
+   * - the same placement with shared tie cells
+     - 62,063
+     - 940
+     - tie-sharing step and detailed placement on a copy
+   * - placed, registers removed and tie cells shared
+     - 60,630
+     - 933
+     - layout of commit 0bbd460 with the tie-sharing step, seed 7, 4 threads
+
 Floorplan
 ---------
 
