@@ -18,6 +18,11 @@ VIEWS_LIBS_typ := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 VIEWS_LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
 
+# Constraints of the routed layout
+# The post-route repair leaves them as 6_1_fill.sdc, the flow's final step as
+# 6_final.sdc. Both are the same file in a full flow run.
+VIEWS_RESULTS_SDC = $(firstword $(wildcard $(VIEWS_RESULTS)/6_final.sdc $(VIEWS_RESULTS)/6_1_fill.sdc))
+
 # The flow's abstract step in a results folder of its own
 VIEWS_FLOW_DIRS := RESULTS_DIR=$(abspath $(VIEWS_WORK))/results LOG_DIR=$(abspath $(VIEWS_WORK))/logs \
   REPORTS_DIR=$(abspath $(VIEWS_WORK))/reports OBJECTS_DIR=$(abspath $(VIEWS_WORK))/objects
@@ -28,15 +33,16 @@ VIEWS_FLOW_DIRS := RESULTS_DIR=$(abspath $(VIEWS_WORK))/results LOG_DIR=$(abspat
 # VIEWS_RESULTS names the layout's results folder, which is only read.
 views-write:
 	@echo "make: hand-off views of $(VIEWS_RESULTS) into $(VIEWS_DIR)"
-	@for file in 6_final.odb 6_final.gds 6_final.spef 6_final.sdc; do \
+	@for file in 6_final.odb 6_final.gds 6_final.spef; do \
 	  test -f $(VIEWS_RESULTS)/$$file || { echo "make: no $$file in $(VIEWS_RESULTS)"; exit 1; }; \
 	done
+	@test -n "$(VIEWS_RESULTS_SDC)" || { echo "make: no 6_final.sdc or 6_1_fill.sdc in $(VIEWS_RESULTS)"; exit 1; }
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_WORK)/results
 	ln -s $(abspath $(VIEWS_RESULTS))/6_final.odb $(VIEWS_WORK)/results/6_views.odb
 	ln -s $(abspath $(VIEWS_RESULTS))/6_final.spef $(VIEWS_WORK)/results/6_views.spef
 	@echo "make: constraints of the models without port drivers, which would be counted into every arc"
-	grep -v '^set_driving_cell' $(VIEWS_RESULTS)/6_final.sdc > $(VIEWS_WORK)/results/6_views.sdc
+	grep -v '^set_driving_cell' $(VIEWS_RESULTS_SDC) > $(VIEWS_WORK)/results/6_views.sdc
 	@echo "make: timing models, one corner a session"
 	$(call run_layout,route,do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=slow $(VIEWS_FLOW_DIRS))
 	cp $(VIEWS_WORK)/logs/generate_abstract.log $(VIEWS_WORK)/model_slow.log
