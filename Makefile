@@ -223,7 +223,7 @@ $(ECO_RESULTS)/6_final.gds: $(STAMPS)/gds.sha
 # Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC
 # scripts/views.mk writes them from the signed layout into $(VIEWS_DIR).
 views: $(ECO_RESULTS)/6_final.gds
-	$(MAKE) --no-print-directory views-write
+	$(MAKE) --no-print-directory views-write VIEWS_RESULTS=$(ECO_RESULTS)
 
 # Whole sign-off
 # The sign-off command, then the project's own checks of what it doesn't
