@@ -54,6 +54,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 160
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# Timing repair keeps the buffer trees that placement built
+# On the third layout, repair after the tree removed 2,118 placement buffers
+# and rebuilt the reset distribution, so recovery endpoints ended 1.4 to
+# 3.7 ns worse than placement had timed them.
+export SKIP_BUFFER_REMOVAL = 1
 export POST_CTS_TCL = $(TSE_FLOW)/settings/post_cts.tcl
 
 # Routing
