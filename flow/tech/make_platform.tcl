@@ -147,7 +147,7 @@ file mkdir $work
 # Link the kit's files
 foreach path [glob -directory $kit *] {
   set name [file tail $path]
-  if {$name in {config.mk setRC.tcl make_tracks.tcl fastroute.tcl tapcell.tcl lef lib gds cdl verilog}} {
+  if {$name in {config.mk setRC.tcl make_tracks.tcl fastroute.tcl tapcell.tcl fill.json lef lib gds cdl verilog}} {
     continue
   }
   file link -symbolic [file join $work $name] $path
@@ -196,6 +196,21 @@ foreach row $rc_rows {
   }
 }
 close $handle
+
+# Write the metal fill rules without the chip's layers
+set fill_rules [file join $kit fill.json]
+foreach layer $fill_removed_layers {
+  if {[catch {exec grep -q "\"$layer\"" $fill_rules}]} {
+    fail "the kit's fill rules have no layer $layer to leave out"
+  }
+}
+exec python3 -c {
+import json, sys
+rules = json.load(open(sys.argv[1]))
+for layer in sys.argv[3:]:
+    del rules["layers"][layer]
+json.dump(rules, open(sys.argv[2], "w"), indent=2)
+} $fill_rules [file join $work fill.json] {*}$fill_removed_layers
 
 # Write the routing tracks
 set handle [open [file join $kit make_tracks.tcl]]

@@ -28,6 +28,11 @@ set clock_inverters {sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 # Decap cells break rule M1.b, so only the plain fillers of the kit stay.
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
 
+# Metal fill layers left out
+# TopMetal2 belongs to the chip, so the block draws nothing on it, fill
+# included.
+set fill_removed_layers {TopMetal2}
+
 # Taps
 # The kit's cells carry their own well ties, so no tap cell is placed.
 set tap_cells {}
