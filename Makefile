@@ -115,7 +115,7 @@ $(PNR_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
 	$(call run_layout,place,do-1_synth do-floorplan)
 
 # Placement through detailed placement, with the chains stitched
-STAMP_FILES_place = $(STAMPS)/floorplan.sha flow/scripts/scan_stitch.tcl
+STAMP_FILES_place = $(STAMPS)/floorplan.sha flow/scripts/scan_stitch.tcl flow/scripts/tie_share.tcl
 
 place: $(PNR_RESULTS)/3_place.odb
 

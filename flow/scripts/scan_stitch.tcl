@@ -322,3 +322,6 @@ foreach name [lsort [array names port]] {
   }
 }
 puts "scan: [array size port] scan ports buffered"
+
+# Share the tie cells
+source [file join [file dirname [info script]] tie_share.tcl]
