@@ -1,0 +1,401 @@
+Physical design flow
+====================
+
+``tse`` is laid out as one flat block on IHP SG13G2, from the synthesized
+netlist to a signed GDS and the hand-off views. The project Makefile runs
+OpenROAD-flow-scripts (``$FLOW_HOME``, /opt/orfs/flow) one stage at a time,
+on a copy of the kit platform that the technology set-up writes. The block
+settings, layout scripts and constraints are kept in ``flow/``, and the tool
+commands in ``tools/``. tools/README.rst says which tool runs each step.
+Later blocks on SG13G2 take this flow over, and the section A new block lists
+what they change.
+
+Running the flow
+----------------
+
+From a clean checkout, ``make signoff`` builds every stage in the table
+below, runs the sign-off command on the repaired layout and then the
+project's own checks. Every stage also has a target of its own, which builds
+the stages before it when needed. ``.ci/run`` goes through placement, the
+early sign-off, the floorplan check and the equivalence proof. In the table,
+``base/`` and ``eco/`` stand for ``build/pnr/results/ihp-sg13g2/tse/base`` and
+``.../tse/eco``.
+
+===============  ========================================  ========================  ====================================
+target           scripts and hooks                         reads                     writes
+===============  ========================================  ========================  ====================================
+``platform``     ``make_platform.tcl``, ``settings.tcl``   the kit, PDK SRAM views   ``build/platform/ihp-sg13g2``
+``synth``        ``tools/synth.tcl``                       RTL, constraints          ``build/synth/netlist.v``
+``floorplan``    ``floorplan.tcl``, ``scan_swap.tcl``,     netlist                   ``base/2_floorplan.odb``
+                 ``pdn.tcl``
+``place``        ``scan_stitch.tcl``, ``tie_share.tcl``    floorplan                 ``base/3_place.odb``
+``early``        sign-off command (``--early``)            ``base/3_place.def``      sign-off report
+``equivalence``  the equivalence job in ``tools/``         ``base/3_place.v``        ``build/equivalence``
+``cts``          ``pre_cts.tcl``, ``post_cts.tcl``,        placement                 ``base/4_cts.odb``
+                 ``sram_clock.tcl``
+``route``        ``pre_global_route.tcl``                  clock tree                ``base/5_route.odb``
+``final``        fill and final report of the flow         routing                   ``base/6_final.*``, with a SPEF
+``eco``          ``eco.tcl``                               sign-off extraction       ``eco/6_final.*``, ``build/eco``
+``gds``          GDS merge of the flow                     ``eco/6_final.def``       ``eco/6_final.gds``
+``views``        ``views.mk``, ``views_*.tcl``             ``eco/``                  ``build/views``
+``signoff``      ``tse.toml``, ``checks.mk``, ``sim.mk``   ``eco/``                  ``build/signoff``, ``build/correlation``
+===============  ========================================  ========================  ====================================
+
+The stage margins of ``flow/tech/margins.tsv`` reach each call of the flow as
+``SETUP_SLACK_MARGIN`` and ``HOLD_SLACK_MARGIN``. The floorplan and placement
+use the ``place`` row, the clock tree the ``cts`` row, routing the ``grt`` row,
+and the final report and the post-route repair the ``route`` row.
+
+Technology set-up
+-----------------
+
+``make platform`` writes ``build/platform/ihp-sg13g2``, which every later
+stage reads as ``PLATFORM_DIR`` in place of the kit. It links the files of
+the kit, adds the 512x32 SRAM views that only the PDK ships, and writes its
+own ``config.mk``, ``setRC.tcl``, ``make_tracks.tcl``, ``fastroute.tcl``,
+``tapcell.tcl`` and ``fill.json`` from the files in ``flow/tech``.
+
+Cell lists
+~~~~~~~~~~
+
+``flow/tech/settings.tcl`` holds the lists, which only narrow the choice of
+the kit.
+
+========================  ===========================================  =========================================
+list                      cells                                        reason
+========================  ===========================================  =========================================
+don't use (extra)         latches ``sg13g2_dlh*``, ``sg13g2_dll*``,    the design has no latch and no internal
+                          three-state ``sg13g2_ebufn_*``,              three-state bus, so none may appear
+                          ``sg13g2_einvn_*``
+hold only                 ``sg13g2_dlygate4sd1_1`` to ``sd3_1``        barred except during hold repair
+clock buffers, inverters  ``sg13g2_buf_4``, ``_8``, ``_16``,           the kit has no clock cells, and the weak
+                          ``sg13g2_inv_4``, ``_8``, ``_16``            sizes give slow edges at a fanout of 8
+fill                      ``sg13g2_fill_1``, ``sg13g2_fill_2``         decap cells break rule M1.b
+taps                      none                                         the cells carry their own well ties
+scan twins                ``sg13g2_sdfbbp_1``, ``sdfrbp_1``,           barred in synthesis, put in only by the
+                          ``sdfrbp_2``, ``sdfrbpq_1``, ``sdfrbpq_2``   scan swap
+========================  ===========================================  =========================================
+
+The don't-use list of the kit is read from its ``config.mk`` and kept. It
+holds the clock gate ``sg13g2_slgcp_1``, so the clock gates exist only
+because the RTL instantiates them and synthesis holds them. The tie cells are
+``sg13g2_tiehi`` and ``sg13g2_tielo``, as the kit names them.
+
+Routing
+~~~~~~~
+
+Signals route on Metal1 to Metal5. TopMetal1 carries the power grid and
+TopMetal2 is left to the chip. Tracks on Metal1 to Metal5 are one cell site
+(0.48 um) apart across and a ninth of a row (0.42 um) along the rows, and
+TopMetal1 and TopMetal2 keep the tracks of the kit. Global routing holds back
+part of the capacity of each layer for the detailed router:
+
+==========  ==========  ===================================
+layer       held back   reason
+==========  ==========  ===================================
+Metal1      0.80        holds the rails and the cell pins
+Metal2      0.65        carries most pin access
+Metal3      0.50        carries most pin access
+Metal4      0.15
+Metal5      0.15
+==========  ==========  ===================================
+
+The metal fill rules are those of the kit without TopMetal2
+(``fill_removed_layers``). The rules of the kit drew 35,400 TopMetal2 shapes
+into the block, so its abstract had to block that layer of the chip.
+
+Layer RC
+~~~~~~~~
+
+Before routing, parasitics are estimated from ``flow/tech/layer_rc.tsv``. It
+is fitted to the OpenRCX extraction of the sign-off command, which uses the
+single nominal model of the kit for every corner, so the SPEF of the slow
+corner stands for all. Three files make up the record:
+
+- ``scripts/rc_correlation.py`` (``make rc-correlation``) fits the R and C per
+  micron of each layer and the R of each via cut over every routed signal
+  net, and writes the per-layer summary ``build/correlation/rc_summary.tsv``.
+- ``flow/tech/rc_extraction.tsv`` is that summary for the sign-off extraction
+  of the fourth layout (63,371 signal nets).
+- ``flow/tech/fit_layer_rc.py`` writes ``layer_rc.tsv`` from it. The vias
+  above the signal layers keep the resistance per cut of the technology LEF.
+  The single signal and clock wire RC of the placement estimate is the mix
+  of the layers weighted by routed length, without vias, because that
+  estimate has none.
+
+The fit weights the residual of each net by its own total. A plain fit of the
+totals follows the few longest nets. Its Metal1 capacitance read 0.113 fF/um
+on the third layout and 0.138 on the fourth, so the fourth layout missed on
+Metal1 by 18% with a table from the third. With the weighting, R and C of
+every layer agreed within 1.2% between the two. No layout has yet been routed
+with the table fitted from the fourth.
+
+Stage margins
+~~~~~~~~~~~~~
+
+=====  ========  ========  ========================================================
+stage  setup     hold      set by
+=====  ========  ========  ========================================================
+place  -0.15 ns  0.00 ns   the median of routed minus placed setup slack over the
+                           1,000 worst endpoints of the third layout, with the SRAM
+                           clock plan, was +0.15 ns
+cts    0.20 ns   0.10 ns   not measured, set because the tree arrivals come from
+                           placement wires and hold keeps 0.1 ns for extraction
+                           and the minimum RC of the fast corner
+grt    0.00 ns   0.10 ns   not measured, set because global-route estimates read
+                           pessimistic against extraction
+route  0.00 ns   0.10 ns   the fourth layout had +0.087 ns of hold at fast on the
+                           sign-off extraction, and 0.1 ns is kept for flat
+                           timing at the chip
+=====  ========  ========  ========================================================
+
+``make margin-correlation`` checks only the ``place`` row.
+
+Checks of the set-up
+~~~~~~~~~~~~~~~~~~~~
+
+``make_platform.tcl`` stops with an error on a bad entry. It checks these:
+
+- ``FLOW_HOME`` and ``PDK_ROOT`` are set, the kit and every file of the
+  added 512x32 SRAM exist, the slow Liberty of the kit holds at least 50
+  cells and its ``config.mk`` has ``DONT_USE_CELLS`` and ``FILL_CELLS``.
+- Every listed cell is a cell of the kit, every fill cell is one of the fill
+  cells of the kit, no clock cell is barred and no tap cell is listed.
+- ``layer_rc.tsv`` has a row for each layer and via of the RC set-up of the
+  kit and for ``signal`` and ``clock``, and no other row.
+- Every resistance and wire capacitance is positive, and each via is within
+  10% of the resistance per cut in the technology LEF.
+- Every layer left out of the fill is in the fill rules of the kit.
+
+The via check was seen to fail on a Via2 of 26 ohm against the 20 ohm a cut
+of the technology LEF.
+
+Stages
+------
+
+Synthesis
+~~~~~~~~~
+
+``make synth`` runs ``tools/synth.tcl`` at the slow corner, with the
+platform's don't-use list and the scan flops barred. Registers keep their
+RTL names and polarity, so that the layout and sign-off can pair them with
+the RTL, and the instantiated clock gates are held. It writes ``netlist.v``,
+the inner stages that guide the equivalence proof and ``summary.txt`` into
+``build/synth``, or into ``build/synth_nmac3`` for ``make synth N_MAC=3``.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan step of the flow runs three hooks from ``flow/scripts``.
+
+``floorplan.tcl`` (``FOOTPRINT_TCL``) takes the die and core from
+``DIE_AREA`` and ``CORE_AREA`` in ``flow/config.mk``. The outline was frozen
+at RTL freeze (the specification, section Outline), so the script only
+reports the utilization that the netlist gives on it, counted after buffer
+removal, tie cells and the scan swap. It then places the two macro rows with
+their pins toward the logic band (section Macro rows), falls back to the
+narrow-core arrangement if a row does not fit, cuts the rows, sets a 20 um
+keep-out around each macro and places the pins by group (section Pins and
+layers). After the script the flow splits the tie fan-out and removes the
+synthesis buffers.
+
+Note that the kit takes ``FOOTPRINT_TCL`` as the sign of a pad ring. It would
+add its IO cells, so ``flow/config.mk`` sets ``LOAD_ADDITIONAL_FILES`` to 0.
+The flow also skips its own pin placement, which the script does instead.
+
+``scan_swap.tcl`` (``POST_FLOORPLAN_TCL``) replaces every flop with its scan
+twin under the same name and ties its enable to ``scan_en``. The twin is
+found by name in ``scan_cells.tcl``. The rows set-up of the platform then
+places no tap cells, and ``pdn.tcl`` (``PDN_TCL``) builds the grid described
+in the specification, section Power grid.
+
+Placement
+~~~~~~~~~
+
+The flow buffers the ports and places timing- and routability-driven. Then
+``scan_stitch.tcl`` (``POST_GLOBAL_PLACE_TCL``) does three things:
+
+- It stitches the chains by location, chains 0 to 6 on ``clk`` and chain 7 on
+  ``pclk``, each as the shortest snake of 2 to 16 lanes from its pins on the
+  west edge. Falling-edge flops go first, and no chain ends on the first
+  stage of a synchronizer.
+- It buffers each scan port with an ``sg13g2_buf_2`` beside its pin, because
+  the ports were still constant or unread when the flow buffered its ports.
+  On the third layout five chain ends met their ports directly.
+- It sources ``tie_share.tcl``, which gives each group of at most 8 tied pins
+  within 120 um one tie cell at its centre, held ``dont_touch`` so that the
+  repair and detailed placement that follow keep the groups. On a copy of
+  the placement of the first synthesis netlist it left 940 tie cells where
+  the flow had left 2,084.
+
+Clock tree and repair
+~~~~~~~~~~~~~~~~~~~~~
+
+``tools/hooks/pre_cts.tcl`` sets the options of the tree builder: clusters
+of 8 sinks, a buffer at least every 160 um, the clock buffers of the
+platform and a skew bound of 0.3 ns, because port registers must stay within
+500 ps of the mean arrival. The repair that the flow would run after the tree
+is skipped (``SKIP_CTS_REPAIR_TIMING``), and ``flow/settings/post_cts.tcl``
+does it in this order:
+
+1. Read the constraints again with the tree built, so that clocks are
+   propagated and the planned SRAM latency is removed.
+2. Clock the SRAMs early with ``sram_clock.tcl``. Each SRAM clock pin gets a
+   buffer of its own on the tree net that reaches it 0.9 ns
+   (``sram_clock_advance`` in the constraints) before its old leaf, which
+   meets the SRAM input hold of up to 0.93 ns without delay cells. Before
+   the tree, the constraints time this as a latency of -0.9 ns on the SRAM
+   clock pins. On the third layout the SRAM clocks arrived 0.93 to 1.05 ns
+   ahead of their old leaves.
+3. Repair setup, then hold with the delay cells freed, and legalize.
+
+``SKIP_BUFFER_REMOVAL`` keeps the buffer trees that placement built. On the
+third layout, repair after the tree removed 2,118 of them and rebuilt the
+reset distribution, and recovery endpoints ended 1.4 to 3.7 ns worse than
+placement had timed them.
+
+Routing and final report
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make route`` runs global routing with repair on its estimates, then
+detailed routing and the fillers. ``flow/settings/pre_global_route.tcl``
+applies the layer adjustments again, since only the floorplan step reads
+``fastroute.tcl`` of the platform. ``make final`` adds metal fill from the
+platform ``fill.json`` and runs the final report of the flow, which writes
+``6_final.def``, ``6_final.v`` and an OpenRCX extraction ``6_final.spef``.
+
+Post-route repair
+~~~~~~~~~~~~~~~~~
+
+``make eco`` has the sign-off command extract ``base/`` (``--only
+parasitics``) into ``build/eco/extraction``. ``eco.tcl`` reads that extraction
+at the slow and fast corners and writes the slack to ``build/eco/eco.rpt``.
+If no endpoint is below the ``route`` margins, the layout is kept as it is.
+Otherwise it takes out fill and fillers, repairs hold (delay cells freed) and
+any setup miss, legalizes only the new and resized cells, routes their nets
+again and puts fillers and fill back. Its closing slack uses global-route
+estimates for the changed nets, so the sign-off run judges the result. The
+final report of the flow then writes ``eco/6_final.*`` as the variant ``eco``.
+
+GDS, views and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make gds`` streams ``eco/6_final.def`` out with the cell and SRAM GDS
+through the flow. ``make views`` writes into ``build/views`` the GDS, the LEF
+abstract, one Liberty model per corner, the netlist without fillers, the
+SPEF and the integration constraints, and ``make views-lef-check``,
+``views-sdc-check`` and ``views-check`` check them. Note that the SPEF and
+the timing models come from the extraction of the flow, which differs from
+the sign-off extraction in the capacitance of single layers
+(``VIEWS_SIGNOFF_RC`` shows how far).
+
+``make signoff`` runs ``signoff run signoff/tse.toml`` on ``eco/6_final``
+(``-D variant=base`` reads the unrepaired layout). It then runs every own
+check, even after a failure, and fails if any of them failed. The own checks
+are ``fourstate``, ``scan-shift``, ``bench-nmac``, ``utilization``,
+``rc-correlation`` and ``margin-correlation``, from ``tools/sim.mk`` and
+``scripts/checks.mk``. ``make early`` runs the sign-off command on the placed
+design.
+
+Which files are the block's
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========================  ===================================================================
+owner                      files
+=========================  ===================================================================
+the block                  ``flow/config.mk``, ``flow/constraints/tse.sdc``,
+                           ``flow/scripts/floorplan.tcl``, ``pdn.tcl``, ``scan_stitch.tcl``,
+                           ``views_sdc.tcl``, ``flow/tech/margins.tsv``, ``rc_extraction.tsv``,
+                           ``layer_rc.tsv``, ``signoff/tse.toml``
+the SG13G2 set-up          ``flow/tech/make_platform.tcl``, ``settings.tcl``, ``fit_layer_rc.py``,
+                           ``flow/scripts/scan_swap.tcl``, ``scan_cells.tcl``, ``tie_share.tcl``,
+                           ``sram_clock.tcl``, ``eco.tcl``, ``flow/settings/*.tcl``,
+                           ``tools/synth.tcl``, ``tools/hooks/pre_cts.tcl``
+the kit and the flow       cells, SRAMs, LEF, lists and rules of the kit, steps of the flow
+=========================  ===================================================================
+
+A new block
+-----------
+
+Copy the files of the block row above under the new name, then change the
+values below. The name ``tse`` also appears in the paths of the Makefile, in
+``tools/tools.mk`` (``SYNTH_TOP``) and in the scripts of the own checks.
+Changes in ``tools/`` go in commits of their own.
+
+==================  ======================================  ============================================================
+value               file                                    change
+==================  ======================================  ============================================================
+SRAM macros         ``Makefile``, ``flow/config.mk``        ``SRAM_MACROS`` in both
+outline             ``flow/config.mk``                      ``DIE_AREA``, ``CORE_AREA``, frozen at RTL freeze
+macro rows          ``floorplan.tcl``                       ``north_row``, ``south_row``, gap, spacing, keep-out, fallback
+pin groups          ``floorplan.tcl``                       the port patterns and the stretch of each edge
+power grid          ``pdn.tcl``                             stripe pitch from the current of the block
+scan chains         ``scan_stitch.tcl``, ``floorplan.tcl``  ``chain_clocks``, ``first_stage_pattern``, scan pins
+constraints         ``flow/constraints/``                   clocks, port budgets, exceptions, ``layout`` mode, SRAM advance
+margins, layer RC   ``flow/tech/``                          start from the values of tse, then measure
+sign-off            ``signoff/``                            ports, macros, chains, crossings
+==================  ======================================  ============================================================
+
+Keep ``settings.tcl`` as it is, but check the extra don't-use list against the
+new design, since its reason comes from the design.
+
+Two sets of values must be measured again on the first routed layout of the
+new block, after a full ``make signoff`` run:
+
+1. Layer RC. Copy ``build/correlation/rc_summary.tsv`` to
+   ``flow/tech/rc_extraction.tsv``, name the layout and extraction in its
+   first line, run ``python3 flow/tech/fit_layer_rc.py`` and commit both
+   files. ``make rc-correlation`` then judges the next layout, within 10% on
+   each of Metal1 to Metal5.
+2. Stage margins. ``make margin-correlation`` prints the margin that centers
+   the median. Put it in the ``place`` row, with the layout named in the
+   reason. The target is 95% of the 1,000 worst endpoints within 0.4 ns.
+
+Redoing stages
+--------------
+
+The output of each stage depends on a content stamp,
+``build/stamps/STAGE.sha``, which hashes the inputs of the stage. A stamp is
+rewritten only when its hash changes, so a stage is redone when what it reads
+changes, not when a file is only touched. Each stamp holds the stamp of the
+stage before, so a change passes down the flow.
+
+=============  ==============================================================
+stamp          hashes
+=============  ==============================================================
+``platform``   ``flow/tech/*``, ``$FLOW_HOME``, ``$PDK_ROOT``
+``synth``      RTL, constraints, ``tools/synth.tcl``, platform stamp, ``N_MAC``
+``floorplan``  netlist, constraints, ``flow/config.mk``, ``floorplan.tcl``, ``scan_swap.tcl``,
+               ``scan_cells.tcl``, ``pdn.tcl``, ``tools/tools.mk``, platform stamp, ``place`` margins
+``place``      floorplan stamp, ``scan_stitch.tcl``, ``tie_share.tcl``
+``cts``        place stamp, ``post_cts.tcl``, ``sram_clock.tcl``,
+               ``tools/hooks/pre_cts.tcl``, ``cts`` margins
+``route``      cts stamp, ``pre_global_route.tcl``, ``grt`` margins
+``final``      route stamp
+``eco``        final stamp, ``eco.tcl``, ``route`` margins
+``gds``        eco stamp
+=============  ==============================================================
+
+A change in ``flow/tech/`` therefore redoes everything from synthesis on. The
+contents of the kit and of the tools are not hashed, so after either changes
+remove ``build/stamps`` to redo every stage. ``make views`` writes the views
+afresh on every call.
+
+To run one stage again with the same inputs, remove its stamp and call its
+target (``rm build/stamps/cts.sha``, then ``make cts``). The later stages see
+an unchanged stamp and are not redone. Remove their stamps as well to redo
+them. ``build/`` is a link to /var/cache/tse/build and is never committed.
+
+============================  ===================================================
+folder                        contents
+============================  ===================================================
+``platform/ihp-sg13g2``       the generated platform
+``synth``, ``synth_nmacN``    netlist, synthesis stages, summary, log
+``pnr``                       work folder of the flow, with ``results``, ``logs``
+                              and ``reports`` for ``base`` and ``eco``
+``eco``                       sign-off extraction, repair report and log
+``equivalence``, ``lint``     the equivalence job and lint
+``views``                     hand-off views, with their work in ``work``
+``signoff``                   sign-off reports and parasitics
+``correlation``               tables and logs of the own checks
+============================  ===================================================
