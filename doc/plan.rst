@@ -733,8 +733,9 @@ shared constant net into an SRAM pin is safe from its neighbors is not
 checked. On a layout of the changed RTL with this step, the sign-off's fanout
 items find no tie net above 8 loads, and its rtl, structure, crossings and
 slack checks pass. The one electrical failure of that run is a clock buffer
-with 9 loads, which the tie cells do not touch. The flow does not run the
-step yet.
+with 9 loads, which the tie cells do not touch. The flow runs the step after
+the chains are stitched, from the sixth layout on, where it left 938 of 6,356
+tie cells.
 
 Planned size
 ~~~~~~~~~~~~
@@ -796,7 +797,9 @@ The first synthesis gave 55,829 cells at N_MAC = 1, 59,686 at 2 and 63,776 at
 3. One lane comes nearest the planned 32,000 cells, so N_MAC is 1 and the
 replica holds up to 112 taps. With the synthesis buffers removed, tie cells
 added and the flops swapped to scan, A_cells is 1,035,863 um2, and the outline
-frozen at RTL freeze is:
+frozen at RTL freeze is as below. From then on the flow takes the die and core
+as fixed values, and the floorplan only reports the utilization that a netlist
+gives on them (51.95% on the third layout).
 
 .. list-table::
    :header-rows: 1
@@ -891,15 +894,27 @@ pin on the north or south edge can only reach the band through its row's gap.
    * - north
      - clk, rst_n, in_valid, in_ping, in_data
      - 132
-     - in the north row's gap, on Metal2 and Metal4
+     - in the north row's gap, on Metal2
    * - south
-     - ang_valid, ang_ping, ang_data, ang_ready, tgt_valid, tgt_last, tgt_data, tgt_ready
-     - 134
-     - in the south row's gap, on Metal2 and Metal4
+     - ang_valid, ang_ping, ang_data, ang_ready
+     - 67
+     - in the south row's gap, on Metal2
+   * - south
+     - tgt_valid, tgt_last, tgt_data, tgt_ready
+     - 67
+     - east of the south row (x from 2,993 to 3,851 um), on Metal2
    * - west
      - APB (87 pins) and scan (18 pins)
      - 105
-     - between the two rows, on Metal3 and Metal5
+     - between the two rows, on Metal3
+
+The pins follow the data flow along the long axis. Samples enter in the north
+gap beside the history macros, and the angle stream leaves through the south
+gap below them, where the matched filter and the angle unit are placed. The
+correction reads u_refgain and both beam tables, which stand at the east end of
+the rows, so the target stream leaves on the south edge east of the south row.
+The correction is then placed in the east part of the band, which the macro
+rows leave free, and a record no longer crosses the block on its way out.
 
 Signals are routed on Metal1 to Metal5, and Metal5 is the only signal layer over
 the macros. TopMetal1 carries the power grid. TopMetal2 is left to the chip.
@@ -1000,16 +1015,23 @@ both ends.
 Clock tree, gates and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-clk enters in the north gap, near the middle of the long axis. Its tree drives
-the registers and the ten SRAM clock pins together, so the read registers beside
-each macro see little skew to the macro's clock. The SRAM clock-to-output of
-about 6.8 ns (512 words) and 5.5 ns (64x64) at the slow corner leaves about
-1.3 ns to those registers.
+clk enters in the north gap, near the middle of the long axis. Its tree
+drives the registers, and the ten SRAM clock pins are clocked 0.9 ns ahead of
+them at the slow corner. After the tree is built, each SRAM clock pin gets a
+buffer of its own on the tree net that reaches it at least that much earlier
+than its old leaf. The SRAM inputs need up to 0.93 ns of hold at the slow
+corner (0.37 ns at the fast one), which the early clock covers without delay
+cells, and the clock-to-output of about 6.7 ns (512 words) gains the same
+0.9 ns toward the read registers. The inputs' setup loses it, which their
+paths of a few gates can spare. Before the tree the layout flow times the plan
+as a latency of -0.9 ns on the SRAM clock pins, so placement sees the SRAM
+paths as they will be. Sign-off times the built tree alone.
 
 Clock gates (tse_clock_gate) stop each unit while it is idle. They are built on
 sg13g2_slgcp_1 with the test enable on scan_en, so every gated register shifts
-in scan. Note that OpenROAD-flow-scripts lists sg13g2_slgcp_1 as don't-use for
-this kit by default, and the project's cell lists must keep it usable.
+in scan. The kit lists sg13g2_slgcp_1 as don't-use, which keeps the repair
+from choosing or resizing it. The gates are instantiated in the RTL, and
+synthesis and the layout keep instantiated cells.
 
 Scan flops are swapped in after the floorplan. Chains 0 to 6 hold clk registers
 and chain 7 holds pclk registers, so no chain crosses a domain and no lockup
@@ -1039,15 +1061,27 @@ result.
      - within 0.4 ns for 95% of the 1,000 worst endpoints
      - the margin correlation record in runs/
 
-RC. On a routed run, every signal net gives its routed length on each layer and
-its total R and C as extracted by OpenRCX. A least-squares fit over all nets
-gives the effective R and C per micron of each layer, and each must be within
-10% of the value set for the earlier stages. A layer that can't be fitted fails
-the check.
+RC. On a routed run, every signal net gives its routed length on each layer,
+its vias on each cut layer, and its total R and C as sign-off's OpenRCX
+extraction gives them. Sign-off extracts with the kit's one nominal model and
+writes that extraction for every corner, so the table matches that model. A
+least-squares fit over all nets gives the R and C per micron of each layer
+and the R of each via cut, each net's residual counted relative to its own
+total. Each layer must be within 10% of the value set for the earlier stages,
+and a layer that can't be fitted fails the check. The table is fitted on one
+routed layout and judged on a later one routed with it.
+
+A fit of the plain totals follows the few longest nets. Its Metal1
+capacitance read 0.113 fF/um on the third layout and 0.138 fF/um on the
+fourth, where the relative fit moved by under 1% on every layer.
+
+The single signal and clock wire R and C that the placement estimate uses are
+the layers' values weighted by the routed length on each layer. Vias are left
+out of them, because a via's resistance sits at a pin and not along a wire.
 
 Margins. On the same run, take the 1,000 endpoints with the worst setup slack
 after extraction (slow corner, func) and read each one's slack at the placement
 stage, with that stage's margin applied. At least
 950 of the 1,000 differences must be within 0.4 ns. The margin is set to the
-median difference on the first routed run and checked again on every routed
+median difference of the latest routed run and checked again on every routed
 run.
