@@ -313,8 +313,24 @@ and reads as 0. Register accesses take no wait state.
      - records sent, bits 15 to 0, wrapping
 
 The counters live in the core and are cleared by a core reset. The APB side
-reads a snapshot that the core refreshes continuously. A change is visible within
-16 ``pclk`` cycles.
+reads a snapshot that the core refreshes continuously. The core takes all six
+counters at the ``clk`` edge at which it sends the snapshot, with their counts
+as they stand at that edge. A record counts from the second ``clk`` edge after
+the one at which its last beat moves, and an overrun from the third after the
+one that samples its beat. The snapshot then holds still until the APB side has
+acknowledged it. The request passes a two-stage synchronizer and one more
+register, so the APB side loads all six counters at once at the fourth ``pclk``
+edge after the send. The acknowledge returns the same way, and the core sends
+the next snapshot at the fourth ``clk`` edge after it, so a round takes more
+than 3 ``pclk`` + 3 ``clk`` and at most 4 ``pclk`` + 4 ``clk`` cycles (5
+``pclk`` cycles at the nominal clocks).
+
+A counter read returns the loaded snapshot as it stands at the ``pclk`` edge
+that ends the setup phase. It was sent more than 4 ``pclk`` cycles and at most
+8 ``pclk`` + 4 ``clk`` cycles before that edge (over 80 and at most 195 ns at
+the nominal clocks), so a change is visible within 16 ``pclk`` cycles. All
+counters held on the APB side at one time come from one snapshot, the counts
+of one ``clk`` edge.
 
 Memory windows
 --------------
