@@ -123,10 +123,27 @@ dict for {name net} $touched {
   }
 }
 record "[dict size $touched] nets routed again"
+global_route -end_incremental
+
+# Repair antennas on the new routes
+# The diodes are legalized like the repair cells, then the rows are filled.
+repair_antennas
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
 filler_placement [platform_setting FILL_CELLS]
 global_connect
-global_route -end_incremental
 detailed_route -output_drc [file join [file dirname $::env(ECO_REPORT)] eco_drc.rpt] -verbose 0
+set antenna_nets [check_antennas]
+record "antenna check after routing: $antenna_nets nets in violation"
 density_fill -rules [file join $platform fill.json]
 global_connect
 
