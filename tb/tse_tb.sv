@@ -298,6 +298,7 @@ module tse_tb;
   int          apb_waits;
   longint      apb_release_pcycle = 0;
   int          apb_accesses = 0;
+  real         apb_setup_ns = 0.0;
   logic [31:0] shadow [int];
 
   function automatic bit is_register(input logic [15:0] address);
@@ -336,6 +337,7 @@ module tse_tb;
     paddr = address;
     pwdata = write ? data : 32'h0;
     @(posedge pclk);
+    apb_setup_ns = $realtime;
     #(pclk_skew);
 
     // Access phase
@@ -401,6 +403,12 @@ module tse_tb;
     #(pclk_skew);
   endtask
 
+  // Counter lags from the interface specification: a record counts from the
+  // second clk edge after the one at which its last beat moves, an overrun
+  // from the third after the one that samples its beat
+  localparam int RECORD_COUNT_LAG = 2;
+  localparam int OVERRUN_COUNT_LAG = 3;
+
   // Stream monitors
   int          ping_kinds [$];
   int          ang_ordinal = -1;
@@ -427,6 +435,7 @@ module tse_tb;
   int          records_received = 0;
   int          case_records = 0;
   longint      last_record_count = -1;
+  real         record_counted_ns [$];
   logic [63:0] record_buffer [0:17];
   int          record_beat = 0;
   bit          ang_stalled = 1'b0;
@@ -461,6 +470,7 @@ module tse_tb;
     records_received = 0;
     case_records = 0;
     last_record_count = -1;
+    record_counted_ns.delete();
     record_beat = 0;
     foreach (rec_seen[i])
       rec_seen[i] = 1'b0;
@@ -668,6 +678,9 @@ module tse_tb;
       end
       if (tgt_valid === 1'b1 && tgt_ready === 1'b1) begin
         last_activity = cycle;
+        // The beat moves at the next clk edge, and the record counts from the second edge after that
+        if (tgt_last === 1'b1)
+          record_counted_ns.push_back(last_clk_ns + clk_period + real'(RECORD_COUNT_LAG) * clk_period);
         target_beat(tgt_last, tgt_data);
       end
     end
@@ -1172,6 +1185,92 @@ module tse_tb;
     check_counters(0, sat_expected, 0, -1, -1, records_received);
   endtask
 
+  // Age of the status snapshot, as the interface specification gives it: a
+  // counter read returns the counts of one clk edge more than 4 pclk cycles
+  // and at most 8 pclk + 4 clk cycles before the pclk edge that ends its
+  // setup phase. Given the times from which each event counts, the read must
+  // lie between the counts at the two ends of that window.
+  int snapshot_reads = 0;
+  int snapshot_straddles = 0;
+
+  task automatic check_snapshot_read(input string name, input logic [31:0] value, input real setup_ns,
+                                     input real counted_ns [$], input string what);
+    real newest;
+    real oldest;
+    int low;
+    int high;
+    newest = setup_ns - 4.0 * pclk_period;
+    oldest = setup_ns - 8.0 * pclk_period - 4.0 * clk_period;
+    low = 0;
+    high = 0;
+    foreach (counted_ns[i]) begin
+      if (counted_ns[i] <= oldest - 0.001)
+        low++;
+      if (counted_ns[i] < newest + 0.001)
+        high++;
+    end
+    snapshot_reads++;
+    if (low != high)
+      snapshot_straddles++;
+    if (value > 32'(high) || value < 32'(low))
+      fail($sformatf("%s: %s reads %0d with its setup phase ending at %0.2f ns; a snapshot from %0.2f to %0.2f ns holds %0d to %0d",
+                     what, name, value, setup_ns, oldest, newest, low, high));
+  endtask
+
+  // Overruns one at a time: a regular beat, which the idle matched filter
+  // takes at once, a second beat 20 cycles later that waits in the holding
+  // register, and a third that finds it full. OVERRUN_COUNT is read back to
+  // back from the second beat until 20 pclk cycles after the third, and every
+  // read is checked against the snapshot's age. The next regular beat comes
+  // two sample periods later, when the filter is idle again.
+  real overrun_counted_ns [$];
+
+  task automatic overrun_snapshots(input int events);
+    bit reading;
+    int reads;
+    int straddles;
+    reads = snapshot_reads;
+    straddles = snapshot_straddles;
+    overrun_counted_ns.delete();
+    for (int i = 0; i < events; i++) begin
+      longint regular;
+      send_quiet(i == 0);
+      regular = last_beat_edge;
+      reading = 1'b1;
+      fork
+        begin
+          wait_edge(regular + 20);
+          drive_beat(1'b0, '0);
+          wait_edge(regular + 24 + i % 5);
+          drive_beat(1'b0, '0);
+          overrun_counted_ns.push_back(last_clk_ns + real'(OVERRUN_COUNT_LAG) * clk_period);
+          quiet_sent += 2;
+          wait_pclk(20);
+          reading = 1'b0;
+        end
+        begin
+          wait_edge(regular + 20);
+          apb_access(1'b0, REG_OVERRUN, 32'h0, 1'b0);
+          forever begin
+            if (!apb_done || apb_error)
+              fail($sformatf("OVERRUN_COUNT read at overrun %0d: done %0b pslverr %0b", i + 1, apb_done, apb_error));
+            else
+              check_snapshot_read("OVERRUN_COUNT", apb_rdata, apb_setup_ns, overrun_counted_ns,
+                                  $sformatf("overrun %0d", i + 1));
+            if (!reading)
+              break;
+            apb_access(1'b0, REG_OVERRUN, 32'h0, 1'b1);
+          end
+        end
+      join
+      last_beat_edge = regular + PERIOD;
+    end
+    note($sformatf("overrun: %0d single overruns, %0d OVERRUN_COUNT reads checked against the snapshot age, %0d of them while a new count crossed",
+                   events, snapshot_reads - reads, snapshot_straddles - straddles));
+    if (snapshot_straddles - straddles < events)
+      fail($sformatf("only %0d OVERRUN_COUNT reads fell while a new count crossed", snapshot_straddles - straddles));
+  endtask
+
   // Input overrun in a quiet ping ahead of the case
   int burst_count = 4;
 
@@ -1184,6 +1283,7 @@ module tse_tb;
     quiet_gaps_allowed = 1'b1;
     run_program(0, beat_steps[0]);
     wait_config_idle();
+    overrun_snapshots(24);
 
     // Bursts of extra beats a few cycles after a regular one
     void'($value$plusargs("bursts=%d", burst_count));
@@ -1595,21 +1695,38 @@ module tse_tb;
 
   task automatic watch_record_count();
     int seen;
+    longint beat_pcycle;
     seen = records_received;
     while (record_watch) begin
       wait (records_received != seen || !record_watch);
       if (!record_watch)
         break;
       seen = records_received;
+      beat_pcycle = pcycle;
+
+      // Back-to-back reads while the new count crosses, setup phases ending at pclk edges 2, 4, ... 14
+      apb_access(1'b0, REG_RECORDS, 32'h0, 1'b0);
+      forever begin
+        if (!apb_done || apb_error)
+          fail($sformatf("RECORD_COUNT read after record %0d: done %0b pslverr %0b", seen, apb_done, apb_error));
+        else
+          check_snapshot_read("RECORD_COUNT", apb_rdata, apb_setup_ns, record_counted_ns, $sformatf("after record %0d", seen));
+        if (pcycle + 1 > beat_pcycle + 14)
+          break;
+        apb_access(1'b0, REG_RECORDS, 32'h0, 1'b1);
+      end
 
       // Take the setup phase at the 16th pclk edge after the beat
-      wait_pclk(15);
+      while (pcycle < beat_pcycle + 15)
+        wait_pclk(1);
       apb_access(1'b0, REG_RECORDS, 32'h0, 1'b1);
       if (!apb_done || apb_error || apb_rdata !== 32'(seen & 16'hFFFF))
         fail($sformatf("RECORD_COUNT 16 pclk cycles after record %0d: done %0b pslverr %0b data %0d",
                        seen, apb_done, apb_error, apb_rdata));
       else
         record_count_checks++;
+      check_snapshot_read("RECORD_COUNT", apb_rdata, apb_setup_ns, record_counted_ns,
+                          $sformatf("16 pclk cycles after record %0d", seen));
     end
   endtask
 
@@ -1656,6 +1773,10 @@ module tse_tb;
                    case_samples, case_records, rec_count, record_count_checks));
     if (record_count_checks < rec_count)
       fail($sformatf("RECORD_COUNT checked after only %0d of %0d records", record_count_checks, rec_count));
+    note($sformatf("queue: %0d RECORD_COUNT reads checked against the snapshot age, %0d of them while a new count crossed",
+                   snapshot_reads, snapshot_straddles));
+    if (snapshot_straddles < rec_count)
+      fail($sformatf("only %0d RECORD_COUNT reads fell while a new count crossed", snapshot_straddles));
   endtask
 
   // Ping beat k clk cycles after the completion of the configuration write at step + 1
