@@ -79,18 +79,26 @@ def run_timing(label, environment, log, threads):
 
 def read_table(path):
     table = {}
+    silent = set()
     for line in open(path):
         fields = line.rstrip("\n").split("\t")
         if len(fields) != 5:
             raise SystemExit(f"compare: unreadable line in {path}: {line!r}")
         port, clock, check, value, _ = fields
-        table[(port, clock, check)] = float(value)
+        if check == "none":
+            silent.add(port)
+        elif check in SIGN:
+            table[(port, clock, check)] = float(value)
+        else:
+            raise SystemExit(f"compare: unknown check in {path}: {line!r}")
     if not table:
         raise SystemExit(f"compare: {path} is empty")
-    return table
+    return table, silent
 
 
-def compare(corner, block, model, tolerance):
+def compare(corner, block, model, asynchronous, tolerance):
+    block, block_silent = block
+    model, model_silent = model
     rows = {}
     misses = []
     for key in sorted(set(block) | set(model)):
@@ -98,6 +106,9 @@ def compare(corner, block, model, tolerance):
         group = group_of(port)
         if group is None:
             misses.append(f"{port}: in no port group")
+            continue
+        if port in asynchronous:
+            misses.append(f"{port} {check} to {clock}: an asynchronous input with a clocked arc")
             continue
         if key not in model:
             misses.append(f"{port} {check} to {clock}: in the block, not in the model")
@@ -116,12 +127,25 @@ def compare(corner, block, model, tolerance):
             misses.append(f"{port} {check} to {clock}: model {model[key]:.4f} ns, block {block[key]:.4f} ns, "
                           f"{difference:+.1f} ps")
 
+    # Ports without any arc must be so in both
+    for port in sorted(block_silent ^ model_silent):
+        side = "block" if port in block_silent else "model"
+        misses.append(f"{port}: no arc in the {side} alone")
+    for port in sorted(asynchronous - (block_silent & model_silent)):
+        if not any(key[0] == port for key in set(block) | set(model)):
+            misses.append(f"{port}: an asynchronous input that neither timing lists")
+
     print(f"\ncompare: {corner} corner, model less block in ps (positive: model pessimistic)")
     print(f"{'group':26} {'check':14} {'clock':5} {'ports':>5} {'most optimistic':>28} {'most pessimistic':>28}")
     for (group, check, clock), row in sorted(rows.items(), key=lambda item: ([g for g, _ in GROUPS].index(item[0][0]), item[0][1:])):
         low = "%+7.1f %-20s" % row["low"]
         high = "%+7.1f %-20s" % row["high"]
         print(f"{group:26} {check:14} {clock:5} {row['ports']:5} {low:>28} {high:>28}")
+    silent = sorted(block_silent & model_silent)
+    found = [port for port in silent if port in asynchronous]
+    print(f"compare: asynchronous inputs with no clocked arc in the block or the model: {' '.join(found) or 'none'}")
+    others = [port for port in silent if port not in asynchronous]
+    print(f"compare: other ports with no arc in either: {' '.join(others) or 'none'}")
     return misses
 
 
@@ -129,22 +153,19 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", required=True, help="folder of the hand-off views")
     parser.add_argument("--models", help="folder of the Liberty models (default: the views)")
-    parser.add_argument("--sdc", required=True, help="SDC that the models were written from")
     parser.add_argument("--work", required=True, help="folder for the sessions' files")
-    parser.add_argument("--corner", nargs=2, action="append", required=True, metavar=("NAME", "LIBERTY"),
-                        help="corner name and its Liberty files, separated by spaces")
-    parser.add_argument("--block-spef", nargs=2, action="append", default=[], metavar=("NAME", "SPEF"),
-                        help="parasitics of the block at a corner, in place of the views' SPEF")
+    parser.add_argument("--corner", nargs=3, action="append", required=True, metavar=("NAME", "LIBERTY", "SDC"),
+                        help="corner name, its Liberty files separated by spaces, and the SDC of its model")
+    parser.add_argument("--asynchronous", nargs="+", default=[], metavar="PORT",
+                        help="inputs that must have no clocked arc in either timing")
     parser.add_argument("--tolerance", type=float, required=True, help="largest difference in ps")
     parser.add_argument("--threads", type=int, default=4)
     arguments = parser.parse_args()
 
     models = arguments.models or arguments.views
     netlist = os.path.join(arguments.views, "tse.v")
-    spef = os.path.join(arguments.views, "tse.spef")
-    for path in [netlist, spef, arguments.sdc]:
-        if not os.path.isfile(path):
-            raise SystemExit(f"compare: missing {path}")
+    if not os.path.isfile(netlist):
+        raise SystemExit(f"compare: missing {netlist}")
     os.makedirs(arguments.work, exist_ok=True)
 
     # Prepare the wrapper around the model
@@ -152,35 +173,31 @@ def main():
     # tables as a chip's timing would.
     wrapper = os.path.join(arguments.work, "views_top.v")
     write_wrapper(read_ports(netlist), wrapper)
-    model_sdc = os.path.join(arguments.work, "views_top.sdc")
-    write_model_sdc(arguments.sdc, model_sdc)
 
-    block_spefs = dict(arguments.block_spef)
     failed = []
-    for corner, libraries in arguments.corner:
-        block_spef = block_spefs.get(corner, spef)
-        if not os.path.isfile(block_spef):
-            raise SystemExit(f"compare: missing {block_spef}")
+    for corner, libraries, sdc in arguments.corner:
+        spef = os.path.join(arguments.views, f"tse_{corner}.spef")
         model_lib = os.path.join(models, f"tse_{corner}.lib")
-        if not os.path.isfile(model_lib):
-            raise SystemExit(f"compare: missing {model_lib}")
-        for path in libraries.split():
+        for path in [spef, model_lib, sdc] + libraries.split():
             if not os.path.isfile(path):
                 raise SystemExit(f"compare: missing {path}")
+        model_sdc = os.path.join(arguments.work, f"views_top_{corner}.sdc")
+        write_model_sdc(sdc, model_sdc)
 
         # Time the block and the model at this corner alone
         block_table = os.path.join(arguments.work, f"block_{corner}.tsv")
         model_table = os.path.join(arguments.work, f"model_{corner}.tsv")
-        run_timing(f"block at {corner} with {block_spef}", {
-            "VIEWS_LIBERTY": libraries, "VIEWS_NETLIST": netlist, "VIEWS_TOP": "tse", "VIEWS_SPEF": block_spef,
-            "VIEWS_SDC": arguments.sdc, "VIEWS_TABLE": block_table,
+        run_timing(f"block at {corner} with {spef}", {
+            "VIEWS_LIBERTY": libraries, "VIEWS_NETLIST": netlist, "VIEWS_TOP": "tse", "VIEWS_SPEF": spef,
+            "VIEWS_SDC": sdc, "VIEWS_TABLE": block_table,
         }, os.path.join(arguments.work, f"block_{corner}.log"), arguments.threads)
         run_timing(f"model {model_lib}", {
             "VIEWS_LIBERTY": model_lib, "VIEWS_NETLIST": wrapper, "VIEWS_TOP": "views_top", "VIEWS_SPEF": "",
             "VIEWS_SDC": model_sdc, "VIEWS_TABLE": model_table,
         }, os.path.join(arguments.work, f"model_{corner}.log"), arguments.threads)
 
-        misses = compare(corner, read_table(block_table), read_table(model_table), arguments.tolerance)
+        misses = compare(corner, read_table(block_table), read_table(model_table), set(arguments.asynchronous),
+                         arguments.tolerance)
         if misses:
             print(f"compare: {corner} corner, {len(misses)} arcs beyond {arguments.tolerance:g} ps or unmatched:")
             for miss in misses[:20]:

@@ -2,6 +2,7 @@
 
 VIEWS_RESULTS ?= $(PNR_RESULTS)
 VIEWS_WORK := $(VIEWS_DIR)/work
+VIEWS_EXTRACTION := $(VIEWS_DIR)/extraction
 VIEWS_THREADS ?= 4
 INTEGRATION_SDC := flow/constraints/tse_integration.sdc
 
@@ -18,14 +19,44 @@ VIEWS_LIBS_typ := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 VIEWS_LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
 
-# Constraints of the routed layout
-# The post-route repair leaves them as 6_1_fill.sdc, the flow's final step as
-# 6_final.sdc. Both are the same file in a full flow run.
-VIEWS_RESULTS_SDC = $(firstword $(wildcard $(VIEWS_RESULTS)/6_final.sdc $(VIEWS_RESULTS)/6_1_fill.sdc))
+# Sign-off's parasitics at each corner
+VIEWS_RC_slow := slow_1p08V_125C
+VIEWS_RC_typ := typ_1p20V_25C
+VIEWS_RC_fast := fast_1p32V_m40C
+
+# Layout that sign-off extracts
+# Sign-off reads the results folder of its variant, so a copy of the layout
+# elsewhere is named by its path from the results folders. The signed layout
+# is the default variant, eco.
+VIEWS_VARIANT = $(shell realpath -m --relative-to=$(PNR_DIR)/results/ihp-sg13g2/tse $(VIEWS_RESULTS))
+
+# Func mode, as sign-off times it
+# scan_en and scan_mode are held at 0 by the constraints' case analysis.
+VIEWS_FUNC := env -u SIGNOFF_MODE -u TSE_PLANNED_LATENCY TSE_MODE=func
 
 # The flow's abstract step in a results folder of its own
 VIEWS_FLOW_DIRS := RESULTS_DIR=$(abspath $(VIEWS_WORK))/results LOG_DIR=$(abspath $(VIEWS_WORK))/logs \
   REPORTS_DIR=$(abspath $(VIEWS_WORK))/reports OBJECTS_DIR=$(abspath $(VIEWS_WORK))/objects
+
+# Timer settings of the model sessions
+# The router's timer takes a gate's inputs that carry one signal as switching
+# together, sign-off's timer one by one. That moved the APB address hold arcs
+# by up to 37 ps at the slow corner. VIEWS_MODEL_HOOK names a Tcl file, sourced
+# before the layout is loaded, that sets the router's timer to sign-off's way.
+VIEWS_MODEL_HOOK ?=
+
+# Timing model of one corner: $(1) corner
+# The flow's step reads 6_views.odb with 6_views.sdc and 6_views.spef, and
+# the corner's own Liberty alone.
+define views_model
+	ln -sf $(abspath $(VIEWS_WORK))/model_$(1).sdc $(VIEWS_WORK)/results/6_views.sdc
+	ln -sf $(abspath $(VIEWS_DIR))/tse_$(1).spef $(VIEWS_WORK)/results/6_views.spef
+	$(call run_layout,route,do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=$(1) NUM_CORES=$(VIEWS_THREADS) \
+	  $(if $(VIEWS_MODEL_HOOK),PLATFORM_TCL=$(abspath $(VIEWS_MODEL_HOOK))) $(VIEWS_FLOW_DIRS))
+	cp $(VIEWS_WORK)/logs/generate_abstract.log $(VIEWS_WORK)/model_$(1).log
+	@! grep -E '^\[ERROR|^\[WARNING [A-Z]+-[0-9]+\].*not (found|connected)' $(VIEWS_WORK)/model_$(1).log || \
+	  { echo "make: the $(1) model was written with the errors or warnings above"; exit 1; }
+endef
 
 .PHONY: views-write views-lef-check views-sdc-check views-check
 
@@ -33,39 +64,47 @@ VIEWS_FLOW_DIRS := RESULTS_DIR=$(abspath $(VIEWS_WORK))/results LOG_DIR=$(abspat
 # VIEWS_RESULTS names the layout's results folder, which is only read.
 views-write:
 	@echo "make: hand-off views of $(VIEWS_RESULTS) into $(VIEWS_DIR)"
-	@for file in 6_final.odb 6_final.gds 6_final.spef; do \
+	@for file in 6_final.odb 6_final.def 6_final.gds; do \
 	  test -f $(VIEWS_RESULTS)/$$file || { echo "make: no $$file in $(VIEWS_RESULTS)"; exit 1; }; \
 	done
-	@test -n "$(VIEWS_RESULTS_SDC)" || { echo "make: no 6_final.sdc or 6_1_fill.sdc in $(VIEWS_RESULTS)"; exit 1; }
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_WORK)/results
 	ln -s $(abspath $(VIEWS_RESULTS))/6_final.odb $(VIEWS_WORK)/results/6_views.odb
-	ln -s $(abspath $(VIEWS_RESULTS))/6_final.spef $(VIEWS_WORK)/results/6_views.spef
-	@echo "make: constraints of the models without port drivers, which would be counted into every arc"
-	grep -v '^set_driving_cell' $(VIEWS_RESULTS_SDC) > $(VIEWS_WORK)/results/6_views.sdc
-	@echo "make: timing models, one corner a session"
-	$(call run_layout,route,do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=slow $(VIEWS_FLOW_DIRS))
-	cp $(VIEWS_WORK)/logs/generate_abstract.log $(VIEWS_WORK)/model_slow.log
-	$(call run_layout,route,do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=typ $(VIEWS_FLOW_DIRS))
-	cp $(VIEWS_WORK)/logs/generate_abstract.log $(VIEWS_WORK)/model_typ.log
-	$(call run_layout,route,do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=fast $(VIEWS_FLOW_DIRS))
-	cp $(VIEWS_WORK)/logs/generate_abstract.log $(VIEWS_WORK)/model_fast.log
-	cp $(addprefix $(VIEWS_WORK)/results/tse_,slow.lib typ.lib fast.lib) $(VIEWS_DIR)/
+	@echo "make: sign-off's extraction of $(VIEWS_RESULTS)"
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(VIEWS_VARIANT) --only parasitics --out $(VIEWS_EXTRACTION) | tee $(VIEWS_WORK)/extraction.log
+	@layout=$$(sha256sum $(VIEWS_RESULTS)/6_final.def | cut -d' ' -f1); \
+	  grep -q "\"$$layout\"" $(VIEWS_EXTRACTION)/report.json || \
+	  { echo "make: $(VIEWS_EXTRACTION) holds no extraction of $(VIEWS_RESULTS)/6_final.def"; exit 1; }
 	@echo "make: abstract and netlist"
 	env VIEWS_LEF=$(abspath $(VIEWS_DIR))/tse.lef VIEWS_NETLIST=$(abspath $(VIEWS_DIR))/tse.v VIEWS_THREADS=$(VIEWS_THREADS) \
 	  $(call run_layout_script,flow/scripts/views_abstract.tcl,$(VIEWS_RESULTS)/6_final.odb,) 2>&1 | tee $(VIEWS_WORK)/abstract.log
 	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)/tse.gds
-	cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS_DIR)/tse.spef
-	@echo "make: integration constraints from the clock arrivals"
+	$(foreach corner,slow typ fast,cp $(VIEWS_EXTRACTION)/parasitics/$(VIEWS_RC_$(corner)).spef $(VIEWS_DIR)/tse_$(corner).spef;)
+	@echo "make: func-mode constraints of the models, without port drivers, which would be counted into every arc"
+	grep -v '^set_driving_cell' $(SDC) > $(VIEWS_WORK)/tse_func.sdc
 	for corner in slow typ fast; do \
 	  case $$corner in slow) libs="$(VIEWS_LIBS_slow)";; typ) libs="$(VIEWS_LIBS_typ)";; fast) libs="$(VIEWS_LIBS_fast)";; esac; \
-	  env VIEWS_LIBERTY="$$libs" VIEWS_NETLIST=$(VIEWS_DIR)/tse.v VIEWS_SPEF=$(VIEWS_DIR)/tse.spef \
-	    VIEWS_SDC=$(VIEWS_WORK)/results/6_views.sdc VIEWS_TABLE=$(VIEWS_WORK)/latency_$$corner.tsv \
-	    sta -no_init -no_splash -threads $(VIEWS_THREADS) -exit flow/scripts/views_latency.tcl \
-	    > $(VIEWS_WORK)/latency_$$corner.log 2>&1 || { tail -20 $(VIEWS_WORK)/latency_$$corner.log; exit 1; }; \
-	  grep '^latency:' $(VIEWS_WORK)/latency_$$corner.log | sed "s/^/$$corner /"; \
+	  $(VIEWS_FUNC) VIEWS_LIBERTY="$$libs" VIEWS_NETLIST=$(VIEWS_DIR)/tse.v VIEWS_SPEF=$(VIEWS_DIR)/tse_$$corner.spef \
+	    VIEWS_SDC=$(VIEWS_WORK)/tse_func.sdc VIEWS_MODEL_SDC=$(VIEWS_WORK)/model_$$corner.sdc \
+	    VIEWS_TABLE=$(VIEWS_WORK)/constraints_$$corner.tsv \
+	    sta -no_init -no_splash -threads $(VIEWS_THREADS) -exit flow/scripts/views_constraints.tcl \
+	    > $(VIEWS_WORK)/constraints_$$corner.log 2>&1 || { tail -20 $(VIEWS_WORK)/constraints_$$corner.log; exit 1; }; \
+	  grep '^constraints:' $(VIEWS_WORK)/constraints_$$corner.log | sed "s/^/$$corner /"; \
+	  if grep -E '^(Warning|Error)' $(VIEWS_WORK)/constraints_$$corner.log | head -20 | grep .; then \
+	    echo "make: the $$corner session read the netlist, parasitics or constraints with the warnings above"; exit 1; \
+	  fi; \
 	done
-	tclsh flow/scripts/views_sdc.tcl $(VIEWS_WORK) $$(sha256sum $(VIEWS_DIR)/tse.spef | cut -c1-16) $(VIEWS_DIR)/tse.sdc
+	@echo "make: timing models, one corner a session"
+	$(call views_model,slow)
+	$(call views_model,typ)
+	$(call views_model,fast)
+	cp $(addprefix $(VIEWS_WORK)/results/tse_,slow.lib typ.lib fast.lib) $(VIEWS_DIR)/
+	@echo "make: integration constraints from the clock arrivals"
+	tclsh flow/scripts/views_sdc.tcl $(VIEWS_WORK) \
+	  "$(VIEWS_RESULTS), 6_final.def sha256 $$(sha256sum $(VIEWS_RESULTS)/6_final.def | cut -c1-16)" \
+	  "$$(head -1 $(VIEWS_WORK)/extraction.log | cut -d: -f1), check parasitics, SPEF sha256$$(for corner in slow typ fast; do \
+	    printf ' %s %s' $$corner $$(sha256sum $(VIEWS_DIR)/tse_$$corner.spef | cut -c1-16); done)" \
+	  $(VIEWS_DIR)/tse.sdc
 	@echo "make: views written"; ls -l $(VIEWS_DIR)
 
 # Abstract: outline, pin edges and layers, obstructions
@@ -89,17 +128,15 @@ views-sdc-check:
 	@echo "make: $(INTEGRATION_SDC) reads cleanly and matches the layout"
 
 # Timing models against the block's own timing
-# VIEWS_SIGNOFF_RC names a folder of sign-off's parasitics (the parasitics
-# folder of a sign-off run on the same layout), which the block is then timed
-# with in place of the flow's single extraction corner.
-VIEWS_SIGNOFF_RC ?=
-VIEWS_BLOCK_SPEFS := $(if $(VIEWS_SIGNOFF_RC),--block-spef slow $(VIEWS_SIGNOFF_RC)/slow_1p08V_125C.spef \
-  --block-spef typ $(VIEWS_SIGNOFF_RC)/typ_1p20V_25C.spef --block-spef fast $(VIEWS_SIGNOFF_RC)/fast_1p32V_m40C.spef)
-
+# Both are timed with the model constraints of each corner, and the block
+# with sign-off's parasitics of that corner, which are also the views' SPEF.
 views-check:
 	@echo "make: timing models against the routed block, within $(VIEWS_TOLERANCE_PS) ps"
-	@test -f $(VIEWS_WORK)/results/6_views.sdc || { echo "make: no views in $(VIEWS_DIR), run make views"; exit 1; }
-	python3 scripts/compare_views.py --views $(VIEWS_DIR) $(if $(VIEWS_MODELS),--models $(VIEWS_MODELS)) $(VIEWS_BLOCK_SPEFS) \
-	  --sdc $(VIEWS_WORK)/results/6_views.sdc --work $(VIEWS_WORK)/compare --tolerance $(VIEWS_TOLERANCE_PS) \
-	  --threads $(VIEWS_THREADS) --corner slow "$(VIEWS_LIBS_slow)" --corner typ "$(VIEWS_LIBS_typ)" \
-	  --corner fast "$(VIEWS_LIBS_fast)" 2>&1 | tee $(VIEWS_WORK)/compare.log
+	@for corner in slow typ fast; do \
+	  test -f $(VIEWS_WORK)/model_$$corner.sdc || { echo "make: no views in $(VIEWS_DIR), run make views"; exit 1; }; \
+	done
+	python3 scripts/compare_views.py --views $(VIEWS_DIR) $(if $(VIEWS_MODELS),--models $(VIEWS_MODELS)) \
+	  --work $(VIEWS_WORK)/compare --tolerance $(VIEWS_TOLERANCE_PS) --threads $(VIEWS_THREADS) --asynchronous rst_n presetn \
+	  --corner slow "$(VIEWS_LIBS_slow)" $(VIEWS_WORK)/model_slow.sdc \
+	  --corner typ "$(VIEWS_LIBS_typ)" $(VIEWS_WORK)/model_typ.sdc \
+	  --corner fast "$(VIEWS_LIBS_fast)" $(VIEWS_WORK)/model_fast.sdc 2>&1 | tee $(VIEWS_WORK)/compare.log

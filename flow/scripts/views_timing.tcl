@@ -35,8 +35,10 @@ set clocks [all_clocks]
 # A setup check is the period less the slack and the port's arrival, a hold
 # check the arrival less the slack: the time before or after the edge at the
 # clock pin by which the data must come or stay. Rise and fall take the worse.
+# A port without any arc gets a row of its own.
 set count 0
 foreach port [all_inputs -no_clocks] {
+  set arcs 0
   foreach clock $clocks {
     set period [get_property $clock period]
     foreach {delay check} {max setup min hold} {
@@ -54,7 +56,11 @@ foreach port [all_inputs -no_clocks] {
       puts $table [format "%s\t%s\t%s\t%.4f\t%s" [get_full_name $port] [get_name $clock] $check $value \
         [get_full_name [get_property $end endpoint]]]
       incr count
+      incr arcs
     }
+  }
+  if {$arcs == 0} {
+    puts $table [format "%s\t-\tnone\t0\t-" [get_full_name $port]]
   }
 }
 puts "timing: $count input checks"
@@ -62,6 +68,7 @@ puts "timing: $count input checks"
 # Measure the clock-to-output times
 set count 0
 foreach port [all_outputs] {
+  set arcs 0
   foreach clock $clocks {
     foreach {delay check} {max clock_out_max min clock_out_min} {
       set end [worst_path [find_timing_paths -from $clock -to $port -path_delay $delay -group_path_count 1]]
@@ -72,7 +79,11 @@ foreach port [all_outputs] {
       puts $table [format "%s\t%s\t%s\t%.4f\t%s" [get_full_name $port] [get_name $clock] $check $arrival \
         [get_full_name [get_property $end startpoint]]]
       incr count
+      incr arcs
     }
+  }
+  if {$arcs == 0} {
+    puts $table [format "%s\t-\tnone\t0\t-" [get_full_name $port]]
   }
 }
 puts "timing: $count output arcs"
