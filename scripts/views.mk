@@ -4,7 +4,7 @@ VIEWS_RESULTS ?= $(PNR_RESULTS)
 VIEWS_WORK := $(VIEWS_DIR)/work
 VIEWS_EXTRACTION := $(VIEWS_DIR)/extraction
 VIEWS_THREADS ?= 4
-INTEGRATION_SDC := flow/constraints/tse_integration.sdc
+VIEWS_INTEGRATION_SDC ?= $(VIEWS_DIR)/tse.sdc
 
 # Largest difference between a model arc and the block's own timing
 # Half the least hold slack in the targets table (+38 ps at the fast corner),
@@ -113,19 +113,32 @@ views-lef-check:
 	@test -f $(VIEWS_DIR)/tse.lef || { echo "make: no $(VIEWS_DIR)/tse.lef, run make views"; exit 1; }
 	python3 scripts/check_lef.py $(VIEWS_DIR)/tse.lef
 
-# Integration constraints: read cleanly at each corner, and committed as written
+# Integration constraints
+# Each corner's read must be clean, every port constrained, and the clocks
+# must be those of the block's func mode.
 views-sdc-check:
-	@echo "make: check of the integration constraints $(VIEWS_DIR)/tse.sdc"
-	@test -f $(VIEWS_DIR)/tse.sdc || { echo "make: no $(VIEWS_DIR)/tse.sdc, run make views"; exit 1; }
-	for corner in slow typ fast; do \
-	  env TSE_CORNER=$$corner VIEWS_LIBERTY="$(VIEWS_LIBS_slow)" VIEWS_NETLIST=$(VIEWS_DIR)/tse.v VIEWS_SDC=$(VIEWS_DIR)/tse.sdc \
-	    sta -no_init -no_splash -threads $(VIEWS_THREADS) -exit flow/scripts/views_read_sdc.tcl > $(VIEWS_WORK)/read_sdc_$$corner.log 2>&1 || true; \
-	  cat $(VIEWS_WORK)/read_sdc_$$corner.log; \
-	  if grep -q -E '^(Warning|Error)' $(VIEWS_WORK)/read_sdc_$$corner.log; then echo "make: $(VIEWS_DIR)/tse.sdc reads with warnings at $$corner"; exit 1; fi; \
-	  grep -q '^read_sdc: done' $(VIEWS_WORK)/read_sdc_$$corner.log || { echo "make: the read of $(VIEWS_DIR)/tse.sdc at $$corner did not finish"; exit 1; }; \
+	@echo "make: check of the integration constraints $(VIEWS_INTEGRATION_SDC)"
+	@for file in $(VIEWS_INTEGRATION_SDC) $(VIEWS_DIR)/tse.v; do \
+	  test -f $$file || { echo "make: no $$file, run make views"; exit 1; }; \
 	done
-	@diff -u $(INTEGRATION_SDC) $(VIEWS_DIR)/tse.sdc || { echo "make: $(INTEGRATION_SDC) is not the one written from this layout; copy $(VIEWS_DIR)/tse.sdc over it"; exit 1; }
-	@echo "make: $(INTEGRATION_SDC) reads cleanly and matches the layout"
+	mkdir -p $(VIEWS_WORK)/sdc_check
+	$(VIEWS_FUNC) VIEWS_TREE_BUILT=1 VIEWS_LIBERTY="$(VIEWS_LIBS_slow)" VIEWS_NETLIST=$(VIEWS_DIR)/tse.v VIEWS_SDC=$(SDC) \
+	  VIEWS_WRITTEN=$(VIEWS_WORK)/sdc_check/func.sdc \
+	  sta -no_init -no_splash -threads $(VIEWS_THREADS) -exit flow/scripts/views_read_sdc.tcl \
+	  > $(VIEWS_WORK)/sdc_check/func.log 2>&1 || { tail -20 $(VIEWS_WORK)/sdc_check/func.log; exit 1; }
+	@! grep -E '^(Warning|Error)' $(VIEWS_WORK)/sdc_check/func.log || { echo "make: $(SDC) reads with warnings"; exit 1; }
+	@grep -q '^read_sdc: done' $(VIEWS_WORK)/sdc_check/func.log || { echo "make: the read of $(SDC) did not finish"; exit 1; }
+	for corner in slow typ fast; do \
+	  case $$corner in slow) libs="$(VIEWS_LIBS_slow)";; typ) libs="$(VIEWS_LIBS_typ)";; fast) libs="$(VIEWS_LIBS_fast)";; esac; \
+	  log=$(VIEWS_WORK)/sdc_check/integration_$$corner.log; \
+	  env TSE_CORNER=$$corner VIEWS_LIBERTY="$$libs" VIEWS_NETLIST=$(VIEWS_DIR)/tse.v VIEWS_SDC=$(VIEWS_INTEGRATION_SDC) \
+	    VIEWS_WRITTEN=$(VIEWS_WORK)/sdc_check/integration_$$corner.sdc VIEWS_REFERENCE=$(VIEWS_WORK)/sdc_check/func.sdc \
+	    sta -no_init -no_splash -threads $(VIEWS_THREADS) -exit flow/scripts/views_read_sdc.tcl > $$log 2>&1 || true; \
+	  cat $$log; \
+	  if grep -q -E '^(Warning|Error)' $$log; then echo "make: $(VIEWS_INTEGRATION_SDC) fails at $$corner"; exit 1; fi; \
+	  grep -q '^read_sdc: done' $$log || { echo "make: the check of $(VIEWS_INTEGRATION_SDC) at $$corner did not finish"; exit 1; }; \
+	done
+	@echo "make: $(VIEWS_INTEGRATION_SDC) reads cleanly, constrains every port and keeps the func-mode clocks"
 
 # Timing models against the block's own timing
 # Both are timed with the model constraints of each corner, and the block
