@@ -222,7 +222,7 @@ $(ECO_RESULTS)/6_final.gds: $(STAMPS)/gds.sha
 
 # Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC
 # scripts/views.mk writes them from the signed layout into $(VIEWS_DIR).
-views: $(ECO_RESULTS)/6_final.gds
+views: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.def
 	$(MAKE) --no-print-directory views-write VIEWS_RESULTS=$(ECO_RESULTS)
 
 # Whole sign-off
