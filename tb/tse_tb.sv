@@ -409,6 +409,11 @@ module tse_tb;
   localparam int RECORD_COUNT_LAG = 2;
   localparam int OVERRUN_COUNT_LAG = 3;
 
+  // Hold of tgt_ready once beat 11 or 12 of a record has moved (by record parity)
+  int          tgt_end_hold_cycles = 0;
+  int          tgt_end_hold_left = 0;
+  int          tgt_end_holds = 0;
+
   // Stream monitors
   int          ping_kinds [$];
   int          ang_ordinal = -1;
@@ -682,6 +687,10 @@ module tse_tb;
         if (tgt_last === 1'b1)
           record_counted_ns.push_back(last_clk_ns + clk_period + real'(RECORD_COUNT_LAG) * clk_period);
         target_beat(tgt_last, tgt_data);
+        if (tgt_end_hold_cycles > 0 && record_beat == 12 + records_received % 2) begin
+          tgt_end_hold_left = tgt_end_hold_cycles;
+          tgt_end_holds++;
+        end
       end
     end
   end
@@ -731,7 +740,10 @@ module tse_tb;
       ang_ready = 1'b0;
     else
       ang_ready = ang_stall_pct == 0 || $urandom_range(99) >= ang_stall_pct;
-    if (tgt_hold || held(case_beats_sent, tgt_hold_from, tgt_hold_to))
+    if (tgt_end_hold_left > 0) begin
+      tgt_end_hold_left--;
+      tgt_ready = 1'b0;
+    end else if (tgt_hold || held(case_beats_sent, tgt_hold_from, tgt_hold_to))
       tgt_ready = 1'b0;
     else
       tgt_ready = tgt_stall_pct == 0 || $urandom_range(99) >= tgt_stall_pct;
@@ -1090,12 +1102,20 @@ module tse_tb;
     run_case_exact("pings");
   endtask
 
+  // Random stalls, and a hold across the end of every record: with tgt_ready
+  // low once beat 11 or 12 has moved, the output queue fills and the first
+  // bin of the last beat waits, so the last bins are still in the correction
+  // pipeline when the record closes, and must still come out whole.
   task automatic test_random();
     load_case("random");
     start_bench();
     ang_stall_pct = 30;
     tgt_stall_pct = 30;
+    tgt_end_hold_cycles = 32;
     run_case_exact("random");
+    note($sformatf("random: tgt_ready held for %0d cycles near the end of %0d records", tgt_end_hold_cycles, tgt_end_holds));
+    if (tgt_end_holds < rec_count)
+      fail($sformatf("tgt_ready held near the end of only %0d of %0d records", tgt_end_holds, rec_count));
   endtask
 
   // Angle stream back-pressure across pings
