@@ -54,7 +54,7 @@ define views_model
 	$(call run_layout,route,do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=$(1) NUM_CORES=$(VIEWS_THREADS) \
 	  $(if $(VIEWS_MODEL_HOOK),PLATFORM_TCL=$(abspath $(VIEWS_MODEL_HOOK))) $(VIEWS_FLOW_DIRS))
 	cp $(VIEWS_WORK)/logs/generate_abstract.log $(VIEWS_WORK)/model_$(1).log
-	@! grep -E '^\[ERROR|^\[WARNING [A-Z]+-[0-9]+\].*not (found|connected)' $(VIEWS_WORK)/model_$(1).log || \
+	@! grep -E '^\[ERROR|^\[WARNING [A-Z]+-[0-9]+\] .*(not found|not connected|there is no|has no )' $(VIEWS_WORK)/model_$(1).log || \
 	  { echo "make: the $(1) model was written with the errors or warnings above"; exit 1; }
 endef
 
