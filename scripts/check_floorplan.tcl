@@ -40,11 +40,10 @@ proc um {value} {
 }
 
 # Targets of the plan
-# The floorplan sizes the core for the utilization exactly and lands within
-# 0.1 point, the rest being whole rows and sites. Placement then sizes cells
-# and merges tie cells, which moved it by up to 0.7 point on the netlists
-# tried. One point allows for that and still catches a wrong setting or a
-# missed scan swap, which alone adds over two points. Whole rows put the
+# The outline was sized for 52% at RTL freeze and is fixed since, so a later
+# netlist may fill it less but never more. Placement sizes cells and merges
+# tie cells, which moved the figure by up to 0.7 point on the netlists tried,
+# and one point allows for that. Whole rows put the
 # aspect within 0.5% of 4. A pin gap must hold up to 134 pins two Metal2
 # tracks apart, 129 um, and the macro spacing of 15 um is rounded to sites.
 set target_utilization 52.0
@@ -180,8 +179,8 @@ foreach inst [$block getInsts] {
 set core_area [expr {double($core_width) * $core_height}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts "      buffers, delay and physical cells: [format %.2f [expr {100.0 * $flow_area / $core_area}]]% on top"
-judge [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
-  "utilization of cells and macros [format %.2f $utilization]%, plan $target_utilization +- $utilization_tolerance"
+judge [expr {$utilization <= $target_utilization + $utilization_tolerance}] \
+  "utilization of cells and macros [format %.2f $utilization]%, at most the frozen outline's $target_utilization + $utilization_tolerance"
 
 # Macros
 puts "Macros"

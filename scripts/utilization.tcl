@@ -21,11 +21,13 @@ proc need {path} {
 }
 
 # Target of the plan
-# The floorplan rounds the core to whole rows and sites, so the figure may
-# miss the target by up to half a row over the core height plus half a site
-# over its width, relative. That tolerance is about 0.1 point here, and a
-# wider miss means a wrong setting or a netlist without the scan swap.
+# The outline was sized for 52% at RTL freeze (51.97% on the first layout)
+# and is fixed since. A later netlist may fill it less, never more: the
+# floorplan must be the frozen core and stay within the target and its
+# rounding tolerance, half a row over the core height plus half a site over
+# its width, relative.
 set target 52.0
+set frozen_core "3838.56 x 960.12 um"
 
 set platform [setting PLATFORM_DIR [file join $root build platform ihp-sg13g2]]
 set floorplan_def [setting UTILIZATION_FLOORPLAN_DEF [file join $root build correlation 2_floorplan.def]]
@@ -112,9 +114,13 @@ puts ""
 # Judge the floorplan
 set utilization [dict get $floorplan utilization]
 set tolerance [expr {$target * [dict get $floorplan rounding]}]
-set ok [expr {abs($utilization - $target) <= $tolerance}]
-puts [format "%s  floorplan utilization %.2f%%, target %.1f%% within %.2f point" \
+set ok [expr {$utilization <= $target + $tolerance}]
+puts [format "%s  floorplan utilization %.2f%%, at most the frozen outline's target %.1f%% and %.2f point" \
   [expr {$ok ? "PASS" : "FAIL"}] $utilization $target $tolerance]
+if {[dict get $floorplan core size] ne $frozen_core} {
+  puts "FAIL  the floorplan's core [dict get $floorplan core size] is not the frozen $frozen_core"
+  set ok 0
+}
 puts [format "info  final utilization %.2f%%, with repair and the clock tree" [dict get $final utilization]]
 if {[dict get $floorplan core size] ne [dict get $final core size]} {
   puts "FAIL  the final core [dict get $final core size] differs from the floorplan's [dict get $floorplan core size]"
