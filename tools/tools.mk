@@ -4,6 +4,9 @@ GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
 TOOL_THREADS ?= 2
 
+# Timer settings of the sessions that write the timing models
+VIEWS_MODEL_HOOK := $(abspath tools/hooks/views_model.tcl)
+
 # Settings of the generated platform, read when a recipe runs
 platform_setting = $$(sed -n 's/^export $(1) = //p' $(PLATFORM_DIR)/config.mk)
 
