@@ -38,6 +38,7 @@ hold_margin = $(shell awk -F'\t' '$$1 == "$(1)" {print $$3}' flow/tech/margins.t
 include tools/tools.mk
 include tools/sim.mk
 include scripts/checks.mk
+include scripts/views.mk
 
 .PHONY: help lint platform synth floorplan place early equivalence cts route final eco gds views signoff clean FORCE
 .PHONY: ci-lock-bench ci-synth ci-floorplan ci-place ci-early ci-equivalence
@@ -228,7 +229,7 @@ views: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.def
 # Whole sign-off
 # The sign-off command, then the project's own checks of what it doesn't
 # measure; every one runs, and the target fails if any of them failed.
-OWN_CHECKS := fourstate scan-shift bench-nmac utilization rc-correlation margin-correlation
+OWN_CHECKS := fourstate scan-shift bench-nmac utilization rc-correlation margin-correlation views-lef-check views-sdc-check views-check
 
 signoff: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.def $(SYNTH_DIR)/netlist.v views
 	@echo "make: sign-off of tse"
