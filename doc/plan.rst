@@ -741,7 +741,11 @@ Planned size
 ~~~~~~~~~~~~
 
 Plan on about 54,700 cells from synthesis at N_MAC = 1, which is 1.7 times
-the specification's estimate. Placement adds about 7,400 cells to the
+the specification's estimate. The limits hold the planned size at 64,000
+cells, a ceiling set at twice the estimate because synthesis settings alone
+move the count by half, and the size check allows 1.5 times that. The
+corrected planned size at RTL freeze is 55,829 cells, shared out among the
+units as the table of section Size gives. Placement adds about 7,400 cells to the
 synthesized count with the flow's own tie cells and about 5,900 with shared
 tie cells. The outline is not changed.
 
