@@ -40,7 +40,7 @@ include tools/sim.mk
 include scripts/checks.mk
 include scripts/views.mk
 
-.PHONY: help lint platform synth floorplan place early equivalence cts route final eco gds views signoff clean FORCE
+.PHONY: help lint platform synth floorplan place early equivalence cts route final eco gds views picture signoff clean FORCE
 .PHONY: ci-lock-bench ci-synth ci-floorplan ci-place ci-early ci-equivalence
 
 help:
@@ -225,6 +225,14 @@ $(ECO_RESULTS)/6_final.gds: $(STAMPS)/gds.sha
 # scripts/views.mk writes them from the signed layout into $(VIEWS_DIR).
 views: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.def
 	$(MAKE) --no-print-directory views-write VIEWS_RESULTS=$(ECO_RESULTS)
+
+# Picture of the signed layout for the README
+picture: $(ECO_RESULTS)/6_final.def
+	@echo "make: layout picture runs/tse_layout.png"
+	env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(abspath $<) IMAGE_FILE=$(abspath runs/tse_layout.png) \
+	  TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  ADDITIONAL_LEFS="$(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)" \
+	  openroad -no_init -exit flow/scripts/save_image.tcl
 
 # Whole sign-off
 # The sign-off command, then the project's own checks of what it doesn't
