@@ -127,8 +127,9 @@ The fit weights the residual of each net by its own total. A plain fit of the
 totals follows the few longest nets. Its Metal1 capacitance read 0.113 fF/um
 on the third layout and 0.138 on the fourth, so the fourth layout missed on
 Metal1 by 18% with a table from the third. With the weighting, R and C of
-every layer agreed within 1.2% between the two. No layout has yet been routed
-with the table fitted from the fourth.
+every layer agreed within 1.2% between the two. The sixth and seventh
+layouts, routed with the table fitted from the fourth, are within 2% on every
+layer.
 
 Stage margins
 ~~~~~~~~~~~~~
@@ -136,9 +137,8 @@ Stage margins
 =====  ========  ========  ========================================================
 stage  setup     hold      set by
 =====  ========  ========  ========================================================
-place  -0.15 ns  0.00 ns   the median of routed minus placed setup slack over the
-                           1,000 worst endpoints of the third layout, with the SRAM
-                           clock plan, was +0.15 ns
+place  -0.02 ns  0.00 ns   the median of routed minus placed setup slack over the
+                           1,000 worst endpoints of the sixth layout was +0.02 ns
 cts    0.20 ns   0.10 ns   not measured, set because the tree arrivals come from
                            placement wires and hold keeps 0.1 ns for extraction
                            and the minimum RC of the fast corner
@@ -284,10 +284,11 @@ GDS, views and sign-off
 through the flow. ``make views`` writes into ``build/views`` the GDS, the LEF
 abstract, one Liberty model per corner, the netlist without fillers, the
 SPEF and the integration constraints, and ``make views-lef-check``,
-``views-sdc-check`` and ``views-check`` check them. Note that the SPEF and
-the timing models come from the extraction of the flow, which differs from
-the sign-off extraction in the capacitance of single layers
-(``VIEWS_SIGNOFF_RC`` shows how far).
+``views-sdc-check`` and ``views-check`` check them. The SPEF of each corner
+and the timing models come from the sign-off command's extraction of the
+signed layout, which ``make views`` runs first. The flow's own final SPEF
+differs from it by up to 20% in the capacitance of single layers, so it is
+not handed off.
 
 ``make signoff`` runs ``signoff run signoff/tse.toml`` on ``eco/6_final``
 (``-D variant=base`` reads the unrepaired layout). It then runs every own
