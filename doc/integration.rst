@@ -1,48 +1,112 @@
 Integration notes
 =================
 
-The block ``tse`` is a flat hard macro on IHP SG13G2, placed between the receiver
-front-end to the north and the ping store and host bridge to the south. It
-contains ten SRAM macros and runs on two asynchronous clocks. These notes tell
-you what the chip must provide and what the block hands over. The ports,
-registers and ordering rules are in the interface specification, and the
-outline, pins and grid in the specification, section Floorplan.
+The block ``tse`` is a flat hard macro on IHP SG13G2, 3,874.08 x 997.92 um,
+placed between the receiver front-end to the north and the ping store and host
+bridge to the south. It contains ten SRAM macros and runs on two asynchronous
+clocks. These notes tell you what the chip must provide and what the block
+hands over. The ports, registers and ordering rules are in the interface
+specification, and the outline, pins and grid in the specification, section
+Floorplan. Every figure below comes from the seventh layout (runs/, release
+1.0 record) unless a row names another run.
 
-Ports
------
+Pins
+----
 
-Every pin of an edge stands in that edge's gap between the macros, because the
-macros block Metal1 to Metal4. The LEF gives the exact positions.
+The macros block Metal1 to Metal4 along both long edges, so the north and
+south pins stand in stretches of edge that no macro covers. The LEF gives the
+exact positions.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
      - ports
+     - layer
+     - stretch of edge (x, um)
      - clock
      - budget in func
    * - north
      - clk, rst_n, in_valid, in_ping, in_data[127:0]
+     - Metal2
+     - north gap, 1,298 to 1,448 (clk at 1,373)
      - clk
      - 3.5 ns input
    * - south
-     - ang_valid, ang_ping, ang_data[63:0], ang_ready, tgt_valid, tgt_last, tgt_data[63:0], tgt_ready
+     - ang_valid, ang_ping, ang_data[63:0], ang_ready
+     - Metal2
+     - south gap beside u_ring
      - clk
-     - 3.9 ns output, 3.9 ns on ang_ready and tgt_ready
+     - 3.9 ns output, 3.9 ns input on ang_ready
+   * - south
+     - tgt_valid, tgt_last, tgt_data[63:0], tgt_ready
+     - Metal2
+     - 2,993 to 3,851
+     - clk
+     - 3.9 ns output, 3.9 ns input on tgt_ready
    * - west
      - pclk, presetn, paddr[15:0], psel, penable, pwrite, pwdata[31:0], prdata[31:0], pready, pslverr
+     - Metal3
+     - between the macro rows
      - pclk
      - 9 ns input and output
    * - west
      - scan_en, scan_mode, scan_in[7:0], scan_out[7:0]
+     - Metal3
+     - between the macro rows, each chain's pair at the height of its share of the band
      - clk, pclk
-     - 10 ns input and output in shift
+     - 3.5 ns input, 3.9 ns output in func, 10 ns in shift
 
-Budgets count from the mean clock arrival at the block's registers. They assume
-inputs driven by sg13g2_buf_2 and 20 fF on each output.
+Each budget counts from the mean clock arrival at the block's port registers,
+and assumes an sg13g2_buf_2 driving each input and 20 fF on each output. The
+integration constraints that ``make views`` writes (tse.sdc) give the budgets
+as plain delays against the clock pins, with the arrivals below.
 
-Clocks and resets
------------------
+Clock arrival at the port registers
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clk, mean arrival
+     - clk, spread at port registers
+     - pclk, mean arrival
+     - pclk, spread at port registers
+   * - slow (1.08 V, 125 C)
+     - 3.131 ns
+     - 0.105 ns (678 registers)
+     - 1.878 ns
+     - 0.008 ns (155 registers)
+   * - typical (1.2 V, 25 C)
+     - 1.951 ns
+     - 0.069 ns
+     - 1.203 ns
+     - 0.006 ns
+   * - fast (1.32 V, -40 C)
+     - 1.309 ns
+     - 0.045 ns
+     - 0.842 ns
+     - 0.005 ns
+
+The spread is the largest distance of a port register's arrival from the
+mean, as sign-off's clock check reports it. The ten SRAM clock pins are
+clocked about 0.9 ns (slow) ahead of the registers by design, and no SRAM pin
+is a port.
+
+Hold margin
+-----------
+
+The post-route repair keeps at least 0.1 ns of hold at every register and
+SRAM input at the slow and fast corners, on sign-off's own extraction. The
+least hold slack in sign-off is +0.133 ns at the fast corner. That margin is
+the block's allowance for flat timing at the chip, where the block's clock
+tree meets the chip's, and for the chip's own extraction of the block's
+wires. Keep the skew between the chip's clk and pclk drivers and the block's
+clock pins out of that allowance.
+
+Clocks, resets and modes
+------------------------
 
 .. list-table::
    :header-rows: 1
@@ -50,82 +114,120 @@ Clocks and resets
    * - pin
      - you provide
    * - clk
-     - 115.2 MHz (8.68 ns) in function, 25 MHz in shift
+     - 115.2 MHz (8.68 ns) in func, 25 MHz in shift
    * - pclk
-     - 50 MHz (20 ns) in function, 25 MHz in shift, asynchronous to clk
+     - 50 MHz (20 ns) in func, 25 MHz in shift, asynchronous to clk
    * - rst_n, presetn
-     - active low, asserted asynchronously, at least 200 ns low, released at any time
+     - active low, asserted at any time, at least 200 ns low, released in any order
    * - scan_en, scan_mode
-     - 0 in function, 1 in shift
+     - both 0 in func, both 1 in shift
 
-The block synchronizes the release of each reset itself, and each reset may be
-used alone. In scan mode the reset pins drive the registers' resets directly.
-Chains 0 to 6 are clocked by clk and chain 7 by pclk.
+Each reset may be used alone. The block synchronizes each release through two
+stages in the domain it resets, and each domain takes the other's reset as
+data, so no order between them is needed. The integration constraints bound
+each reset pin's path inside the block by 8.68 ns and give what that leaves
+outside (rst_n 7.72 ns and presetn 8.00 ns at the slow corner). The timing
+models hold no arc for the resets.
+
+After a core reset (rst_n), STATUS bit 0 is set and the contents of u_replica,
+u_refgain, u_beam_along and u_beam_athwart are no longer valid. The host must
+reload the replica and all tables before the next ping, then write 1 to STATUS
+bit 0 to clear it. After a change of the configuration registers, the host
+must wait until STATUS bit 2 is clear before it starts the next ping.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops per chain
+     - ports
+   * - 0 to 6
+     - clk
+     - 1,229
+     - scan_in[6:0], scan_out[6:0]
+   * - 7
+     - pclk
+     - 341
+     - scan_in[7], scan_out[7]
+
+Every flop is on a chain (8,944 in all), each chain runs on one clock, and no
+chain needs a lockup latch. scan_en selects the scan path and enables every
+clock gate. scan_mode hands rst_n and presetn straight to the registers'
+resets, bypassing the synchronizers, so the tester controls the resets in
+shift and capture. In func both pins must stay 0, and scan_in[7:0] is then
+unread. Each scan port has a buffer beside its pin.
 
 Power
 -----
 
-VDD and VSS are the vertical TopMetal1 stripes over the whole block. Connect them
-with your horizontal TopMetal2 straps where they cross. The block leaves TopMetal2
-free, so you can route over it on that layer. The block's static drop stays within
-3% per rail, measured from the TopMetal1 stripes, and your drop on TopMetal2 adds
-to it.
+The supply pins are the VDD and VSS stripes on TopMetal1, 51 pin shapes each,
+running across the whole block. Connect them with your TopMetal2 straps where
+they cross. The block draws nothing on TopMetal2, so you may route over the
+whole block on that layer.
+
+Sign-off computed the static drop with ideal supplies on all 51 pin shapes of
+each net, at 54.0 mW on the workload: 0.110% on VDD and 0.059% on VSS. Your
+feed points and TopMetal2 straps are not known here, and your drop adds to
+the block's. Keep the chip's drop to each TopMetal1 stripe within 2.8% of
+1.2 V, so that the sum stays within the specification's 3%.
 
 Views
 -----
 
-``make views`` writes every hand-off view from the signed-off routed database.
+``make views`` writes every view from the signed layout into build/views.
+None of them is committed.
 
 .. list-table::
    :header-rows: 1
 
    * - view
+     - file
      - content
    * - GDS
+     - tse.gds
      - layout with the SRAM macros merged in
    * - LEF
-     - abstract with pins, supply stripes and obstructions
+     - tse.lef
+     - abstract with pins, supply stripes and obstructions on Metal1 to Metal5 and TopMetal1, nothing on TopMetal2
    * - Liberty
-     - timing model at the slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V) corners
+     - tse_slow.lib, tse_typ.lib, tse_fast.lib
+     - func-mode timing models at the slow, typical and fast corners, each written in a session of its own
    * - netlist
-     - scan-stitched Verilog netlist
+     - tse.v
+     - scan-stitched netlist of the signed layout
    * - SPEF
-     - parasitics extracted by OpenRCX
+     - tse_slow.spef, tse_typ.spef, tse_fast.spef
+     - sign-off's OpenRCX extraction for each corner
    * - SDC
-     - constraints for func and shift
+     - tse.sdc
+     - integration constraints for func, standing alone, with the arrivals above as numbers
 
-The SRAM timing in every view comes from the kit's Liberty files for the macros,
-at typical, slow and fast. The kit's fast corner is -40 C for the cells and
--55 C for the SRAMs, so the fast corner pairs the two.
+The kit's extraction rules hold one nominal model, so the three SPEF files
+carry the same wires. Sign-off times the slow corner with their capacitance
+times 1.12 and the fast one times 0.88. The kit's fast corner is -40 C for the
+cells and -55 C for the SRAMs, and the fast views pair the two.
 
-Host duties
------------
-
-After a core reset, STATUS bit 0 is set and the contents of u_replica, u_refgain,
-u_beam_along and u_beam_athwart are no longer valid. The host must reload the
-replica and all tables before the next ping, then write 1 to STATUS bit 0 to
-clear it.
-
-After a change of the configuration registers, the host must wait until STATUS
-bit 2 is clear before it starts the next ping. REPLICA_LEN and SHIFT take effect
-at the first beat with in_ping after the bank has reached the core, and after a
-core reset every beat before that in_ping is discarded.
-
-Still estimated
----------------
-
-These figures rest on estimates until the runs named here replace them:
+What was checked
+----------------
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - replaced by
-   * - cell count and outline
-     - the first synthesis record in runs/
-   * - record cycles (about 730 to 760 of 960)
-     - the workload run
-   * - power and static drop
-     - sign-off with the workload's activity
-   * - SRAM clock-to-output (about 6.8 and 5.5 ns)
-     - the placed timing record in runs/, on the kit's Liberty models
+     - how it was obtained
+   * - pins, layers, outline
+     - the LEF check on the written abstract, and the floorplan check on the placed design
+   * - clock arrivals and spread
+     - sign-off's clock check at each corner, on the extracted layout
+   * - hold margin
+     - sign-off's slack check at the slow and fast corners
+   * - timing models
+     - compared arc by arc with the block's own timing at the same corner on the same extraction, within 20 ps
+   * - static drop
+     - sign-off's IR analysis with ideal supplies on the TopMetal1 pins (an estimate of your case)
+   * - SRAM timing
+     - the kit's Liberty models of the macros at each corner, read as given
