@@ -1238,11 +1238,13 @@ module tse_tb;
   endtask
 
   // Overruns one at a time: a regular beat, which the idle matched filter
-  // takes at once, a second beat 20 cycles later that waits in the holding
-  // register, and a third that finds it full. OVERRUN_COUNT is read back to
-  // back from the second beat until 20 pclk cycles after the third, and every
-  // read is checked against the snapshot's age. The next regular beat comes
-  // two sample periods later, when the filter is idle again.
+  // takes at once, a second beat 2 cycles later that waits in the holding
+  // register, and a third 4 to 8 cycles after the regular one that finds it
+  // full. The filter is busy for at least 13 cycles at any replica length and
+  // lane count, so the three beats meet it busy at every N_MAC. OVERRUN_COUNT
+  // is read back to back from the second beat until 20 pclk cycles after the
+  // third, and every read is checked against the snapshot's age. The next
+  // regular beat comes two sample periods later, when the filter is idle again.
   real overrun_counted_ns [$];
 
   task automatic overrun_snapshots(input int events);
@@ -1259,9 +1261,9 @@ module tse_tb;
       reading = 1'b1;
       fork
         begin
-          wait_edge(regular + 20);
+          wait_edge(regular + 2);
           drive_beat(1'b0, '0);
-          wait_edge(regular + 24 + i % 5);
+          wait_edge(regular + 4 + i % 5);
           drive_beat(1'b0, '0);
           overrun_counted_ns.push_back(last_clk_ns + real'(OVERRUN_COUNT_LAG) * clk_period);
           quiet_sent += 2;
@@ -1269,7 +1271,7 @@ module tse_tb;
           reading = 1'b0;
         end
         begin
-          wait_edge(regular + 20);
+          wait_edge(regular + 2);
           apb_access(1'b0, REG_OVERRUN, 32'h0, 1'b0);
           forever begin
             if (!apb_done || apb_error)
