@@ -70,8 +70,59 @@ decisions that followed.
      - 0
      -
      - second-layout.rst
+   * - third layout, quick sign-off
+     - 405904d
+     - GDS, slack, electrical, clocks
+     - +1.535
+     - 0
+     - +0.072
+     - 0
+     -
+     -
+     - third-layout.rst
+   * - fourth layout, quick sign-off
+     - 0bbd460
+     - GDS through the post-route repair, slack, electrical, clocks
+     - +1.023
+     - 0
+     - +0.087
+     - 0
+     -
+     -
+     - fourth-layout.rst
+   * - fifth layout, quick sign-off
+     - 0bbd460
+     - GDS through the post-route repair, slack, electrical, clocks
+     - +1.031
+     - 0
+     - +0.085
+     - 0
+     -
+     -
+     - fourth-layout.rst
+   * - sixth layout, quick sign-off
+     - 0bbd460
+     - GDS after a post-route repair, slack, electrical, clocks
+     - +1.242
+     - 0
+     - +0.133
+     - 0
+     - 0 (router)
+     -
+     - sixth-layout.rst
+   * - seventh layout, release 1.0 (commit 1074ae8)
+     - 0bbd460
+     - GDS, whole sign-off and own checks
+     - +1.242
+     - 0
+     - +0.133
+     - 0
+     - 0
+     - 1,090,750
+     - release-1.0.rst
 
-The first layout's sign-off row is SIGNOFF PASS. Its main figures are in
-signoff.csv, and the stage-margin and RC correlation of that run are still
+The first layout's sign-off row is SIGNOFF PASS, with both correlations
 missed. The second layout improved the stage-margin figure but missed hold by
-0.6 ps at one SRAM input, so it was not kept.
+0.6 ps at one SRAM input, so it was not kept. The third to sixth layouts
+closed the RC correlation and moved the stage-margin figure, and the seventh
+layout, the release, is the one whose figures signoff.csv now holds.
