@@ -117,3 +117,17 @@ The sign-off command passes every check on this layout in the routine and the
 release run. The block is not signed off, because the stage-margin
 correlation, one of the project's own checks, misses its target after three
 attempts (signoff/pending).
+
+Extra IHP deck rules
+--------------------
+
+The extra rules ran once on the release GDS as ``signoff run
+signoff/tse_extra.toml --only drc``, with four times the patience, from
+06:15 on the first clean run's GDS. That GDS was streamed from the same DEF
+as the release build's, and the two files differ only in the date fields of
+their library and cell headers (286 records). By 09:13, after 2 hours and 58
+minutes, eight of the deck's nine parts had ended with no marker (the main
+front-end and back-end parts, the wells, and extra parts 0, 1, 2, 3 and 5),
+and extra part 4 was still running on one core. The run did not finish in
+the session, so the extra rules count as a failed check with those partial
+results, not as a pass.
