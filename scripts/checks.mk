@@ -3,7 +3,7 @@
 CHECKS_DIR := build/correlation
 CHECKS_THREADS ?= 2
 
-.PHONY: rc-correlation margin-correlation utilization
+.PHONY: rc-correlation margin-correlation margin-diagnosis utilization
 
 # The signed layout and sign-off's extraction of it
 # Sign-off writes a SPEF for each corner from one OpenRCX model, so the slow
@@ -37,6 +37,23 @@ margin-correlation: $(PNR_RESULTS)/3_place.def $(ECO_RESULTS)/6_final.def
 	  MARGIN_PLACE_DEF="$(MARGIN_PLACE_DEF)" \
 	  openroad -no_init -exit -threads $(CHECKS_THREADS) scripts/margin_correlation.tcl 2>&1 | tee $(CHECKS_DIR)/margin_place.log
 	env MARGIN_WORK=$(abspath $(CHECKS_DIR)) python3 scripts/margin_correlation.py 2>&1 | tee $(CHECKS_DIR)/margin_correlation.log
+
+# Stage-margin diagnosis of the correlation's endpoints outside the window
+# It only explains the correlation and is not a sign-off check.
+# MARGIN_WINDOW=all splits every endpoint of the correlation.
+margin-diagnosis:
+	@echo "make: stage-margin diagnosis of the correlation's endpoints"
+	mkdir -p $(CHECKS_DIR)
+	env PLATFORM_DIR=$(PLATFORM_DIR) MARGIN_WORK=$(abspath $(CHECKS_DIR)) MARGIN_STAGE=final \
+	  MARGIN_PAIRS=$(abspath $(CHECKS_DIR))/margin_correlation.tsv MARGIN_WINDOW="$(MARGIN_WINDOW)" \
+	  MARGIN_FINAL_DEF="$(MARGIN_FINAL_DEF)" MARGIN_SPEF="$(MARGIN_SPEF)" \
+	  openroad -no_init -exit -threads $(CHECKS_THREADS) scripts/margin_diagnosis.tcl 2>&1 | tee $(CHECKS_DIR)/margin_diagnosis_final.log
+	env PLATFORM_DIR=$(PLATFORM_DIR) MARGIN_WORK=$(abspath $(CHECKS_DIR)) MARGIN_STAGE=place \
+	  MARGIN_PAIRS=$(abspath $(CHECKS_DIR))/margin_correlation.tsv MARGIN_WINDOW="$(MARGIN_WINDOW)" \
+	  MARGIN_PLACE_DEF="$(MARGIN_PLACE_DEF)" \
+	  openroad -no_init -exit -threads $(CHECKS_THREADS) scripts/margin_diagnosis.tcl 2>&1 | tee $(CHECKS_DIR)/margin_diagnosis_place.log
+	env MARGIN_WORK=$(abspath $(CHECKS_DIR)) MARGIN_PAIRS=$(abspath $(CHECKS_DIR))/margin_correlation.tsv \
+	  MARGIN_WINDOW="$(MARGIN_WINDOW)" python3 scripts/margin_diagnosis.py 2>&1 | tee $(CHECKS_DIR)/margin_diagnosis.log
 
 # Utilization at the floorplan and of the final layout
 # The floorplan is only saved in the router's own database, so it is written
