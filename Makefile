@@ -116,7 +116,15 @@ $(PNR_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
 	$(call run_layout,place,do-1_synth do-floorplan)
 
 # Placement through detailed placement, with the chains stitched
-STAMP_FILES_place = $(STAMPS)/floorplan.sha flow/scripts/scan_stitch.tcl flow/scripts/tie_share.tcl
+STAMP_FILES_place = $(STAMPS)/floorplan.sha flow/scripts/scan_stitch.tcl flow/scripts/tie_share.tcl flow/settings/post_place.tcl
+STAMP_VALUES_place = $(PLACE_ELECTRICAL_MARGIN)
+
+# Slew and load headroom at placement
+# Routes run longer than placement estimates on the long nets of the logic
+# band, so placement buffers to 80% of the slew and capacitance limits and
+# the repair at global route, which can only resize or add cells on paths
+# that placement timed, has little left to do.
+PLACE_ELECTRICAL_MARGIN := 20
 
 place: $(PNR_RESULTS)/3_place.odb
 
@@ -124,7 +132,7 @@ $(STAMPS)/place.sha: $(PNR_RESULTS)/2_floorplan.odb
 
 $(PNR_RESULTS)/3_place.odb: $(STAMPS)/place.sha
 	@echo "make: placement with the router"
-	$(call run_layout,place,do-place)
+	$(call run_layout,place,do-place SLEW_MARGIN=$(PLACE_ELECTRICAL_MARGIN) CAP_MARGIN=$(PLACE_ELECTRICAL_MARGIN))
 
 $(PNR_RESULTS)/3_place.def: $(PNR_RESULTS)/3_place.odb
 	@echo "make: writing the placed design as DEF"
@@ -145,7 +153,7 @@ equivalence: $(PNR_RESULTS)/3_place.v $(SYNTH_DIR)/netlist.v
 	$(call run_equivalence,build/equivalence,$<,$(SYNTH_DIR),$(SYNTH_PARAMETERS))
 
 # Clock tree
-STAMP_FILES_cts = $(STAMPS)/place.sha flow/settings/post_cts.tcl flow/scripts/sram_clock.tcl tools/hooks/pre_cts.tcl
+STAMP_FILES_cts = $(STAMPS)/place.sha flow/settings/post_cts.tcl flow/settings/late_repair.tcl flow/scripts/sram_clock.tcl tools/hooks/pre_cts.tcl
 STAMP_VALUES_cts = $(call setup_margin,cts) $(call hold_margin,cts)
 
 cts: $(PNR_RESULTS)/4_cts.odb
@@ -204,11 +212,12 @@ $(ECO_RESULTS)/6_final.odb: $(STAMPS)/eco.sha
 	  ECO_SPEF_FAST=$(abspath $(ECO_DIR))/extraction/parasitics/fast_1p32V_m40C.spef \
 	  ECO_REPORT=$(abspath $(ECO_DIR))/eco.rpt ECO_THREADS=$(NUM_CORES) TSE_SDC=$(abspath $(SDC)) TSE_MODE=layout \
 	  SRAM_MACROS="$(SRAM_MACROS)" SETUP_SLACK_MARGIN=$(call setup_margin,route) HOLD_SLACK_MARGIN=$(call hold_margin,route) \
+	  LATE_REPAIR_OPTIONS="$(LATE_REPAIR_OPTIONS)" ECO_HOLD_OPTIONS="$(ECO_HOLD_OPTIONS)" \
 	  $(call run_layout_script,flow/scripts/eco.tcl,$(PNR_RESULTS)/6_final.odb,$(ECO_DIR)/unused.def) 2>&1 | tee $(ECO_DIR)/eco.log
 	cp $(PNR_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(call run_layout,route,FLOW_VARIANT=eco do-6_report)
 
-$(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_final.odb
+$(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v: $(ECO_RESULTS)/6_final.odb
 
 # GDS of the repaired layout
 STAMP_FILES_gds = $(STAMPS)/eco.sha

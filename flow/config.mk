@@ -17,6 +17,9 @@ export SDC_FILE = $(TSE_ROOT)/flow/constraints/tse.sdc
 export TSE_MODE = layout
 export TSE_SDC = $(SDC_FILE)
 
+# Planned SRAM clock latency before the tree, from an earlier layout
+export TSE_CLOCK_LATENCY = $(TSE_FLOW)/tech/clock_latency.tsv
+
 # Corners, with the SRAM views in both
 SRAM_MACROS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 export CORNERS = slow fast
@@ -48,6 +51,10 @@ export POST_GLOBAL_PLACE_TCL = $(TSE_FLOW)/scripts/scan_stitch.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Setup is repaired once placement is legal, against the placement margin.
+# Later repairs keep to the paths that fail after the tree.
+export POST_DETAIL_PLACE_TCL = $(TSE_FLOW)/settings/post_place.tcl
+
 # Clock tree
 # The Liberty fanout limit of 8 holds on clock nets too, so leaf clusters
 # take at most 8 sinks and the trunk is buffered at least every 160 um.
@@ -63,6 +70,12 @@ export SKIP_BUFFER_REMOVAL = 1
 export POST_CTS_TCL = $(TSE_FLOW)/settings/post_cts.tcl
 
 # Routing
+# Global route makes no repair of its own. Its electrical repair found no
+# limit to mend beyond the SRAM outputs' (which no buffer can mend), yet
+# resized shared drivers down and slowed every path that placement had timed
+# through them. Hold is repaired after the tree and again on sign-off's
+# extraction after routing.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TSE_FLOW)/settings/pre_global_route.tcl
 
 # Finish

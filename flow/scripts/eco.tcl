@@ -1,6 +1,6 @@
 # Post-route repair of tse
 
-foreach name {ECO_INPUT ECO_OUTPUT ECO_SPEF_SLOW ECO_SPEF_FAST ECO_REPORT TSE_SDC PLATFORM_DIR} {
+foreach name {ECO_INPUT ECO_OUTPUT ECO_SPEF_SLOW ECO_SPEF_FAST ECO_REPORT TSE_SDC PLATFORM_DIR LATE_REPAIR_OPTIONS ECO_HOLD_OPTIONS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "eco: $name is not set"
   }
@@ -72,17 +72,21 @@ foreach inst [$block getInsts] {
 }
 
 # Repair with the metal fill and fillers taken out
+# Hold repair pads only the ends below its margin (ECO_HOLD_OPTIONS), and
+# setup repair changes only the cells of failing paths.
 foreach fill [$block getFills] {
   odb::dbFill_destroy $fill
 }
 remove_fillers
 global_route -start_incremental
 set_dont_use [platform_setting DONT_USE_CELLS]
-unset_dont_use [platform_setting HOLD_ONLY_CELLS]
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-set_dont_use [platform_setting HOLD_ONLY_CELLS]
+if {$worst_hold < $hold_margin} {
+  unset_dont_use [platform_setting HOLD_ONLY_CELLS]
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}$::env(ECO_HOLD_OPTIONS)
+  set_dont_use [platform_setting HOLD_ONLY_CELLS]
+}
 if {$worst_setup < $setup_margin} {
-  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -setup -setup_margin $setup_margin {*}$::env(LATE_REPAIR_OPTIONS)
 }
 
 # Legalize only new and resized cells

@@ -1,5 +1,8 @@
 # Timing repair after the clock tree
 
+# Keep the repair to failing paths
+source [file join [file dirname [info script]] late_repair.tcl]
+
 # Reread the constraints against the built tree
 set ::clock_tree_built 1
 source $::env(TSE_SDC)
