@@ -67,6 +67,7 @@ if {$stage eq "final"} {
 } else {
   set ::clock_tree_built 0
   set ::env(TSE_PLANNED_LATENCY) 1
+  set ::env(TSE_CLOCK_LATENCY) [need [setting TSE_CLOCK_LATENCY [file join $root flow tech clock_latency.tsv]]]
   read_sdc [need $sdc]
   source [need [file join $platform setRC.tcl]]
   estimate_parasitics -placement

@@ -48,11 +48,13 @@ if {$tree_built} {
 }
 
 # Planned clock arrival at the SRAMs
-# The tree clocks the SRAMs 0.9 ns ahead of the registers at the slow corner,
-# which covers their input hold of up to 0.93 ns without delay cells and gives
-# their 6.7 ns clock-to-output path the same time back. Before the tree, the
-# layout flow and the placement correlation time that plan as ideal latency.
-# Sign-off times the built tree, and a pin latency would override it there.
+# The tree clocks each SRAM at least 0.9 ns ahead of the registers at the
+# slow corner, which covers their input hold of up to 0.93 ns without delay
+# cells and gives their 6.7 ns clock-to-output path the same time back.
+# Before the tree, the layout flow and the placement correlation time the
+# advance that the tree gave on an earlier layout, as ideal latency from the
+# table that TSE_CLOCK_LATENCY names. Sign-off times the built tree, and a pin
+# latency would override it there.
 set sram_clock_advance 0.9
 set sram_clock_pins [get_pins -quiet {*/A_CLK}]
 set planned_latency [expr {$mode eq "layout" || [info exists ::env(TSE_PLANNED_LATENCY)]}]
@@ -60,7 +62,23 @@ if {$planned_latency && [llength $sram_clock_pins]} {
   if {$tree_built} {
     unset_clock_latency $sram_clock_pins
   } else {
-    set_clock_latency -[expr {$sram_clock_advance}] $sram_clock_pins
+    if {![info exists ::env(TSE_CLOCK_LATENCY)] || ![file exists $::env(TSE_CLOCK_LATENCY)]} {
+      error "planned clock latency: TSE_CLOCK_LATENCY names no table"
+    }
+    set latency_table [open $::env(TSE_CLOCK_LATENCY)]
+    set latency_pins {}
+    while {[gets $latency_table line] >= 0} {
+      if {[string match #* $line] || [string match "pin\t*" $line]} {
+        continue
+      }
+      lassign [split $line \t] latency_pin latency_clock latency_value
+      set_clock_latency $latency_value [get_pins $latency_pin]
+      lappend latency_pins $latency_pin
+    }
+    close $latency_table
+    if {[llength $latency_pins] != [llength $sram_clock_pins]} {
+      error "planned clock latency: [llength $latency_pins] pins in the table, [llength $sram_clock_pins] SRAM clock pins"
+    }
   }
 }
 
@@ -126,9 +144,17 @@ set_output_delay {*}$apb_ref -max $scan_out_delay [get_ports {scan_out[7]}]
 set_output_delay {*}$apb_ref -min 0.0 [get_ports {scan_out[7]}]
 
 # Scan enable in the layout flow
+# scan_en is static in func and shift. The layout flow times it against each
+# chain's own clock, so that its tree is sized for the clk chains and the pclk
+# chain alike. Timed against clk as a crossing into pclk, its budget would
+# count the clk tree's latency against a bound that ignores pclk's.
 if {$mode eq "layout"} {
   set_input_delay {*}$core_ref -max $scan_in_delay [get_ports scan_en]
   set_input_delay {*}$core_ref -min 0.0 [get_ports scan_en]
+  set_input_delay {*}$apb_ref -max $scan_in_delay -add_delay [get_ports scan_en]
+  set_input_delay {*}$apb_ref -min 0.0 -add_delay [get_ports scan_en]
+  set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
+  set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
 }
 
 # Asynchronous resets
