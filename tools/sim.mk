@@ -6,7 +6,7 @@ POPPY ?= poppy
 SIM_THREADS ?= 2
 SIM_DIR := build/simchecks
 SIM_CACHE := $(abspath $(SIM_DIR)/cache)
-SCAN_NETLIST ?= $(PNR_RESULTS)/3_place.v
+SCAN_NETLIST ?= $(ECO_RESULTS)/6_final.v
 POPPY_SIM := $(POPPY) sim --timescale 1ns/1ps -nospecify --seed 1 \
   --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --cache $(SIM_CACHE)
 
@@ -17,7 +17,9 @@ fourstate: $(SYNTH_DIR)/netlist.v
 	@echo "make: four-state runs of the bench on the RTL and $<"
 	env POPPY=$(POPPY) THREADS=$(SIM_THREADS) BUILD=$(SIM_DIR)/fourstate tools/fourstate.sh $<
 
-# Scan shift through every chain of the stitched netlist
+# Scan shift through every chain of the final netlist
+# The post-route repair adds and resizes cells, so the chains are flushed in
+# the netlist that is handed off.
 scan-shift: $(SCAN_NETLIST)
 	@echo "make: scan shift through the chains of $<"
 	python3 scripts/scan_shift.py --build $(SIM_DIR)/scan --simulator "$(POPPY_SIM)" $<

@@ -4,6 +4,15 @@ GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
 TOOL_THREADS ?= 2
 
+# Repair options after placement
+# Setup repair after the tree changes only the cells of failing paths and
+# moves no other cell. Hold repair after placement sizes no cell down, since
+# a smaller driver on a shared net slows every setup path through it. The
+# post-route hold repair pads only the ends below its margin, where by
+# default it also pads ends that meet it.
+LATE_REPAIR_OPTIONS := -few_cells -skip_cell_moves -skip_placing_again -skip_size_down
+ECO_HOLD_OPTIONS := -hold_missed_only -skip_size_down
+
 # Timer settings of the sessions that write the timing models
 VIEWS_MODEL_HOOK := $(abspath tools/hooks/views_model.tcl)
 
@@ -29,7 +38,7 @@ define run_layout
 	  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(PNR_DIR)) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) TSE_SYNTH_DIR=$(abspath $(SYNTH_DIR)) \
 	  OPENROAD_EXE=$(LAYPNR) PNR_SEED=7 NUM_CORES=$(NUM_CORES) \
-	  PRE_CTS_TCL=$(abspath tools/hooks/pre_cts.tcl) \
+	  PRE_CTS_TCL=$(abspath tools/hooks/pre_cts.tcl) LATE_REPAIR_OPTIONS="$(LATE_REPAIR_OPTIONS)" \
 	  SETUP_SLACK_MARGIN=$(call setup_margin,$(1)) HOLD_SLACK_MARGIN=$(call hold_margin,$(1)) \
 	  $(2)
 endef

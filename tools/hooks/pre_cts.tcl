@@ -10,4 +10,4 @@ set ::env(CTS_ARGS) [list \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -buf_list $::env(CTS_BUF_LIST) \
-  -max_skew 0.3]
+  -max_skew 0.15]
