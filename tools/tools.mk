@@ -9,9 +9,10 @@ TOOL_THREADS ?= 2
 # moves no other cell. Hold repair after placement sizes no cell down, since
 # a smaller driver on a shared net slows every setup path through it. The
 # post-route hold repair pads only the ends below its margin, where by
-# default it also pads ends that meet it.
+# default it also pads ends that meet it, and aims 20 ps past the margin so
+# that legalizing and routing the pads leave the margin whole.
 LATE_REPAIR_OPTIONS := -few_cells -skip_cell_moves -skip_placing_again -skip_size_down
-ECO_HOLD_OPTIONS := -hold_missed_only -skip_size_down
+ECO_HOLD_OPTIONS := -hold_missed_only -skip_size_down -hold_beyond 0.02
 
 # Timer settings of the sessions that write the timing models
 VIEWS_MODEL_HOOK := $(abspath tools/hooks/views_model.tcl)
