@@ -1,16 +1,16 @@
 name,figure,value
 tse,bench_record_cycles,960
 tse,bench_sample_cycles,480
-tse,cell_area_um2,1.09075e+06
+tse,cell_area_um2,1.06172e+06
 tse,core_area_um2,3.68548e+06
 tse,die_area_um2,3.86602e+06
 tse,excepted_endpoints,8868
 tse,exceptions,8
-tse,hold_slack_ns,0.132885
+tse,hold_slack_ns,0.107427
 tse,max_delays_ns,8.68
 tse,period_ns,8.68
-tse,power_mw,54.0344
-tse,setup_slack_ns,1.24211
+tse,power_mw,53.7929
+tse,setup_slack_ns,0.820622
 tse,synth_cells,54767
 tse,timed_endpoints,45410
-tse,wire_length_um,3.48661e+06
+tse,wire_length_um,3.44485e+06
