@@ -28,11 +28,12 @@ target           scripts and hooks                         reads                
 ``synth``        ``tools/synth.tcl``                       RTL, constraints          ``build/synth/netlist.v``
 ``floorplan``    ``floorplan.tcl``, ``scan_swap.tcl``,     netlist                   ``base/2_floorplan.odb``
                  ``pdn.tcl``
-``place``        ``scan_stitch.tcl``, ``tie_share.tcl``    floorplan                 ``base/3_place.odb``
+``place``        ``scan_stitch.tcl``, ``tie_share.tcl``,   floorplan                 ``base/3_place.odb``
+                 ``post_place.tcl``
 ``early``        sign-off command (``--early``)            ``base/3_place.def``      sign-off report
 ``equivalence``  the equivalence job in ``tools/``         ``base/3_place.v``        ``build/equivalence``
 ``cts``          ``pre_cts.tcl``, ``post_cts.tcl``,        placement                 ``base/4_cts.odb``
-                 ``sram_clock.tcl``
+                 ``sram_clock.tcl``, ``late_repair.tcl``
 ``route``        ``pre_global_route.tcl``                  clock tree                ``base/5_route.odb``
 ``final``        fill and final report of the flow         routing                   ``base/6_final.*``, with a SPEF
 ``eco``          ``eco.tcl``                               sign-off extraction       ``eco/6_final.*``, ``build/eco``
@@ -45,6 +46,12 @@ The stage margins of ``flow/tech/margins.tsv`` reach each call of the flow as
 ``SETUP_SLACK_MARGIN`` and ``HOLD_SLACK_MARGIN``. The floorplan and placement
 use the ``place`` row, the clock tree the ``cts`` row, routing the ``grt`` row,
 and the final report and the post-route repair the ``route`` row.
+
+Setup is repaired at placement, and only there does the repair size the
+datapath as a whole. Each later repair changes only the cells of paths below
+its margin, moves no other cell and sizes no cell down, so the paths that
+met keep the cells that placement timed. The stage-margin correlation relies
+on this.
 
 Technology set-up
 -----------------
@@ -137,19 +144,41 @@ Stage margins
 =====  ========  ========  ========================================================
 stage  setup     hold      set by
 =====  ========  ========  ========================================================
-place  -0.02 ns  0.00 ns   the median of routed minus placed setup slack over the
-                           1,000 worst endpoints of the sixth layout was +0.02 ns
-cts    0.20 ns   0.10 ns   not measured, set because the tree arrivals come from
-                           placement wires and hold keeps 0.1 ns for extraction
-                           and the minimum RC of the fast corner
-grt    0.00 ns   0.10 ns   not measured, set because global-route estimates read
-                           pessimistic against extraction
-route  0.00 ns   0.10 ns   the fourth layout had +0.087 ns of hold at fast on the
-                           sign-off extraction, and 0.1 ns is kept for flat
-                           timing at the chip
+place  0.31 ns   0.00 ns   the median of routed minus placed setup slack over the
+                           1,000 worst endpoints of the thirteenth layout was
+                           -0.31 ns, the cost of the tree (its skew and the
+                           clock-path variation net of reconvergence credit)
+cts    0.00 ns   0.10 ns   the repair after the tree mends only what the tree
+                           breaks, and hold keeps 0.1 ns for extraction and the
+                           minimum RC of the fast corner
+grt    0.00 ns   0.10 ns   not used, since global route runs no repair
+                           (``SKIP_INCREMENTAL_REPAIR``)
+route  0.00 ns   0.11 ns   0.1 ns of hold is kept for flat timing at the chip,
+                           and the repair aims 10 ps higher, because rerouting
+                           its nets moved untouched input ends by up to 1.3 ps
+                           on the sixteenth layout
 =====  ========  ========  ========================================================
 
-``make margin-correlation`` checks only the ``place`` row.
+``make margin-correlation`` checks only the ``place`` row. The set-up checks
+that the table has exactly one row for each of ``place``, ``cts``, ``grt`` and
+``route``, numeric margins (setup within a tenth of the core period either
+way, hold from 0 to 0.3 ns) and a reason of at least three words. It was seen
+failing on a missing stage, a value out of range, an empty reason and a value
+that is not a number.
+
+Planned clock latency
+~~~~~~~~~~~~~~~~~~~~~
+
+Before the tree the SRAM clock pins are timed with the advance that the tree
+gave them on an earlier layout. ``scripts/clock_branches.tcl`` measures, on
+sign-off's extraction at the slow corner, the mean arrival of each clock
+gate's registers and the arrival of each SRAM clock pin against the ungated
+registers of the clock. ``flow/tech/clock_branches.tsv`` is its summary of the
+seventh layout. ``python3 flow/tech/fit_clock_latency.py`` writes
+``flow/tech/clock_latency.tsv`` from it, which the constraints read through
+``TSE_CLOCK_LATENCY`` in the layout flow and in the placement correlation. The
+generator stops if a gated branch is off its ungated registers by more than
+the tree's skew bound (0.15 ns), because that is a fault of the tree.
 
 Checks of the set-up
 ~~~~~~~~~~~~~~~~~~~~
@@ -228,13 +257,24 @@ The flow buffers the ports and places timing- and routability-driven. Then
   the placement of the first synthesis netlist it left 940 tie cells where
   the flow had left 2,084.
 
+Placement buffers to 80% of the slew and capacitance limits
+(``PLACE_ELECTRICAL_MARGIN`` in the Makefile), because long routes in the
+logic band carried 1.3 to 1.75 times the capacitance that placement estimated.
+``flow/settings/post_place.tcl`` (``POST_DETAIL_PLACE_TCL``) then repairs setup
+against the ``place`` margin and legalizes the new cells. This is the repair
+that sizes the datapath. It swaps no pins and rebuilds no logic, so the
+placed netlist keeps the logic of synthesis. With 103 cones rebuilt, the
+equivalence proof of the placed netlist took 13 of its 15 minutes.
+
 Clock tree and repair
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``tools/hooks/pre_cts.tcl`` sets the options of the tree builder: clusters
 of 8 sinks, a buffer at least every 160 um, the clock buffers of the
-platform and a skew bound of 0.3 ns, because port registers must stay within
-500 ps of the mean arrival. The repair that the flow would run after the tree
+platform and a skew bound of 0.15 ns. Port registers must stay within 500 ps
+of the mean arrival, and an even tree costs every register path about the
+same, which one placement margin can predict. With a bound of 0.3 ns the
+tree spent 290 ps, with 0.15 ns it spent 109 ps. The repair that the flow would run after the tree
 is skipped (``SKIP_CTS_REPAIR_TIMING``), and ``flow/settings/post_cts.tcl``
 does it in this order:
 
@@ -244,10 +284,11 @@ does it in this order:
    buffer of its own on the tree net that reaches it 0.9 ns
    (``sram_clock_advance`` in the constraints) before its old leaf, which
    meets the SRAM input hold of up to 0.93 ns without delay cells. Before
-   the tree, the constraints time this as a latency of -0.9 ns on the SRAM
-   clock pins. On the third layout the SRAM clocks arrived 0.93 to 1.05 ns
-   ahead of their old leaves.
-3. Repair setup, then hold with the delay cells freed, and legalize.
+   the tree, the constraints time each SRAM clock pin with the latency of
+   ``clock_latency.tsv`` (section Planned clock latency).
+3. Repair setup, then hold with the delay cells freed, and legalize. Both
+   keep to failing paths (``flow/settings/late_repair.tcl``, which adds the
+   router's options of ``LATE_REPAIR_OPTIONS`` from ``tools/tools.mk``).
 
 ``SKIP_BUFFER_REMOVAL`` keeps the buffer trees that placement built. On the
 third layout, repair after the tree removed 2,118 of them and rebuilt the
@@ -257,8 +298,11 @@ placement had timed them.
 Routing and final report
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make route`` runs global routing with repair on its estimates, then
-detailed routing and the fillers. ``flow/settings/pre_global_route.tcl``
+``make route`` runs global routing, then detailed routing and the fillers.
+Global routing makes no repair (``SKIP_INCREMENTAL_REPAIR``). On the eleventh
+layout its electrical repair found no limit to mend beyond the SRAM outputs,
+which no buffer can mend, and still sized a shared driver down from
+``sg13g2_inv_4`` to ``sg13g2_inv_1``, which slowed 54 endpoints by 0.5 ns. ``flow/settings/pre_global_route.tcl``
 applies the layer adjustments again, since only the floorplan step reads
 ``fastroute.tcl`` of the platform. ``make final`` adds metal fill from the
 platform ``fill.json`` and runs the final report of the flow, which writes
@@ -273,7 +317,11 @@ at the slow and fast corners and writes the slack to ``build/eco/eco.rpt``.
 If no endpoint is below the ``route`` margins, the layout is kept as it is.
 Otherwise it takes out fill and fillers, repairs hold (delay cells freed) and
 any setup miss, legalizes only the new and resized cells, routes their nets
-again and puts fillers and fill back. Its closing slack uses global-route
+again and puts fillers and fill back. The hold repair pads only the ends
+below the margin and aims 20 ps past it (``ECO_HOLD_OPTIONS`` in
+``tools/tools.mk``). Without that,
+the router's hold repair also pads ends that meet the margin, and on the
+seventh layout it changed 997 cells for 2 endpoints. Its closing slack uses global-route
 estimates for the changed nets, so the sign-off run judges the result. The
 final report of the flow then writes ``eco/6_final.*`` as the variant ``eco``.
 
@@ -295,7 +343,13 @@ not handed off.
 check, even after a failure, and fails if any of them failed. The own checks
 are ``fourstate``, ``scan-shift``, ``bench-nmac``, ``utilization``,
 ``rc-correlation`` and ``margin-correlation``, from ``tools/sim.mk`` and
-``scripts/checks.mk``. ``make early`` runs the sign-off command on the placed
+``scripts/checks.mk``. The scan shift runs on ``eco/6_final.v``, the netlist
+that is handed off. ``make margin-diagnosis`` explains the correlation's
+misses. For each endpoint outside the window it splits routed minus placed
+slack into launch and capture clock arrival, reconvergence credit, data cell
+delay, data wire delay and the rest of the required time, says whether the
+path's cells are the same, resized or rebuilt, and sums these by register
+group. It is not a sign-off check. ``make early`` runs the sign-off command on the placed
 design.
 
 Which files are the block's
@@ -307,8 +361,10 @@ owner                      files
 the block                  ``flow/config.mk``, ``flow/constraints/tse.sdc``,
                            ``flow/scripts/floorplan.tcl``, ``pdn.tcl``, ``scan_stitch.tcl``,
                            ``views_sdc.tcl``, ``flow/tech/margins.tsv``, ``rc_extraction.tsv``,
-                           ``layer_rc.tsv``, ``signoff/tse.toml``
+                           ``layer_rc.tsv``, ``clock_branches.tsv``, ``clock_latency.tsv``,
+                           ``signoff/tse.toml``
 the SG13G2 set-up          ``flow/tech/make_platform.tcl``, ``settings.tcl``, ``fit_layer_rc.py``,
+                           ``fit_clock_latency.py``,
                            ``flow/scripts/scan_swap.tcl``, ``scan_cells.tcl``, ``tie_share.tcl``,
                            ``sram_clock.tcl``, ``eco.tcl``, ``flow/settings/*.tcl``,
                            ``tools/synth.tcl``, ``tools/hooks/pre_cts.tcl``
@@ -340,7 +396,7 @@ sign-off            ``signoff/``                            ports, macros, chain
 Keep ``settings.tcl`` as it is, but check the extra don't-use list against the
 new design, since its reason comes from the design.
 
-Two sets of values must be measured again on the first routed layout of the
+Three sets of values must be measured again on the first routed layout of the
 new block, after a full ``make signoff`` run:
 
 1. Layer RC. Copy ``build/correlation/rc_summary.tsv`` to
@@ -348,7 +404,11 @@ new block, after a full ``make signoff`` run:
    first line, run ``python3 flow/tech/fit_layer_rc.py`` and commit both
    files. ``make rc-correlation`` then judges the next layout, within 10% on
    each of Metal1 to Metal5.
-2. Stage margins. ``make margin-correlation`` prints the margin that centers
+2. Planned clock latency. Run ``scripts/clock_branches.tcl`` with
+   ``BRANCH_OUT=flow/tech/clock_branches.tsv`` and ``BRANCH_LAYOUT`` naming
+   the layout, run ``python3 flow/tech/fit_clock_latency.py`` and commit both
+   files.
+3. Stage margins. ``make margin-correlation`` prints the margin that centers
    the median. Put it in the ``place`` row, with the layout named in the
    reason. The target is 95% of the 1,000 worst endpoints within 0.4 ns.
 
@@ -368,8 +428,9 @@ stamp          hashes
 ``synth``      RTL, constraints, ``tools/synth.tcl``, platform stamp, ``N_MAC``
 ``floorplan``  netlist, constraints, ``flow/config.mk``, ``floorplan.tcl``, ``scan_swap.tcl``,
                ``scan_cells.tcl``, ``pdn.tcl``, ``tools/tools.mk``, platform stamp, ``place`` margins
-``place``      floorplan stamp, ``scan_stitch.tcl``, ``tie_share.tcl``
-``cts``        place stamp, ``post_cts.tcl``, ``sram_clock.tcl``,
+``place``      floorplan stamp, ``scan_stitch.tcl``, ``tie_share.tcl``, ``post_place.tcl``,
+               ``PLACE_ELECTRICAL_MARGIN``
+``cts``        place stamp, ``post_cts.tcl``, ``late_repair.tcl``, ``sram_clock.tcl``,
                ``tools/hooks/pre_cts.tcl``, ``cts`` margins
 ``route``      cts stamp, ``pre_global_route.tcl``, ``grt`` margins
 ``final``      route stamp

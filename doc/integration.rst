@@ -7,8 +7,8 @@ bridge to the south. It contains ten SRAM macros and runs on two asynchronous
 clocks. These notes tell you what the chip must provide and what the block
 hands over. The ports, registers and ordering rules are in the interface
 specification, and the outline, pins and grid in the specification, section
-Floorplan. Every figure below comes from the seventh layout (runs/, release
-1.0 record) unless a row names another run.
+Floorplan. Every figure below comes from the seventeenth layout (runs/, release
+1.1 record) unless a row names another run.
 
 Pins
 ----
@@ -74,24 +74,24 @@ Clock arrival at the port registers
      - pclk, mean arrival
      - pclk, spread at port registers
    * - slow (1.08 V, 125 C)
-     - 3.131 ns
-     - 0.105 ns (678 registers)
-     - 1.878 ns
-     - 0.008 ns (155 registers)
+     - 3.159 ns
+     - 0.106 ns (677 registers)
+     - 1.886 ns
+     - 0.010 ns (155 registers)
    * - typical (1.2 V, 25 C)
-     - 1.951 ns
-     - 0.069 ns
-     - 1.203 ns
-     - 0.006 ns
+     - 1.972 ns
+     - 0.065 ns
+     - 1.207 ns
+     - 0.010 ns
    * - fast (1.32 V, -40 C)
-     - 1.309 ns
-     - 0.045 ns
-     - 0.842 ns
-     - 0.005 ns
+     - 1.326 ns
+     - 0.044 ns
+     - 0.843 ns
+     - 0.010 ns
 
 The spread is the largest distance of a port register's arrival from the
 mean, as sign-off's clock check reports it. The ten SRAM clock pins are
-clocked about 0.9 ns (slow) ahead of the registers by design, and no SRAM pin
+clocked 1.0 to 1.2 ns (slow) ahead of the registers by design, and no SRAM pin
 is a port.
 
 Hold margin
@@ -99,7 +99,7 @@ Hold margin
 
 The post-route repair keeps at least 0.1 ns of hold at every register and
 SRAM input at the slow and fast corners, on sign-off's own extraction. The
-least hold slack in sign-off is +0.133 ns at the fast corner. That margin is
+least hold slack in sign-off is +0.107 ns at the fast corner. That margin is
 the block's allowance for flat timing at the chip, where the block's clock
 tree meets the chip's, and for the chip's own extraction of the block's
 wires. Keep the skew between the chip's clk and pclk drivers and the block's
@@ -126,7 +126,7 @@ Each reset may be used alone. The block synchronizes each release through two
 stages in the domain it resets, and each domain takes the other's reset as
 data, so no order between them is needed. The integration constraints bound
 each reset pin's path inside the block by 8.68 ns and give what that leaves
-outside (rst_n 7.72 ns and presetn 8.00 ns at the slow corner). The timing
+outside (rst_n 7.53 ns and presetn 7.93 ns at the slow corner). The timing
 models hold no arc for the resets.
 
 After a core reset (rst_n), STATUS bit 0 is set and the contents of u_replica,
@@ -170,7 +170,7 @@ they cross. The block draws nothing on TopMetal2, so you may route over the
 whole block on that layer.
 
 Sign-off computed the static drop with ideal supplies on all 51 pin shapes of
-each net, at 54.0 mW on the workload: 0.110% on VDD and 0.059% on VSS. Your
+each net, at 53.8 mW on the workload: 0.065% on VDD and 0.058% on VSS. Your
 feed points and TopMetal2 straps are not known here, and your drop adds to
 the block's. Keep the chip's drop to each TopMetal1 stripe within 2.8% of
 1.2 V, so that the sum stays within the specification's 3%.

@@ -1020,16 +1020,19 @@ Clock tree, gates and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 clk enters in the north gap, near the middle of the long axis. Its tree
-drives the registers, and the ten SRAM clock pins are clocked 0.9 ns ahead of
-them at the slow corner. After the tree is built, each SRAM clock pin gets a
-buffer of its own on the tree net that reaches it at least that much earlier
-than its old leaf. The SRAM inputs need up to 0.93 ns of hold at the slow
-corner (0.37 ns at the fast one), which the early clock covers without delay
-cells, and the clock-to-output of about 6.7 ns (512 words) gains the same
-0.9 ns toward the read registers. The inputs' setup loses it, which their
-paths of a few gates can spare. Before the tree the layout flow times the plan
-as a latency of -0.9 ns on the SRAM clock pins, so placement sees the SRAM
-paths as they will be. Sign-off times the built tree alone.
+drives the registers within a skew bound of 0.15 ns, and the ten SRAM clock
+pins are clocked at least 0.9 ns ahead of them at the slow corner. After the
+tree is built, each SRAM clock pin gets a buffer of its own on the tree net
+that reaches it at least that much earlier than its old leaf. The SRAM inputs
+need up to 0.93 ns of hold at the slow corner (0.37 ns at the fast one), which
+the early clock covers without delay cells, and the clock-to-output of about
+6.7 ns (512 words) gains the same advance toward the read registers. The
+inputs' setup loses it, which their paths of a few gates can spare. The
+buffer stands on the first tree net early enough, so the advance comes out
+between 1.0 and 1.25 ns. Before the tree the layout flow times each SRAM
+clock pin with the advance that the tree gave on an earlier layout (the
+seventh, 1.11 to 1.25 ns), so placement sees the SRAM paths as they will be.
+Sign-off times the built tree alone.
 
 Clock gates (tse_clock_gate) stop each unit while it is idle. They are built on
 sg13g2_slgcp_1 with the test enable on scan_en, so every gated register shifts
@@ -1087,5 +1090,16 @@ Margins. On the same run, take the 1,000 endpoints with the worst setup slack
 after extraction (slow corner, func) and read each one's slack at the placement
 stage, with that stage's margin applied. At least
 950 of the 1,000 differences must be within 0.4 ns. The margin is set to the
-median difference of the latest routed run and checked again on every routed
-run.
+median difference of an earlier routed layout and checked again on every
+routed layout.
+
+The placement margin is the cost of the tree. Placement times ideal clocks,
+and setup is repaired there against the margin, which must carry what the
+tree adds: its skew and the clock-path variation of 5% on the part of each
+path's clock that is not shared, less the reconvergence credit. On the
+thirteenth layout this came to 0.31 ns at the median, with an insertion delay
+of about 3.3 ns and 109 ps of skew. The repairs after placement change only
+the cells of paths that fail, so the routed paths are the placed ones, and
+one margin predicts them. Paths to and from ports are budgeted at the mean
+clock arrival and pay no tree cost, so they read about 0.3 ns better than
+the margin predicts.
