@@ -120,9 +120,73 @@ decisions that followed.
      - 0
      - 1,090,750
      - release-1.0.rst
+   * - eighth layout, placement repair, correlation
+     - 0bbd460
+     - GDS through the post-route repair, correlation on sign-off's extraction (82.1%)
+     - -0.18 (flow, layout mode)
+     -
+     -
+     - 0
+     -
+     -
+     - release-1.1.rst
+   * - ninth layout, correlation
+     - 0bbd460
+     - GDS through the post-route repair, correlation (93.4%)
+     - +0.69 (flow, layout mode)
+     - 0
+     -
+     - 0
+     -
+     -
+     - release-1.1.rst
+   * - eleventh and twelfth layouts, correlation
+     - 0bbd460
+     - GDS through the post-route repair, correlation (91.7%, 90.3%)
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - release-1.1.rst
+   * - thirteenth and fourteenth layouts, correlation
+     - 0bbd460
+     - GDS through the post-route repair, correlation (94.6%, 95.7%)
+     - +0.58 (flow, layout mode, fourteenth)
+     - 0
+     -
+     - 0
+     -
+     -
+     - release-1.1.rst
+   * - fifteenth and sixteenth layouts, correlation and slack
+     - 0bbd460
+     - GDS through the post-route repair, correlation (97.9%), slack check
+     - +0.820 (sixteenth)
+     - 0
+     - +0.0987 (sixteenth)
+     - 0
+     -
+     -
+     - release-1.1.rst
+   * - seventeenth layout, release 1.1
+     - 0bbd460
+     - GDS, whole sign-off and own checks
+     - +0.821
+     - 0
+     - +0.107
+     - 0
+     - 0
+     - 1,061,720
+     - release-1.1.rst
 
 The first layout's sign-off row is SIGNOFF PASS, with both correlations
 missed. The second layout improved the stage-margin figure but missed hold by
 0.6 ps at one SRAM input, so it was not kept. The third to sixth layouts
 closed the RC correlation and moved the stage-margin figure, and the seventh
-layout, the release, is the one whose figures signoff.csv now holds.
+layout was release 1.0. The eighth to seventeenth layouts moved setup repair
+to placement and closed the stage-margin correlation (98.0% on the
+seventeenth). The seventeenth layout, release 1.1, is the one whose figures
+signoff.csv now holds. The tenth layout equals the ninth up to global route
+and was not measured.
