@@ -309,9 +309,9 @@ Extra IHP deck rules
 The extra rules ran as ``signoff run signoff/tse_extra.toml --only drc``
 with eight times the patience, once on the release 1.0 GDS from 11:52 and
 once on the release 1.1 GDS (DEF sha256 dfb29a0f5e1c5f1d) from 15:01. When
-recorded at 17:13, the 1.0 run had 8 of the deck's 9 parts ended with no
-marker (extra part 0 ended after 2 hours 35 minutes) and extra part 4 still
-running after 5 hours 20 minutes. The 1.1 run had 7 parts ended with no
-marker (front, back, wells, extra 1, 2, 3 and 5) and extra parts 0 and 4
-still running. Neither run finished in the session, so the extra rules count
-as a failed check with these partial results.
+recorded at 17:13, the 1.0 run had ended: ``PASS  drc  3 of 3 items passed,
+17176 s``, no marker in any of the 9 parts, after 4 hours 46 minutes. The
+1.1 run had 7 parts ended with no marker (front, back, wells, extra 1, 2, 3
+and 5) and extra parts 0 and 4
+still running. That run did not finish in the session, so for release 1.1 the
+extra rules count as a failed check with these partial results.
