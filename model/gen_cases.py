@@ -235,7 +235,11 @@ def write_case(case, program):
     model = tm.run_steps(program)
     folder = os.path.join(CASES_DIR, case.name)
     os.makedirs(folder, exist_ok=True)
-    for name, lines in tm.expected_files(model, program).items():
+    files = tm.expected_files(model, program)
+
+    # Flag each sample beat that counts in SAT_COUNT, in the order of expect_ang.hex
+    files["expect_sat.hex"] = [tm.HEADER] + ["%d" % sample["saturated"] for sample in model.samples]
+    for name, lines in files.items():
         with open(os.path.join(folder, name), "w") as handle:
             handle.write("\n".join(lines) + "\n")
     summarize(case, program, model)

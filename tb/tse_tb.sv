@@ -167,6 +167,8 @@ module tse_tb;
   endtask
 
   task automatic finish_bench();
+    note($sformatf("record starts: %0d after a last beat with tgt_ready high throughout, smallest gap %0d clk cycles, %0d within 16 cycles; %0d under back-pressure",
+                   boundaries_clear, smallest_gap, boundaries_close, boundaries_stalled));
     note($sformatf("%0d clk cycles, %0d errors", cycle, errors));
     if (errors == 0)
       $display("BENCH PASS");
@@ -194,6 +196,7 @@ module tse_tb;
   logic [143:0] prog [0:PROG_DEPTH-1];
   logic [127:0] ang_exp [0:ANG_DEPTH-1];
   logic [63:0]  tgt_exp [0:REC_DEPTH*18-1];
+  logic [3:0]   sat_flags [0:ANG_DEPTH-1];
   int          rec_map [longint];
   bit          rec_seen [0:REC_DEPTH-1];
   int          beat_steps [$];
@@ -212,6 +215,7 @@ module tse_tb;
   task automatic load_case(input string name);
     string dir;
     bit ok;
+    int saturated;
     dir = {case_root, "/", name, "/"};
     case_name = name;
     ok = 1'b1;
@@ -220,7 +224,8 @@ module tse_tb;
 
     // Check the files
     if (!file_exists({dir, "sizes.hex"}) || !file_exists({dir, "program.hex"})
-        || !file_exists({dir, "expect_ang.hex"}) || !file_exists({dir, "expect_tgt.hex"})) begin
+        || !file_exists({dir, "expect_ang.hex"}) || !file_exists({dir, "expect_tgt.hex"})
+        || !file_exists({dir, "expect_sat.hex"})) begin
       fail($sformatf("case %s: a file of %s is missing", name, dir));
       finish_bench();
     end
@@ -245,11 +250,15 @@ module tse_tb;
       ang_exp[i] = '1;
     for (int i = 0; i < rec_count * 18 + 1; i++)
       tgt_exp[i] = '1;
+    foreach (sat_flags[i])
+      sat_flags[i] = '1;
     $readmemh({dir, "program.hex"}, prog);
     if (ang_count > 0)
       $readmemh({dir, "expect_ang.hex"}, ang_exp);
     if (rec_count > 0)
       $readmemh({dir, "expect_tgt.hex"}, tgt_exp);
+    if (ang_count > 0)
+      $readmemh({dir, "expect_sat.hex"}, sat_flags);
 
     // Check the lengths against the sizes
     if (prog[prog_count - 1] === '1 || prog[prog_count] !== '1)
@@ -259,6 +268,16 @@ module tse_tb;
     if (rec_count > 0 && (tgt_exp[rec_count * 18 - 1] === '1 || tgt_exp[rec_count * 18] !== '1))
       ok = 1'b0;
     if (prog[prog_count - 1][143:136] !== 8'h02)
+      ok = 1'b0;
+    if (ang_count > 0 && (sat_flags[ang_count - 1] === '1 || sat_flags[ang_count] !== '1))
+      ok = 1'b0;
+    saturated = 0;
+    for (int k = 0; k < ang_count; k++) begin
+      if (sat_flags[k] > 4'd1)
+        ok = 1'b0;
+      saturated += int'(sat_flags[k]);
+    end
+    if (saturated != sat_expected)
       ok = 1'b0;
     if (!ok) begin
       fail($sformatf("case %s: files do not match sizes.hex or the program has no end step", name));
@@ -300,6 +319,55 @@ module tse_tb;
   int          apb_accesses = 0;
   real         apb_setup_ns = 0.0;
   logic [31:0] shadow [int];
+  bit          apb_busy = 1'b0;
+  int          apb_waiting = 0;
+
+  // Counter events and counter reads since the last reset
+  typedef int int_queue_t [$];
+  localparam int COUNTERS = 6;
+  localparam int OVERRUN_COUNTER = 0;
+  localparam int SAT_COUNTER = 1;
+  localparam int ANG_DROP_COUNTER = 2;
+  localparam int TGT_DROP_COUNTER = 3;
+  localparam int STALE_COUNTER = 4;
+  localparam int RECORD_COUNTER = 5;
+
+  typedef struct {
+    int  counter;
+    real first_ns;
+    real last_ns;
+  } count_event_t;
+
+  typedef struct {
+    int          counter;
+    logic [31:0] value;
+    real         setup_ns;
+  } counter_read_t;
+
+  string         counter_names [COUNTERS] = '{"OVERRUN_COUNT", "SAT_COUNT", "ANG_DROP_COUNT",
+                                             "TGT_DROP_COUNT", "STALE_COUNT", "RECORD_COUNT"};
+  count_event_t  count_events [$];
+  counter_read_t counter_reads [$];
+  int            counter_checked_reads [COUNTERS];
+  int            counter_moving_reads [COUNTERS];
+  bit            counters_reading = 1'b0;
+
+  function automatic bit is_counter(input logic [15:0] address);
+    return address >= REG_OVERRUN && address <= REG_RECORDS && address[1:0] == 2'b00;
+  endfunction
+
+  function automatic logic [15:0] counter_address(input int counter);
+    return REG_OVERRUN + 16'(4 * counter);
+  endfunction
+
+  // An event counts at one clk edge from first_ns to last_ns
+  task automatic add_count_event(input int counter, input real first_ns, input real last_ns);
+    count_event_t entry;
+    entry.counter = counter;
+    entry.first_ns = first_ns;
+    entry.last_ns = last_ns;
+    count_events.push_back(entry);
+  endtask
 
   function automatic bit is_register(input logic [15:0] address);
     return address[15:12] == 4'h0 && address[11:2] <= 10'h00D;
@@ -320,6 +388,15 @@ module tse_tb;
   task automatic apb_access(input bit write, input logic [15:0] address, input logic [31:0] data,
                             input bit immediate);
     bit settled;
+
+    // Take the bus from a counter reader that runs alongside
+    if (apb_busy) begin
+      apb_waiting++;
+      while (apb_busy)
+        wait (!apb_busy);
+      apb_waiting--;
+    end
+    apb_busy = 1'b1;
     apb_done = 1'b0;
     apb_error = 1'b0;
     apb_rdata = '0;
@@ -364,6 +441,16 @@ module tse_tb;
     penable = 1'b0;
     pwrite = 1'b0;
     apb_accesses++;
+    apb_busy = 1'b0;
+
+    // Log counter reads for the snapshot checks
+    if (apb_done && !apb_error && !write && is_counter(address)) begin
+      counter_read_t entry;
+      entry.counter = int'((address - REG_OVERRUN) >> 2);
+      entry.value = apb_rdata;
+      entry.setup_ns = apb_setup_ns;
+      counter_reads.push_back(entry);
+    end
 
     // Register accesses take no wait state
     if (apb_done && settled && is_register(address) && apb_waits != 0)
@@ -441,6 +528,8 @@ module tse_tb;
   int          case_records = 0;
   longint      last_record_count = -1;
   real         record_counted_ns [$];
+  real         case_beat_ns [$];
+  bit          ang_dropped [0:ANG_DEPTH-1];
   logic [63:0] record_buffer [0:17];
   int          record_beat = 0;
   bit          ang_stalled = 1'b0;
@@ -448,6 +537,13 @@ module tse_tb;
   logic [64:0] ang_held;
   logic [64:0] tgt_held;
   bit          core_checks = 1'b0;
+  bit          tgt_offered = 1'b0;
+  longint      last_beat_offered = -1;
+  bit          boundary_stalled = 1'b0;
+  int          boundaries_clear = 0;
+  int          boundaries_close = 0;
+  int          boundaries_stalled = 0;
+  longint      smallest_gap = -1;
   bit          apb_checks = 1'b0;
   int          x_reports = 0;
 
@@ -479,12 +575,18 @@ module tse_tb;
     record_beat = 0;
     foreach (rec_seen[i])
       rec_seen[i] = 1'b0;
+    case_beat_ns.delete();
+    foreach (ang_dropped[i])
+      ang_dropped[i] = 1'b0;
+    count_events.delete();
+    counter_reads.delete();
   endtask
 
   task automatic new_ping();
     // Samples of the last ping that never came
     if (ang_ordinal >= 0 && ang_ordinal < ping_kinds.size() && ping_kinds[ang_ordinal] == PING_CASE) begin
       while (ang_pos < ang_count && int'(ang_exp[ang_pos][127:96]) == ang_case_ping) begin
+        ang_dropped[ang_pos] = 1'b1;
         ang_pos++;
         ang_missing++;
         pending_drop = 1'b1;
@@ -573,6 +675,8 @@ module tse_tb;
       end else begin
         skipped = found - ang_pos;
         ang_missing += skipped;
+        for (int k = ang_pos; k < found; k++)
+          ang_dropped[k] = 1'b1;
         if (skipped > 0)
           dropped = 1'b1;
         if (data !== ang_exp[found][63:0])
@@ -655,6 +759,8 @@ module tse_tb;
       ang_stalled = 1'b0;
       tgt_stalled = 1'b0;
       record_beat = 0;
+      last_beat_offered = -1;
+      tgt_offered = 1'b0;
     end else begin
       // Outputs are known once reset has acted
       if (core_checks && $isunknown({ang_valid, ang_ping, ang_data, tgt_valid, tgt_last, tgt_data})) begin
@@ -676,6 +782,28 @@ module tse_tb;
       ang_held = {ang_ping, ang_data};
       tgt_held = {tgt_last, tgt_data};
 
+      // Gap from a record's last beat to the next record's first, as each is first offered
+      if (tgt_valid === 1'b1 && !tgt_offered) begin
+        if (record_beat == 17) begin
+          last_beat_offered = cycle;
+          boundary_stalled = 1'b0;
+        end else if (record_beat == 0 && last_beat_offered >= 0) begin
+          if (boundary_stalled) begin
+            boundaries_stalled++;
+          end else begin
+            boundaries_clear++;
+            if (smallest_gap < 0 || cycle - last_beat_offered < smallest_gap)
+              smallest_gap = cycle - last_beat_offered;
+            if (cycle - last_beat_offered <= 16)
+              boundaries_close++;
+          end
+          last_beat_offered = -1;
+        end
+      end
+      if (last_beat_offered >= 0 && tgt_valid === 1'b1 && tgt_ready !== 1'b1)
+        boundary_stalled = 1'b1;
+      tgt_offered = tgt_valid === 1'b1 && tgt_ready !== 1'b1;
+
       // Transfers
       if (ang_valid === 1'b1 && ang_ready === 1'b1) begin
         last_activity = cycle;
@@ -684,8 +812,10 @@ module tse_tb;
       if (tgt_valid === 1'b1 && tgt_ready === 1'b1) begin
         last_activity = cycle;
         // The beat moves at the next clk edge, and the record counts from the second edge after that
-        if (tgt_last === 1'b1)
+        if (tgt_last === 1'b1) begin
           record_counted_ns.push_back(last_clk_ns + clk_period + real'(RECORD_COUNT_LAG) * clk_period);
+          add_count_event(RECORD_COUNTER, record_counted_ns[$], record_counted_ns[$]);
+        end
         target_beat(tgt_last, tgt_data);
         if (tgt_end_hold_cycles > 0 && record_beat == 12 + records_received % 2) begin
           tgt_end_hold_left = tgt_end_hold_cycles;
@@ -726,6 +856,10 @@ module tse_tb;
   int tgt_hold_from [$];
   int tgt_hold_to [$];
   int case_beats_sent = 0;
+  bit tgt_ready_before = 1'b1;
+  bit tgt_last_hold = 1'b0;
+  longint tgt_last_release = 0;
+  real tgt_ready_rise_ns = 0.0;
 
   function automatic bit held(input int beats, input int from [$], input int to [$]);
     foreach (from[i])
@@ -743,10 +877,15 @@ module tse_tb;
     if (tgt_end_hold_left > 0) begin
       tgt_end_hold_left--;
       tgt_ready = 1'b0;
+    end else if (tgt_last_hold && tgt_valid === 1'b1 && tgt_last === 1'b1 && cycle + 1 < tgt_last_release) begin
+      tgt_ready = 1'b0;
     end else if (tgt_hold || held(case_beats_sent, tgt_hold_from, tgt_hold_to))
       tgt_ready = 1'b0;
     else
       tgt_ready = tgt_stall_pct == 0 || $urandom_range(99) >= tgt_stall_pct;
+    if (tgt_ready && !tgt_ready_before)
+      tgt_ready_rise_ns = $realtime;
+    tgt_ready_before = tgt_ready;
   end
 
   // Sample driver and program runner
@@ -810,6 +949,15 @@ module tse_tb;
       shadow[int'(address)] = data;
   endtask
 
+  // Note the edge that took a case beat. A saturated sample counts after
+  // that edge, and by the end of the next sample period, when the angle
+  // unit has finished with it.
+  task automatic case_beat_taken();
+    case_beat_ns.push_back(last_clk_ns);
+    if (sat_flags[case_beats_sent] == 4'd1)
+      add_count_event(SAT_COUNTER, last_clk_ns + clk_period, last_clk_ns + real'(2 * PERIOD) * clk_period);
+  endtask
+
   task automatic case_beat(input int step);
     if (last_beat_edge > 0)
       wait_edge(last_beat_edge + PERIOD);
@@ -820,6 +968,7 @@ module tse_tb;
     if (prog[step][128])
       ping_kinds.push_back(PING_CASE);
     drive_beat(prog[step][128], prog[step][127:0]);
+    case_beat_taken();
     case_beats_sent++;
   endtask
 
@@ -894,6 +1043,7 @@ module tse_tb;
   task automatic apb_reset_begin();
     presetn = 1'b0;
     resets_applied++;
+    counter_reads.delete();
   endtask
 
   task automatic apb_reset_end();
@@ -1050,6 +1200,22 @@ module tse_tb;
     clear_reset_seen(1'b1);
   endtask
 
+  // One or two counters in every second read, the others in turn between them
+  function automatic int_queue_t counter_order(input int first, input int second);
+    int_queue_t order;
+    int focus;
+    focus = 0;
+    for (int c = 0; c < COUNTERS; c++) begin
+      if (c == first || c == second)
+        continue;
+      order.push_back(focus == 0 || second < 0 ? first : second);
+      if (second >= 0)
+        focus = 1 - focus;
+      order.push_back(c);
+    end
+    return order;
+  endfunction
+
   // Tests
   task automatic test_workload();
     longint worst;
@@ -1112,7 +1278,17 @@ module tse_tb;
     ang_stall_pct = 30;
     tgt_stall_pct = 30;
     tgt_end_hold_cycles = 32;
-    run_case_exact("random");
+    counters_reading = 1'b1;
+    fork
+      read_counters(counter_order(SAT_COUNTER, -1));
+      begin
+        run_case_exact("random");
+        counters_reading = 1'b0;
+      end
+    join
+    check_counter_reads("random");
+    if (counter_moving_reads[SAT_COUNTER] < sat_expected)
+      fail($sformatf("only %0d SAT_COUNT reads fell while the count could change", counter_moving_reads[SAT_COUNTER]));
     note($sformatf("random: tgt_ready held for %0d cycles near the end of %0d records", tgt_end_hold_cycles, tgt_end_holds));
     if (tgt_end_holds < rec_count)
       fail($sformatf("tgt_ready held near the end of only %0d of %0d records", tgt_end_holds, rec_count));
@@ -1123,6 +1299,7 @@ module tse_tb;
     int pings;
     int first_len;
     int drops;
+    int dropped_flags;
     load_case("pings");
     start_bench();
     pings = ping_start_beats.size();
@@ -1143,9 +1320,29 @@ module tse_tb;
       note($sformatf("ang_ready low from beat %0d to beat %0d", ang_hold_from[i], ang_hold_to[i]));
     tgt_stall_pct = 10;
 
-    run_program(0, prog_count);
-    drain(1'b0);
+    counters_reading = 1'b1;
+    fork
+      read_counters(counter_order(ANG_DROP_COUNTER, -1));
+      begin
+        run_program(0, prog_count);
+        drain(1'b0);
+        counters_reading = 1'b0;
+      end
+    join
     drops = ang_missing + (case_beats_sent - ang_pos);
+
+    // A dropped sample counts after the edge that took its beat, and by the end of the next sample period
+    for (int k = ang_pos; k < case_beats_sent; k++)
+      ang_dropped[k] = 1'b1;
+    dropped_flags = 0;
+    for (int k = 0; k < case_beats_sent; k++) begin
+      if (ang_dropped[k]) begin
+        dropped_flags++;
+        add_count_event(ANG_DROP_COUNTER, case_beat_ns[k] + clk_period, case_beat_ns[k] + real'(2 * PERIOD) * clk_period);
+      end
+    end
+    if (dropped_flags != drops)
+      fail($sformatf("%0d samples marked as dropped, %0d counted missing", dropped_flags, drops));
     note($sformatf("angle back-pressure: %0d of %0d samples arrived, %0d dropped, %0d markers (%0d with ang_ping)",
                    case_samples, case_beats_sent, drops, markers_seen, markers_with_ping));
     if (drops == 0)
@@ -1158,10 +1355,15 @@ module tse_tb;
       if (!rec_seen[k])
         fail($sformatf("record %0d missing: the target stream must not lose records to angle drops", k));
     check_counters(0, sat_expected, drops, 0, 0, records_received);
+    check_counter_reads("angle back-pressure");
+    if (counter_moving_reads[ANG_DROP_COUNTER] < drops)
+      fail($sformatf("only %0d ANG_DROP_COUNT reads fell while the count could change",
+                     counter_moving_reads[ANG_DROP_COUNTER]));
   endtask
 
   // Target stream back-pressure until queued windows are overwritten
   int tail_beats = 360;
+  real tail_start_ns = 0.0;
 
   task automatic test_target_backpressure();
     int beats;
@@ -1176,17 +1378,26 @@ module tse_tb;
     note($sformatf("tgt_ready low from beat 4 to beat %0d of %0d", beats - 2, beats));
 
     // The case, then a quiet ping long enough to overwrite every queued window
-    run_program(0, prog_count);
-    note($sformatf("case sent, %0d records so far; quiet ping of %0d beats", records_received, tail_beats));
-    for (int i = 0; i < tail_beats; i++) begin
-      send_quiet(i == 0);
-      case_beats_sent++;
-    end
-    case_beats_sent -= tail_beats;
-    tgt_hold_to.delete();
-    tgt_hold_from.delete();
-    note("tgt_ready high, draining");
-    drain(1'b0);
+    counters_reading = 1'b1;
+    fork
+      read_counters(counter_order(TGT_DROP_COUNTER, STALE_COUNTER));
+      begin
+        run_program(0, prog_count);
+        note($sformatf("case sent, %0d records so far; quiet ping of %0d beats", records_received, tail_beats));
+        for (int i = 0; i < tail_beats; i++) begin
+          send_quiet(i == 0);
+          if (i == 0)
+            tail_start_ns = last_clk_ns;
+          case_beats_sent++;
+        end
+        case_beats_sent -= tail_beats;
+        tgt_hold_to.delete();
+        tgt_hold_from.delete();
+        note("tgt_ready high, draining");
+        drain(1'b0);
+        counters_reading = 1'b0;
+      end
+    join
 
     reg_read(REG_TGT_DROP, tgt_drops);
     reg_read(REG_STALE, stale);
@@ -1203,7 +1414,43 @@ module tse_tb;
       fail($sformatf("%0d case and %0d quiet angle beats, expected %0d and %0d",
                      case_samples, quiet_samples, beat_steps.size(), tail_beats));
     check_counters(0, sat_expected, 0, -1, -1, records_received);
+
+    // The spectrum unit takes no target while a record waits on tgt_ready, so
+    // the targets that found the queue full are the last ones. Each counts
+    // once its decision is due, by the end of the next sample period.
+    for (int k = rec_count - int'(tgt_drops); k < rec_count; k++) begin
+      real decided_ns;
+      if (k < 0)
+        continue;
+      if (rec_seen[k])
+        fail($sformatf("record %0d arrived, though the last %0d targets found the queue full", k, tgt_drops));
+      decided_ns = decision_beat_ns(k, tail_start_ns);
+      add_count_event(TGT_DROP_COUNTER, decided_ns + clk_period, decided_ns + real'(2 * PERIOD) * clk_period);
+    end
+
+    // The queued targets go stale once tgt_ready is high again. No bound is given for when each is taken.
+    for (int k = 0; k < rec_count - int'(tgt_drops); k++)
+      if (!rec_seen[k])
+        add_count_event(STALE_COUNTER, tgt_ready_rise_ns, $realtime);
+    check_counter_reads("target back-pressure");
+    if (counter_moving_reads[TGT_DROP_COUNTER] < int'(tgt_drops) || counter_moving_reads[STALE_COUNTER] == 0)
+      fail($sformatf("only %0d TGT_DROP_COUNT and %0d STALE_COUNT reads fell while the counts could change",
+                     counter_moving_reads[TGT_DROP_COUNTER], counter_moving_reads[STALE_COUNTER]));
   endtask
+
+  // Edge that took the beat after which target k is decided: sample n+7 of its ping, or the next ping's first
+  function automatic real decision_beat_ns(input int k, input real after_case_ns);
+    int peak;
+    int ping;
+    peak = int'(tgt_exp[k * 18][63:32]);
+    ping = int'(ang_exp[peak][127:96]);
+    if (peak + 7 < ang_count && int'(ang_exp[peak + 7][127:96]) == ping)
+      return case_beat_ns[peak + 7];
+    for (int q = peak + 1; q < ang_count; q++)
+      if (int'(ang_exp[q][127:96]) != ping)
+        return case_beat_ns[q];
+    return after_case_ns;
+  endfunction
 
   // Age of the status snapshot, as the interface specification gives it: a
   // counter read returns the counts of one clk edge more than 4 pclk cycles
@@ -1237,6 +1484,169 @@ module tse_tb;
                      what, name, value, setup_ns, oldest, newest, low, high));
   endtask
 
+  // Counts that a snapshot taken at a clk edge can hold, given the windows of the events
+  localparam int EVENT_DEPTH = 4096;
+  real event_first_ns [COUNTERS][EVENT_DEPTH];
+  real event_last_ns [COUNTERS][EVENT_DEPTH];
+  int  event_totals [COUNTERS];
+
+  task automatic sort_count_events();
+    int counter;
+    for (int c = 0; c < COUNTERS; c++)
+      event_totals[c] = 0;
+    foreach (count_events[i]) begin
+      counter = count_events[i].counter;
+      if (event_totals[counter] == EVENT_DEPTH) begin
+        fail($sformatf("more than %0d %s events", EVENT_DEPTH, counter_names[counter]));
+        continue;
+      end
+      event_first_ns[counter][event_totals[counter]] = count_events[i].first_ns;
+      event_last_ns[counter][event_totals[counter]] = count_events[i].last_ns;
+      event_totals[counter]++;
+    end
+  endtask
+
+  function automatic int count_low(input int counter, input real edge_ns);
+    int count;
+    count = 0;
+    for (int i = 0; i < event_totals[counter]; i++)
+      if (event_last_ns[counter][i] <= edge_ns + 0.001)
+        count++;
+    return count;
+  endfunction
+
+  function automatic int count_high(input int counter, input real edge_ns);
+    int count;
+    count = 0;
+    for (int i = 0; i < event_totals[counter]; i++)
+      if (event_first_ns[counter][i] <= edge_ns + 0.001)
+        count++;
+    return count;
+  endfunction
+
+  function automatic real clk_edge_ns(input longint edge_number);
+    return (real'(edge_number) - 0.5) * clk_period;
+  endfunction
+
+  // Check the logged counter reads in order. Each read must fit a snapshot
+  // taken at a clk edge in its age window. The APB side loads snapshots in
+  // the order they were sent, more than 3 pclk + 3 clk cycles apart, and
+  // holds all six counters of one. So the snapshot behind a read is either
+  // that of the read before it or one sent over a round later, and a read of
+  // one counter limits which edges the reads of the others can come from.
+  task automatic check_counter_reads(input string label);
+    real round_ns;
+    real oldest;
+    real newest;
+    longint first_edge;
+    longint last_edge;
+    longint feasible [$];
+    longint allowed [$];
+    longint fitting [$];
+    logic [31:0] last_value [COUNTERS];
+    int previous;
+    int low;
+    int high;
+    int misses;
+    round_ns = 3.0 * pclk_period + 3.0 * clk_period;
+    sort_count_events();
+    misses = 0;
+    previous = -1;
+    foreach (counter_checked_reads[c]) begin
+      counter_checked_reads[c] = 0;
+      counter_moving_reads[c] = 0;
+      last_value[c] = '0;
+    end
+    if ($realtime - clk_edge_ns(cycle) > clk_period || $realtime < clk_edge_ns(cycle))
+      fail($sformatf("%s: clk edge %0d is not at %0.3f ns", label, cycle, clk_edge_ns(cycle)));
+
+    foreach (counter_reads[r]) begin
+      counter_read_t entry;
+      bit in_order;
+      entry = counter_reads[r];
+      oldest = entry.setup_ns - 8.0 * pclk_period - 4.0 * clk_period;
+      newest = entry.setup_ns - 4.0 * pclk_period;
+      first_edge = longint'($ceil((oldest - 0.001) / clk_period + 0.5));
+      last_edge = longint'($ceil((newest - 0.001) / clk_period + 0.5)) - 1;
+
+      // Edges whose counts match the read
+      fitting.delete();
+      for (longint n = first_edge; n <= last_edge; n++) begin
+        low = count_low(entry.counter, clk_edge_ns(n));
+        high = count_high(entry.counter, clk_edge_ns(n));
+        if (entry.value >= 32'(low) && entry.value <= 32'(high))
+          fitting.push_back(n);
+      end
+      low = count_low(entry.counter, clk_edge_ns(first_edge));
+      high = count_high(entry.counter, clk_edge_ns(last_edge));
+      counter_checked_reads[entry.counter]++;
+      if (low != high)
+        counter_moving_reads[entry.counter]++;
+      if (entry.value < last_value[entry.counter]) begin
+        misses++;
+        fail($sformatf("%s: %s reads %0d at %0.2f ns, after %0d", label, counter_names[entry.counter],
+                       entry.value, entry.setup_ns, last_value[entry.counter]));
+      end
+      last_value[entry.counter] = entry.value;
+      if (fitting.size() == 0) begin
+        misses++;
+        fail($sformatf("%s: %s reads %0d with its setup phase ending at %0.2f ns; a snapshot from %0.2f to %0.2f ns holds %0d to %0d",
+                       label, counter_names[entry.counter], entry.value, entry.setup_ns, oldest, newest, low, high));
+        feasible.delete();
+        previous = -1;
+        continue;
+      end
+
+      // Edges that also follow from the snapshot of the read before
+      allowed.delete();
+      foreach (fitting[i]) begin
+        in_order = previous < 0;
+        foreach (feasible[j])
+          if (feasible[j] == fitting[i])
+            in_order = 1'b1;
+        if (previous >= 0 && clk_edge_ns(fitting[i]) > clk_edge_ns(feasible[0]) + round_ns + 0.001)
+          in_order = 1'b1;
+        if (in_order)
+          allowed.push_back(fitting[i]);
+      end
+      if (allowed.size() == 0) begin
+        misses++;
+        fail($sformatf("%s: %s reads %0d at %0.2f ns (snapshot edges %0d to %0d), which no snapshot in order after the %s read of %0d at %0.2f ns (edges %0d to %0d) can hold",
+                       label, counter_names[entry.counter], entry.value, entry.setup_ns, fitting[0], fitting[$],
+                       counter_names[counter_reads[previous].counter], counter_reads[previous].value,
+                       counter_reads[previous].setup_ns, feasible[0], feasible[$]));
+        allowed = fitting;
+      end
+      feasible = allowed;
+      previous = r;
+    end
+    note($sformatf("%s: %0d counter reads checked against the snapshot age and order, %0d misses", label,
+                   counter_reads.size(), misses));
+    for (int c = 0; c < COUNTERS; c++)
+      if (counter_checked_reads[c] > 0)
+        note($sformatf("  %s: %0d reads, %0d while its count could change, %0d events", counter_names[c],
+                       counter_checked_reads[c], counter_moving_reads[c], count_high(c, $realtime)));
+  endtask
+
+  // Read the counters back to back in the given order until told to stop
+  task automatic read_counters(input int order [$]);
+    int next;
+    next = 0;
+    apb_access(1'b0, counter_address(order[0]), 32'h0, 1'b0);
+    forever begin
+      if (!apb_done || apb_error)
+        fail($sformatf("%s read: done %0b pslverr %0b", counter_names[order[next]], apb_done, apb_error));
+      if (!counters_reading)
+        break;
+
+      // Let a waiting access go first
+      if (apb_waiting > 0)
+        wait (apb_waiting == 0);
+      next = (next + 1) % order.size();
+      apb_access(1'b0, counter_address(order[next]), 32'h0, 1'b1);
+    end
+  endtask
+
   // Overruns one at a time: a regular beat, which the idle matched filter
   // takes at once, a second beat 2 cycles later that waits in the holding
   // register, and a third 4 to 8 cycles after the regular one that finds it
@@ -1266,6 +1676,7 @@ module tse_tb;
           wait_edge(regular + 4 + i % 5);
           drive_beat(1'b0, '0);
           overrun_counted_ns.push_back(last_clk_ns + real'(OVERRUN_COUNT_LAG) * clk_period);
+          add_count_event(OVERRUN_COUNTER, overrun_counted_ns[$], overrun_counted_ns[$]);
           quiet_sent += 2;
           wait_pclk(20);
           reading = 1'b0;
@@ -1306,6 +1717,7 @@ module tse_tb;
     run_program(0, beat_steps[0]);
     wait_config_idle();
     overrun_snapshots(24);
+    check_counter_reads("single overruns");
 
     // Bursts of extra beats a few cycles after a regular one
     void'($value$plusargs("bursts=%d", burst_count));
@@ -1349,6 +1761,86 @@ module tse_tb;
       fail($sformatf("case started at sample count %0d, expected %0d", count_offset, processed));
     check_counters(int'(overruns), sat_expected, 0, 0, 0, records_received);
     note($sformatf("overrun: case checked, %0d records", case_records));
+
+    // Run the queue case, whose targets are still queued at its end, with
+    // every last beat held over its last 30 beats. The queue then ends about
+    // full. A hold from 40 beats before the end overfills it.
+    fresh_core(reset_low_ns());
+    load_case("queue");
+    run_program(0, beat_steps[beat_steps.size() - 30]);
+    tgt_last_release = 64'h7FFF_FFFF_FFFF_FFFF;
+    tgt_last_hold = 1'b1;
+    run_program(beat_steps[beat_steps.size() - 30], prog_count);
+    note($sformatf("overrun: queue case sent, %0d of %0d records so far", records_received, rec_count));
+    overruns_meet_records();
+  endtask
+
+  // Overruns counted at the same clk edge as a record. Each record's last
+  // beat is held until an overrun is planned after the next regular beat, and
+  // is then let go 2 edges before the overrun counts. RECORD_COUNT and
+  // OVERRUN_COUNT are read back to back throughout. A snapshot taken at the
+  // edge before both counts must show neither, so counters taken at edges
+  // apart would show as a read pair that no one snapshot can hold.
+  task automatic overruns_meet_records();
+    int met;
+    int waited;
+    int seen;
+    int_queue_t order;
+    met = 0;
+    quiet_gaps_allowed = 1'b1;
+    order = '{RECORD_COUNTER, OVERRUN_COUNTER, RECORD_COUNTER, OVERRUN_COUNTER, SAT_COUNTER,
+              RECORD_COUNTER, OVERRUN_COUNTER, ANG_DROP_COUNTER, RECORD_COUNTER, OVERRUN_COUNTER,
+              TGT_DROP_COUNTER, RECORD_COUNTER, OVERRUN_COUNTER, STALE_COUNTER};
+    counters_reading = 1'b1;
+    fork
+      read_counters(order);
+      begin
+        while (records_expected_missing() > 0) begin
+          longint regular;
+
+          // Wait for a held last beat
+          waited = 0;
+          while (!(tgt_valid === 1'b1 && tgt_last === 1'b1) && waited < 4 * PERIOD) begin
+            align_clk();
+            waited++;
+          end
+          if (waited >= 4 * PERIOD)
+            break;
+
+          // Regular, waiting and overrunning beat; the held beat moves 2 edges before the overrun counts
+          regular = last_beat_edge + PERIOD > cycle + 2 ? last_beat_edge + PERIOD : cycle + 2;
+          tgt_last_release = regular + 5;
+          seen = records_received;
+          wait_edge(regular);
+          if (met == 0)
+            ping_kinds.push_back(PING_QUIET);
+          drive_beat(met == 0, '0);
+          wait_edge(regular + 2);
+          drive_beat(1'b0, '0);
+          wait_edge(regular + 4);
+          drive_beat(1'b0, '0);
+          add_count_event(OVERRUN_COUNTER, last_clk_ns + real'(OVERRUN_COUNT_LAG) * clk_period,
+                          last_clk_ns + real'(OVERRUN_COUNT_LAG) * clk_period);
+          quiet_sent += 3;
+          last_beat_edge = regular;
+          met++;
+          while (records_received == seen)
+            align_clk();
+          if (record_cycles[$] + 1 != tgt_last_release)
+            fail($sformatf("last beat moved at clk edge %0d, planned for %0d", record_cycles[$] + 1, tgt_last_release));
+          tgt_last_release = 64'h7FFF_FFFF_FFFF_FFFF;
+        end
+        tgt_last_hold = 1'b0;
+        drain(1'b1);
+        counters_reading = 1'b0;
+      end
+    join
+    report_missing();
+    check_counters(met, 0, 0, 0, 0, records_received);
+    check_counter_reads("overruns and records");
+    note($sformatf("overrun: %0d overruns counted at the same clk edge as a record", met));
+    if (met < 8)
+      fail($sformatf("only %0d records met an overrun", met));
   endtask
 
   // Configuration writes at every phase of the sample period
@@ -1799,6 +2291,7 @@ module tse_tb;
                    snapshot_reads, snapshot_straddles));
     if (snapshot_straddles < rec_count)
       fail($sformatf("only %0d RECORD_COUNT reads fell while a new count crossed", snapshot_straddles));
+    check_counter_reads("queue");
   endtask
 
   // Ping beat k clk cycles after the completion of the configuration write at step + 1
@@ -1819,6 +2312,7 @@ module tse_tb;
         wait_edge(target);
         ping_kinds.push_back(PING_CASE);
         drive_beat(1'b1, prog[step][127:0]);
+        case_beat_taken();
         case_beats_sent++;
       end
     join
@@ -2029,7 +2523,7 @@ module tse_tb;
     if ($value$plusargs("n_mac=%d", n_mac))
       capability_value = {7'd0, 9'(112 * n_mac), 14'd0, 2'(n_mac)};
     case (test_name)
-      "workload", "pings", "angle_backpressure", "random", "overrun": watchdog_us = 1500;
+      "workload", "pings", "angle_backpressure", "random": watchdog_us = 1500;
       "resets", "tables", "scan_reset": watchdog_us = 2500;
       default: watchdog_us = 4000;
     endcase
