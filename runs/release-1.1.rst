@@ -315,3 +315,21 @@ recorded at 17:13, the 1.0 run had ended: ``PASS  drc  3 of 3 items passed,
 and 5) and extra parts 0 and 4
 still running. That run did not finish in the session, so for release 1.1 the
 extra rules count as a failed check with these partial results.
+
+After the release runs
+----------------------
+
+The bench gained checks of every status counter against the snapshot age
+(commit 3b8dc75), after the release runs. That commit changes only the
+bench, the case generator and its cases, and tests/formal. The sign-off
+command's bench, coverage and mutants checks on it passed (16 of 16 runs,
+98.7% of lines, 97.1% of branches, 30 of 30 and 20 of 20 mutants caught),
+and so did the four-state runs of the changed tests. The layout and its
+sign-off above are unchanged by it.
+
+The header-wait proof (``sby -f tests/formal/header_wait.sby``, k-induction
+at depth 24) holds three helper invariants along with it. A PDR run of the
+same property timed out at 2,400 s, and a cover of the wait at depth 520 was
+stopped at step 188, so neither counts. The bench sees the port side only:
+the smallest gap between a record's last beat and the next record's first
+was 464 clk cycles in every run.
