@@ -244,8 +244,8 @@ and reads as 0. Register accesses take no wait state.
    * - 0x000
      - ID
      - RO
-     - 0x54534501
-     - block identifier
+     - 0x54534502
+     - bits 31 to 8 block identifier (``TSE`` in ASCII); bits 7 to 0 revision
    * - 0x004
      - STATUS
      - RO, W1C
@@ -275,7 +275,7 @@ and reads as 0. Register accesses take no wait state.
      - SPREAD
      - RW
      - 0x0000FFFF
-     - bits 15 to 0: largest spread of either angle over an echo
+     - bits 15 to 0 alongship limit; bits 31 to 16 athwartship limit, where 0 applies bits 15 to 0 to both angles
    * - 0x01C
      - CAPABILITY
      - RO
@@ -372,7 +372,7 @@ Where requests meet
    * - table write and a record in progress
      - Each bin of a record reads u_refgain and both beam tables once, while the record is unloaded. A write that completed before the record's peak was accepted is used by every bin; for a write in flight during the unload the order is free, bin by bin.
    * - configuration write and a sample period
-     - THRESHOLD, ECHO and SPREAD apply at the start (capture cycle) of the first sample period after the bank reached the core. REPLICA_LEN and SHIFT apply only from the next beat with ``in_ping``. A bank that arrives while the matched filter is idle applies at once. The bank reaches the core no sooner than 3 ``clk`` cycles after the write completes, so a beat that arrives within 3 ``clk`` cycles of the write still sees the previous bank.
+     - THRESHOLD, ECHO and both SPREAD limits apply at the start (capture cycle) of the first sample period after the bank reached the core. REPLICA_LEN and SHIFT apply only from the next beat with ``in_ping``. A bank that arrives while the matched filter is idle applies at once. The bank reaches the core no sooner than 3 ``clk`` cycles after the write completes, so a beat that arrives within 3 ``clk`` cycles of the write still sees the previous bank.
    * - two configuration writes in quick succession
      - Each write starts a transfer of the whole bank, and a write during a transfer sends the bank again when it ends, so the last values always arrive.
    * - back-pressure on the angle stream and new samples
@@ -432,3 +432,30 @@ Outside scan mode, a register access whose setup phase begins within 2
 the reset synchronizer still holds the APB side. In scan mode
 (``scan_mode`` = 1) the synchronizers are bypassed, so such an access completes
 without a wait state.
+
+Revisions
+---------
+
+The ID register gives the revision in bits 7 to 0. Releases 1.0 and 1.1 are
+revision 1, and release 1.2 is revision 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - ID
+     - SPREAD bits 31 to 16
+   * - 1
+     - 0x54534501
+     - read 0, writes ignored; bits 15 to 0 limit both angles
+   * - 2
+     - 0x54534502
+     - athwartship limit, read back as written; 0 applies bits 15 to 0 to both angles
+
+Nothing else differs between the revisions: ports, timing, reset values, the
+other registers and every ordering rule are the same. Software written for
+revision 1 writes 0 to SPREAD bits 31 to 16, and so sees revision 1 behaviour
+on revision 2. The athwartship limit travels with the alongship limit through
+the configuration bank, so both limits of one bank apply from the same sample
+period, and a core reset, an APB reset or a write during a ping treats them as
+it treats SPREAD in revision 1.

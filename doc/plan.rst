@@ -163,13 +163,16 @@ The echo extends backward over b samples n-1, n-2, ... and forward over f sample
 n+1, n+2, ..., each count stopping at the first sample with c < q, at the ping's
 edge, or at 7. The echo length is 1 + b + f. Over the samples n-b to n+f, the
 spread of an angle is its largest minus its smallest value, taken as signed
-16-bit numbers. The candidate is accepted if
+16-bit numbers. With the alongship limit L_a = SPREAD[15:0] and the
+athwartship limit L_t = SPREAD[31:16], or L_a where SPREAD[31:16] is 0, the
+candidate is accepted if
 
-   ECHO.min <= 1 + b + f <= ECHO.max, spread(a) <= SPREAD, spread(t) <= SPREAD
+   ECHO.min <= 1 + b + f <= ECHO.max, spread(a) <= L_a, spread(t) <= L_t
 
 The decision is taken once sample n+7 has been processed or the ping has ended,
 so accepted targets enter the queue in the order of n. THRESHOLD, ECHO and
-SPREAD are those in force when sample n+1 was processed.
+both limits are those in force when sample n+1 was processed. Revision 1 of
+the block had one limit, SPREAD[15:0], for both angles (see `Revision 2`_).
 
 An accepted target keeps its sample count p, its in-ping index, c(n), a(n),
 t(n), its echo length and the shift s of its ping.
@@ -1103,3 +1106,122 @@ the cells of paths that fail, so the routed paths are the placed ones, and
 one margin predicts them. Paths to and from ports are budgeted at the mean
 clock arrival and pay no tree cost, so they read about 0.3 ns better than
 the margin predicts.
+
+Revision 2
+----------
+
+Revision 2 gives the athwartship angle a spread limit of its own (SPREAD bits
+31 to 16, see `Peak detector`_). The interface specification lists what the
+host sees. Inside the block the second limit follows the first one on every
+step, so both travel with their sample as one value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - registers
+     - revision 2
+   * - SPREAD register (pclk)
+     - ``u_apb.spread``
+     - 32 bits, reset 0x0000FFFF
+   * - configuration bank (pclk)
+     - ``u_apb.bank_spread``
+     - 32 bits; bits 31 to 16 take the athwartship limit, or bits 15 to 0 where the written value is 0
+   * - core end of the crossing (clk)
+     - ``u_apb.u_cdc.cfg_spread``
+     - 32 bits, reset 0xFFFFFFFF
+   * - limits in force
+     - ``u_mf.res_spread``
+     - 32 bits, reset 0xFFFFFFFF
+   * - sample fields
+     - ``u_angle.smp_spread``
+     - 32 bits, reset 0
+   * - peak detector's limit slots
+     - ``u_peak.limit_athwart``
+     - 7 slots of 16 bits beside ``u_peak.limit_spread``
+
+The fallback for a zero athwartship limit is taken on the APB side before the
+bank, so the core compares the athwartship spread with a plain limit. The new
+bank bits cross with the rest of the bank under the same request and
+acknowledge, and no other crossing changes. Every new register resets with
+the register whose width it extends, and the limit slots shift with the
+alongship slots. The change adds 192 registers (32 on pclk, 160 on clk).
+
+Revision 2 ECO
+~~~~~~~~~~~~~~
+
+Release 1.2 is revision 2, built as an ECO on the routed database of release
+1.1, after that layout's post-route repair. The release 1.1 RTL and scripts
+stay as they are, so that ``make`` still rebuilds that database, and the
+revision 2 changes to the RTL, the model and the testbench are patches in
+``eco/rev2/``, which ``make`` applies to a copy in ``build/rev2/source``. In
+this project the post-route repair is the ``eco`` stage and the
+``build/pnr/.../eco`` variant; the revision 2 ECO is called ``rev2``
+everywhere (targets, folders, variant, sign-off configuration).
+
+The ECO is built in these steps:
+
+#. The patched RTL is synthesized with the release script and settings. That
+   netlist is the reference of the equivalence check, and the new registers
+   take their names from it.
+#. A script compares the routed netlist of release 1.1 with the new
+   netlist. Each net gets a structural key, which buffers, drive strengths,
+   inverter pairs and the order of symmetric inputs do not change, and a
+   signature from biased random simulation. A register, clock gate, macro or
+   output whose input key has no equal in the layout and whose signature
+   differs has changed; one whose key alone differs is proved equal with an
+   SMT solver where its cone reads a new register. The cone of each changed
+   input is copied from the new netlist down to the first nets that the
+   layout already has, by key or by proof.
+#. The changed inputs are the 192 new registers and the next-state inputs of
+   ``u_apb.prdata`` (bits 31 to 16 for the read-back, bits 1 to 0 for the ID)
+   and ``u_peak.accepted``. The new logic is the registers' load multiplexers
+   (about 2 cells each), the fallback selection (about 25 cells), the
+   athwartship slot selection and comparison (about 150 cells) and the
+   read-back (about 40 cells), so about 600 cells with the registers.
+#. New cells are placed where their connected cells pull them (an average
+   over start cells and reused nets of a few copies) and legalized with every
+   start cell locked, so no start cell moves. A pin that joins a reused
+   signal takes its nearest copy with fewer than 8 loads within 200 um; where
+   none has room, a buffer on the nearest copy takes over one of its loads.
+   A constant takes a new tie cell.
+#. The new registers are grouped by clock, at most 8 near each other. Each
+   group gets a leaf buffer of the same cell as its nearest existing leaf,
+   on that leaf's parent net, so the group sees the latency of its
+   neighbours and the tree keeps its 0.15 ns skew bound and the fanout limit
+   of 8.
+#. Each group is stitched into the shortest nearby chain of its own clock,
+   between a start register and its successor. The pclk chain then holds 373
+   registers, and the clk chains together hold 160 more than before.
+   Scan enable pins join the nearest enable net with room.
+#. Logic that drives nothing once the changed inputs have moved is removed.
+   Only the nets of new, removed or reconnected pins are routed again, then
+   antennas are repaired, the rows are filled and metal fill is added.
+#. The post-route repair script then runs on sign-off's extraction of the
+   patched layout, with the release margins and options, so that it changes
+   only the cells of failing paths.
+#. Sign-off reads the result with ``signoff/tse_rev2.toml``: the same locked
+   limits, a ``[frozen]`` table whose start is the release 1.1 database, and
+   targets on the frozen figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - frozen figure
+     - target
+     - derived from
+   * - cells added
+     - at most 1,000
+     - about 600 patch cells, 24 leaf buffers, fanout buffers and ties, and the repair after the ECO
+   * - cells removed
+     - at most 60
+     - the old read-back and acceptance gates that the patch replaces
+   * - cells resized
+     - at most 100
+     - the repair after the ECO, which on release 1.1 resized 43 cells
+   * - cells moved
+     - 0
+     - every start cell is locked
+   * - nets rerouted
+     - at most 2,000
+     - about 1,300 nets of new and reconnected pins, and half as many again for neighbours that the router moves
