@@ -18,20 +18,22 @@ sram=$pdk_root/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$pdk_root/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 run_limit=${RUN_LIMIT:-300}
 threads=${THREADS:-2}
+design=${DESIGN_JSON:-design.json}
 
 # Check the inputs
 command -v "$poppy" > /dev/null || { echo "fourstate: $poppy not found"; exit 1; }
+[ -f "$design" ] || { echo "fourstate: no $design"; exit 1; }
 [ -f "$netlist" ] || { echo "fourstate: no netlist $netlist (make synth writes it)"; exit 1; }
 for file in "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v"; do
   [ -f "$file" ] || { echo "fourstate: kit model $file is missing"; exit 1; }
 done
 
-# Read the sources, runs and clock from design.json
-mapfile -t rtl < <(python3 -c 'import json; [print(f) for f in json.load(open("design.json"))["files"]]')
-mapfile -t bench < <(python3 -c 'import json; [print(f) for f in json.load(open("design.json"))["bench"]["files"]]')
-mapfile -t entries < <(python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]')
-top=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+# Read the sources, runs and clock from design.json, or DESIGN_JSON
+mapfile -t rtl < <(python3 -c 'import json, sys; [print(f) for f in json.load(open(sys.argv[1]))["files"]]' "$design")
+mapfile -t bench < <(python3 -c 'import json, sys; [print(f) for f in json.load(open(sys.argv[1]))["bench"]["files"]]' "$design")
+mapfile -t entries < <(python3 -c 'import json, sys; [print(p) for p in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' "$design")
+top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' "$design")
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
 
 runs=()
 for want in "${tests[@]}"; do

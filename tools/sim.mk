@@ -10,12 +10,18 @@ SCAN_NETLIST ?= $(ECO_RESULTS)/6_final.v
 POPPY_SIM := $(POPPY) sim --timescale 1ns/1ps -nospecify --seed 1 \
   --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --cache $(SIM_CACHE)
 
-.PHONY: fourstate scan-shift bench-nmac
+.PHONY: fourstate rev2-fourstate scan-shift bench-nmac
 
 # Bench from X on the RTL and the synthesized netlist
 fourstate: $(SYNTH_DIR)/netlist.v
 	@echo "make: four-state runs of the bench on the RTL and $<"
 	env POPPY=$(POPPY) THREADS=$(SIM_THREADS) BUILD=$(SIM_DIR)/fourstate tools/fourstate.sh $<
+
+# Bench from X on the revision 2 RTL and the final netlist of its ECO
+rev2-fourstate: $(REV2_RESULTS)/6_final.v $(REV2_SOURCE)/design.json
+	@echo "make: four-state runs of the revision 2 bench on its RTL and $<"
+	env POPPY=$(POPPY) THREADS=$(SIM_THREADS) BUILD=$(SIM_DIR)/rev2_fourstate DESIGN_JSON=$(REV2_SOURCE)/design.json \
+	  tools/fourstate.sh $<
 
 # Scan shift through every chain of the final netlist
 # The post-route repair adds and resizes cells, so the chains are flushed in
