@@ -139,3 +139,55 @@ effects of resets and of changes made while data are in flight. Nothing was run.
      - serious
      - A core reset invalidates the replica and all tables, STATUS bit 0 shows that it happened, and the host reloads them before the next ping.
      - +test=resets
+
+Revision 2 review
+-----------------
+
+The revision 2 plan (the athwartship limit and its ECO on release 1.1) was
+read against the requirements, with the RTL patch and the drafted ECO
+scripts, by a reviewer who had no part in it, before the first ECO run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The patch names cells and nets as the Verilog netlist does (``u_apb.prdata[0]$_DFFE_PP0P_``), while the database escapes the brackets (``u_apb.prdata\[0\]$_DFFE_PP0P_``), so the first reconnection finds no cell, and new registers would be named in another style than the old ones.
+     - serious
+     - The layout script looks a name up in both forms and creates new cells and nets in the database's form.
+     - the ECO run's patch report (no missing cell or net), and sign-off's equiv and rtl checks of tse_rev2
+   * - E2
+     - The drafted layout script stored each new net under one key and looked it up under another, so every load of a copied gate got a new undriven net.
+     - serious
+     - One key for both.
+     - sign-off's equiv, rtl and structure checks of tse_rev2
+   * - E3
+     - The ID change is invisible to random simulation (no pattern reads address 0 with ``psel`` high), and the plan left a sink whose structure alone differed as it was unless its cone read a new register, so ID would still read 0x54534501.
+     - moderate
+     - Every sink whose structure differs and whose signature does not is proved equal, first by the SMT solver and then, for what it leaves open, by SAT sweeping. A sink that no proof settles is taken as changed.
+     - the patch log (``u_apb.prdata[0]`` and ``[1]`` reconnected), the bench on the ECO netlist (ID reads 0x54534502), equiv
+   * - E4
+     - Groups of 8 registers stitched into the shortest nearby chain leave the clk chains at 1,229 to 1,293 registers, 64 apart, where the chains of one clock were balanced to one register.
+     - moderate
+     - The new registers of each clock are split into one part a chain, sizes within one of each other, each stitched where its chain passes nearest. The plan and integration notes state the new lengths.
+     - the chain trace in the ECO's patch report, and the scan shift through every chain of the ECO's final netlist
+   * - E5
+     - ``make signoff`` ran the sign-off command and the own checks on release 1.1 alone, so the ECO's frozen targets, equivalence and scan shift were never run.
+     - moderate
+     - ``make signoff`` also runs ``signoff/tse_rev2.toml`` and the own checks on the ECO's layout and views.
+     - the ``make signoff`` run of release 1.2
+
+The review also worked through parts that hold. A write of 0x00000100 gives
+the bank 0x01000100, and 0x00200100 gives 0x00200100. After an APB reset
+alone the bank holds 0xFFFFFFFF, which equals the core's reset value of the
+limits, so the limits in force do not change. Both limits cross in one bank
+under one request and take effect at the same sample period. The slot index
+runs from 0 to 6, so all 112 slot bits are read. The release tree has 701
+clk and 45 pclk leaf buffers, every parent net has at most 7 loads, and the
+192 new registers in groups of 8 need 24 leaf buffers. The skew of the new
+leaves was not measured by the review.

@@ -1169,8 +1169,10 @@ The ECO is built in these steps:
    inverter pairs and the order of symmetric inputs do not change, and a
    signature from biased random simulation. A register, clock gate, macro or
    output whose input key has no equal in the layout and whose signature
-   differs has changed; one whose key alone differs is proved equal with an
-   SMT solver where its cone reads a new register. The cone of each changed
+   differs has changed. One whose key alone differs is proved equal with an
+   SMT solver, and is taken as changed where the proof does not end,
+   because random patterns rarely reach a condition on many inputs (an ID
+   read needs one address with ``psel`` high). The cone of each changed
    input is copied from the new netlist down to the first nets that the
    layout already has, by key or by proof.
 #. The changed inputs are the 192 new registers and the next-state inputs of
@@ -1190,9 +1192,11 @@ The ECO is built in these steps:
    on that leaf's parent net, so the group sees the latency of its
    neighbours and the tree keeps its 0.15 ns skew bound and the fanout limit
    of 8.
-#. Each group is stitched into the shortest nearby chain of its own clock,
-   between a start register and its successor. The pclk chain then holds 373
-   registers, and the clk chains together hold 160 more than before.
+#. The new registers of each clock are split by place into one part a
+   chain, and each part is stitched into the chain of that clock that
+   passes nearest to it, between a start register and its successor. The
+   clk chains then hold 1,252 registers each, one of them 1,251, and the
+   pclk chain 373, so the chains of each clock still differ by one at most.
    Scan enable pins join the nearest enable net with room.
 #. Logic that drives nothing once the changed inputs have moved is removed.
    Only the nets of new, removed or reconnected pins are routed again, then
