@@ -41,7 +41,7 @@ include scripts/checks.mk
 include scripts/views.mk
 
 .PHONY: help lint platform synth floorplan place early equivalence cts route final eco gds views picture signoff clean FORCE
-.PHONY: ci-lock-bench ci-synth ci-floorplan ci-place ci-early ci-equivalence
+.PHONY: ci-lock-bench ci-rev2 ci-synth ci-floorplan ci-place ci-early ci-equivalence
 
 help:
 	@echo "targets: lint platform synth [N_MAC=1|2|3] floorplan place early equivalence cts route final eco gds views signoff"
@@ -235,6 +235,113 @@ $(ECO_RESULTS)/6_final.gds: $(STAMPS)/gds.sha
 views: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.def
 	$(MAKE) --no-print-directory views-write VIEWS_RESULTS=$(ECO_RESULTS)
 
+# Revision 2: the ECO on the release 1.1 layout
+# The release RTL and scripts stay as they are. The patches in eco/rev2 go
+# onto a copy of the sources, whose synthesis gives the new logic. The patch
+# script copies the changed cones into the routed release 1.1 layout, and the
+# post-route repair then runs on sign-off's extraction of the patched layout.
+REV2_DIR := build/rev2
+REV2_SOURCE := $(REV2_DIR)/source
+REV2_SYNTH := $(REV2_DIR)/synth
+REV2_RESULTS := $(PNR_DIR)/results/ihp-sg13g2/tse/rev2
+REV2_CONFIG := signoff/tse_rev2.toml
+REV2_PATCHES := $(sort $(wildcard eco/rev2/*.patch))
+REV2_RTL := $(addprefix $(REV2_SOURCE)/,$(RTL_FILES))
+REV2_SCAN_TWINS := sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 \
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+REV2_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+
+.PHONY: rev2-source rev2-synth rev2-patch rev2-layout rev2 rev2-views rev2-picture
+
+# Patched copy of the sources, with its own design.json
+STAMP_FILES_rev2_source = $(RTL_FILES) $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') \
+  model/tse_model.py design.json $(REV2_PATCHES)
+
+rev2-source: $(REV2_SOURCE)/design.json
+
+$(REV2_SOURCE)/design.json: $(STAMPS)/rev2_source.sha
+	@echo "make: patched sources of revision 2 in $(REV2_SOURCE)"
+	rm -rf $(REV2_SOURCE)
+	mkdir -p $(REV2_SOURCE)
+	cp -r rtl tb model $(REV2_SOURCE)/
+	for patch in $(REV2_PATCHES); do echo "make: applying $$patch"; patch -p1 -s --no-backup-if-mismatch -d $(REV2_SOURCE) < $$patch; done
+	python3 -c 'import json, sys; d = json.load(open("design.json")); p = sys.argv[1] + "/"; \
+	  d["files"] = [p + f for f in d["files"]]; d["bench"]["files"] = [p + f for f in d["bench"]["files"]]; \
+	  d["model"] = p + d["model"]; json.dump(d, open(p + "design.json", "w"), indent=2)' $(REV2_SOURCE)
+
+# Synthesis of the patched RTL, with the release script and settings
+STAMP_FILES_rev2_synth = $(STAMPS)/rev2_source.sha $(SDC) tools/synth.tcl $(STAMPS)/platform.sha
+
+rev2-synth: $(REV2_SYNTH)/netlist.v
+
+$(STAMPS)/rev2_synth.sha: $(REV2_SOURCE)/design.json $(PLATFORM_DIR)/config.mk
+
+$(REV2_SYNTH)/netlist.v: private RTL_FILES = $(REV2_RTL)
+$(REV2_SYNTH)/netlist.v: $(STAMPS)/rev2_synth.sha
+	@echo "make: synthesis of revision 2 into $(REV2_SYNTH)"
+	$(call run_synthesis,$(REV2_SYNTH),)
+
+# The patch: changed cones of the new netlist against the release layout
+STAMP_FILES_rev2_patch = $(STAMPS)/rev2_synth.sha $(STAMPS)/eco.sha flow/scripts/patch_cones.py
+
+rev2-patch: $(REV2_DIR)/patch.tcl
+
+$(STAMPS)/rev2_patch.sha: $(REV2_SYNTH)/netlist.v $(ECO_RESULTS)/6_final.odb
+
+$(REV2_DIR)/patch.tcl: $(STAMPS)/rev2_patch.sha
+	@echo "make: patch of the release layout for revision 2"
+	mkdir -p $(REV2_DIR)
+	python3 flow/scripts/patch_cones.py $(addprefix --liberty ,$(REV2_LIBERTY)) --scan-map "$(REV2_SCAN_TWINS)" \
+	  --layout $(ECO_RESULTS)/6_final.v --synthesis $(REV2_SYNTH)/netlist.v --out $@ 2>&1 | tee $(REV2_DIR)/patch.log
+
+# The patched layout, repaired on sign-off's extraction
+STAMP_FILES_rev2_layout = $(STAMPS)/rev2_patch.sha flow/scripts/patch_layout.tcl flow/scripts/patch_clock_scan.tcl \
+  flow/scripts/eco.tcl
+STAMP_VALUES_rev2_layout = $(call setup_margin,route) $(call hold_margin,route)
+
+rev2-layout: $(REV2_RESULTS)/6_final.odb
+
+$(STAMPS)/rev2_layout.sha: $(REV2_DIR)/patch.tcl
+
+$(REV2_RESULTS)/6_final.odb: $(STAMPS)/rev2_layout.sha
+	@echo "make: revision 2 patch of the release layout"
+	rm -rf $(REV2_RESULTS)
+	mkdir -p $(REV2_RESULTS)
+	env PATCH_INPUT=$(abspath $(ECO_RESULTS))/6_final.odb PATCH_FILE=$(abspath $(REV2_DIR))/patch.tcl \
+	  PATCH_OUTPUT=$(abspath $(REV2_RESULTS))/6_0_patched.odb PATCH_REPORT=$(abspath $(REV2_DIR))/patch.rpt \
+	  PATCH_THREADS=$(NUM_CORES) \
+	  $(call run_layout_script,flow/scripts/patch_layout.tcl,$(ECO_RESULTS)/6_final.odb,$(REV2_DIR)/unused.def) 2>&1 | tee $(REV2_DIR)/patch_layout.log
+	$(call write_def,$(REV2_RESULTS)/6_0_patched.odb,$(REV2_RESULTS)/6_0_patched.def)
+	@echo "make: repair of the patched layout"
+	signoff run $(REV2_CONFIG) -D stage=6_0_patched --only parasitics --out $(REV2_DIR)/extraction
+	env ECO_INPUT=$(abspath $(REV2_RESULTS))/6_0_patched.odb ECO_OUTPUT=$(abspath $(REV2_RESULTS))/6_1_fill.odb \
+	  ECO_SPEF_SLOW=$(abspath $(REV2_DIR))/extraction/parasitics/slow_1p08V_125C.spef \
+	  ECO_SPEF_FAST=$(abspath $(REV2_DIR))/extraction/parasitics/fast_1p32V_m40C.spef \
+	  ECO_REPORT=$(abspath $(REV2_DIR))/repair.rpt ECO_THREADS=$(NUM_CORES) TSE_SDC=$(abspath $(SDC)) TSE_MODE=layout \
+	  SRAM_MACROS="$(SRAM_MACROS)" SETUP_SLACK_MARGIN=$(call setup_margin,route) HOLD_SLACK_MARGIN=$(call hold_margin,route) \
+	  LATE_REPAIR_OPTIONS="$(LATE_REPAIR_OPTIONS)" ECO_HOLD_OPTIONS="$(ECO_HOLD_OPTIONS)" \
+	  $(call run_layout_script,flow/scripts/eco.tcl,$(REV2_RESULTS)/6_0_patched.odb,$(REV2_DIR)/unused.def) 2>&1 | tee $(REV2_DIR)/repair.log
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(REV2_RESULTS)/6_1_fill.sdc
+	$(call run_layout,route,FLOW_VARIANT=rev2 do-6_report)
+	$(call run_layout,route,FLOW_VARIANT=rev2 do-gds)
+
+$(REV2_RESULTS)/6_final.def $(REV2_RESULTS)/6_final.v $(REV2_RESULTS)/6_final.gds: $(REV2_RESULTS)/6_final.odb
+
+rev2: $(REV2_RESULTS)/6_final.gds $(REV2_RESULTS)/6_final.def
+
+# Hand-off views and picture of revision 2
+rev2-views: $(REV2_RESULTS)/6_final.gds $(REV2_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory views-write VIEWS_RESULTS=$(REV2_RESULTS) VIEWS_DIR=$(REV2_DIR)/views SIGNOFF_CONFIG=$(REV2_CONFIG)
+
+rev2-picture: $(REV2_RESULTS)/6_final.def
+	@echo "make: layout picture runs/tse_rev2_layout.png with the ECO's cells marked"
+	env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(abspath $<) IMAGE_FILE=$(abspath runs/tse_rev2_layout.png) \
+	  IMAGE_MARK=$(abspath $(REV2_DIR))/patch_cells.txt \
+	  TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  ADDITIONAL_LEFS="$(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)" \
+	  openroad -no_init -exit flow/scripts/save_image.tcl
+
 # Picture of the signed layout for the README
 picture: $(ECO_RESULTS)/6_final.def
 	@echo "make: layout picture runs/tse_layout.png"
@@ -245,16 +352,27 @@ picture: $(ECO_RESULTS)/6_final.def
 
 # Whole sign-off
 # The sign-off command, then the project's own checks of what it doesn't
-# measure; every one runs, and the target fails if any of them failed.
+# measure, first on release 1.1 and then on the revision 2 ECO; every one
+# runs, and the target fails if any of them failed.
 OWN_CHECKS := fourstate scan-shift bench-nmac utilization rc-correlation margin-correlation views-lef-check views-sdc-check views-check
+REV2_CHECKS := rev2-fourstate scan-shift utilization views-lef-check views-sdc-check views-check
+REV2_CHECK_SETTINGS := SCAN_NETLIST=$(REV2_RESULTS)/6_final.v UTILIZATION_FINAL_DEF=$(abspath $(REV2_RESULTS))/6_final.def \
+  VIEWS_DIR=$(REV2_DIR)/views CHECKS_DIR=$(REV2_DIR)/checks SIM_DIR=$(REV2_DIR)/simchecks
 
-signoff: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.def $(SYNTH_DIR)/netlist.v views
+signoff: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.def $(SYNTH_DIR)/netlist.v views \
+  $(REV2_RESULTS)/6_final.gds $(REV2_RESULTS)/6_final.def $(REV2_SYNTH)/netlist.v rev2-views
 	@echo "make: sign-off of tse"
 	failed=""; \
 	signoff run $(SIGNOFF_CONFIG) || failed="signoff"; \
 	for check in $(OWN_CHECKS); do \
 	  echo "make: own check $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	echo "make: sign-off of tse revision 2"; \
+	signoff run $(REV2_CONFIG) || failed="$$failed signoff-rev2"; \
+	for check in $(REV2_CHECKS); do \
+	  echo "make: own check $$check of revision 2"; \
+	  $(MAKE) --no-print-directory $$check $(REV2_CHECK_SETTINGS) || failed="$$failed rev2:$$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make: sign-off failed:$$failed"; exit 1; fi; \
 	echo "make: sign-off and own checks passed"
@@ -263,6 +381,10 @@ signoff: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.def $(SYNTH_DIR)/netl
 ci-lock-bench:
 	@echo "make: lock, design and bench checks"
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
+
+ci-rev2: rev2-source
+	@echo "make: lock, design and bench checks of revision 2 on the patched sources"
+	signoff run $(REV2_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci_rev2
 
 ci-synth: synth
 
@@ -277,4 +399,4 @@ ci-early: early
 ci-equivalence: equivalence
 
 clean:
-	rm -rf build/platform build/stamps build/synth build/synth_nmac* build/pnr build/eco build/equivalence build/views
+	rm -rf build/platform build/stamps build/synth build/synth_nmac* build/pnr build/eco build/equivalence build/views build/rev2

@@ -2,6 +2,20 @@
 include = "signoff/tse_common.toml"
 name = "tse"
 
+design = "design.json"
+
+# The layout that the checks read: the repaired one, or -D variant=base for
+# the flow's own before repair; -D variant=base -D stage=3_place reads the
+# placed design
+[vars]
+stage = "6_final"
+variant = "eco"
+
+[files]
+synth = "build/synth/netlist.v"
+def = "build/pnr/results/ihp-sg13g2/tse/$variant/$stage.def"
+gds = "build/pnr/results/ihp-sg13g2/tse/$variant/6_final.gds"
+
 # Decks
 # The extra IHP rules run on one core for over an hour on this die, and the
 # release bars leave them out above 10,000 cells too. signoff/tse_extra.toml

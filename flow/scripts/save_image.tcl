@@ -27,6 +27,20 @@ if {[info exists ::env(IMAGE_AREA)] && $::env(IMAGE_AREA) ne ""} {
   lappend options -area $::env(IMAGE_AREA)
 }
 
+# Mark the cells named in IMAGE_MARK, one name a line
+if {[info exists ::env(IMAGE_MARK)] && $::env(IMAGE_MARK) ne ""} {
+  set handle [open $::env(IMAGE_MARK)]
+  set marked 0
+  foreach name [split [read $handle] "\n"] {
+    if {$name ne ""} {
+      gui::highlight_inst $name 0
+      incr marked
+    }
+  }
+  close $handle
+  puts "picture: $marked cells marked"
+}
+
 # Save it about 1000 pixels wide
 # The viewer leaves out cells under a pixel tall, so a wide die gets a few
 # more pixels, up to 1.25 a row.
