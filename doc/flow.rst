@@ -18,8 +18,8 @@ below, runs the sign-off command on the repaired layout and then the
 project's own checks. Every stage also has a target of its own, which builds
 the stages before it when needed. ``.ci/run`` goes through placement, the
 early sign-off, the floorplan check and the equivalence proof. In the table,
-``base/`` and ``eco/`` stand for ``build/pnr/results/ihp-sg13g2/tse/base`` and
-``.../tse/eco``.
+``base/``, ``eco/`` and ``rev2/`` stand for
+``build/pnr/results/ihp-sg13g2/tse/base``, ``.../tse/eco`` and ``.../tse/rev2``.
 
 ===============  ========================================  ========================  ====================================
 target           scripts and hooks                         reads                     writes
@@ -39,7 +39,15 @@ target           scripts and hooks                         reads                
 ``eco``          ``eco.tcl``                               sign-off extraction       ``eco/6_final.*``, ``build/eco``
 ``gds``          GDS merge of the flow                     ``eco/6_final.def``       ``eco/6_final.gds``
 ``views``        ``views.mk``, ``views_*.tcl``             ``eco/``                  ``build/views``
-``signoff``      ``tse.toml``, ``checks.mk``, ``sim.mk``   ``eco/``                  ``build/signoff``, ``build/correlation``
+``signoff``      ``tse.toml``, ``tse_rev2.toml``,          ``eco/``, ``rev2/``       ``build/signoff``, ``build/correlation``,
+                 ``checks.mk``, ``sim.mk``                                           ``build/rev2/checks``
+``rev2-source``  ``eco/rev2/*.patch``                      sources                   ``build/rev2/source``
+``rev2-synth``   ``tools/synth.tcl``                       patched RTL               ``build/rev2/synth/netlist.v``
+``rev2-patch``   ``patch_cones.py``                        ``eco/6_final.v``,        ``build/rev2/patch.tcl``
+                                                           new netlist
+``rev2``         ``patch_layout.tcl``,                     ``eco/6_final.odb``       ``rev2/6_final.*``, ``build/rev2``
+                 ``patch_clock_scan.tcl``, ``eco.tcl``
+``rev2-views``   ``views.mk``, ``views_*.tcl``             ``rev2/``                 ``build/rev2/views``
 ===============  ========================================  ========================  ====================================
 
 The stage margins of ``flow/tech/margins.tsv`` reach each call of the flow as
@@ -325,6 +333,35 @@ seventh layout it changed 997 cells for 2 endpoints. Its closing slack uses glob
 estimates for the changed nets, so the sign-off run judges the result. The
 final report of the flow then writes ``eco/6_final.*`` as the variant ``eco``.
 
+Revision 2 ECO
+~~~~~~~~~~~~~~
+
+Revision 2 is built on ``eco/6_final.odb``, the routed and repaired layout of
+release 1.1, and never changes the files that build it. Do not confuse it
+with the post-route repair above, which this flow calls ``eco``. The plan's
+section Revision 2 ECO gives the method and its targets.
+
+``make rev2-source`` copies ``rtl``, ``tb`` and ``model`` into
+``build/rev2/source``, applies ``eco/rev2/*.patch`` and writes a
+``design.json`` that names the copies. ``make rev2-synth`` synthesizes the
+copy with the release script. ``make rev2-patch`` runs ``patch_cones.py`` on
+``eco/6_final.v`` and the new netlist. It proves with Z3 (``z3`` on the path)
+and with ABC (``yosys-abc``), and writes ``build/rev2/patch.tcl`` and
+``patch.log``, which lists every reconnected input. ``make rev2`` applies the
+patch with ``patch_layout.tcl`` into ``rev2/6_0_patched.odb`` (report in
+``build/rev2/patch.rpt``, the added cells in ``patch_cells.txt``), has the
+sign-off command extract it, runs ``eco.tcl`` on that extraction into
+``rev2/6_1_fill.odb`` (``build/rev2/repair.rpt``), and writes
+``rev2/6_final.*`` and the GDS as the flow's variant ``rev2``. ``make
+rev2-views`` writes its views into ``build/rev2/views`` and ``make
+rev2-picture`` draws ``runs/tse_rev2_layout.png`` with the patch's cells
+marked.
+
+The patch script runs the solver in 8 processes with a 2 s limit a proof,
+and hands what they leave open to ABC at once. A proof that ends neither
+way takes its input as changed, so the patch can grow but never misses a
+change. The sign-off equivalence checks then prove the result.
+
 GDS, views and sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -421,22 +458,26 @@ rewritten only when its hash changes, so a stage is redone when what it reads
 changes, not when a file is only touched. Each stamp holds the stamp of the
 stage before, so a change passes down the flow.
 
-=============  ==============================================================
-stamp          hashes
-=============  ==============================================================
-``platform``   ``flow/tech/*``, ``$FLOW_HOME``, ``$PDK_ROOT``
-``synth``      RTL, constraints, ``tools/synth.tcl``, platform stamp, ``N_MAC``
-``floorplan``  netlist, constraints, ``flow/config.mk``, ``floorplan.tcl``, ``scan_swap.tcl``,
-               ``scan_cells.tcl``, ``pdn.tcl``, ``tools/tools.mk``, platform stamp, ``place`` margins
-``place``      floorplan stamp, ``scan_stitch.tcl``, ``tie_share.tcl``, ``post_place.tcl``,
-               ``PLACE_ELECTRICAL_MARGIN``
-``cts``        place stamp, ``post_cts.tcl``, ``late_repair.tcl``, ``sram_clock.tcl``,
-               ``tools/hooks/pre_cts.tcl``, ``cts`` margins
-``route``      cts stamp, ``pre_global_route.tcl``, ``grt`` margins
-``final``      route stamp
-``eco``        final stamp, ``eco.tcl``, ``route`` margins
-``gds``        eco stamp
-=============  ==============================================================
+===============  ==============================================================
+stamp            hashes
+===============  ==============================================================
+``platform``     ``flow/tech/*``, ``$FLOW_HOME``, ``$PDK_ROOT``
+``synth``        RTL, constraints, ``tools/synth.tcl``, platform stamp, ``N_MAC``
+``floorplan``    netlist, constraints, ``flow/config.mk``, ``floorplan.tcl``, ``scan_swap.tcl``,
+                 ``scan_cells.tcl``, ``pdn.tcl``, ``tools/tools.mk``, platform stamp, ``place`` margins
+``place``        floorplan stamp, ``scan_stitch.tcl``, ``tie_share.tcl``, ``post_place.tcl``,
+                 ``PLACE_ELECTRICAL_MARGIN``
+``cts``          place stamp, ``post_cts.tcl``, ``late_repair.tcl``, ``sram_clock.tcl``,
+                 ``tools/hooks/pre_cts.tcl``, ``cts`` margins
+``route``        cts stamp, ``pre_global_route.tcl``, ``grt`` margins
+``final``        route stamp
+``eco``          final stamp, ``eco.tcl``, ``route`` margins
+``gds``          eco stamp
+``rev2_source``  release RTL, bench and model, ``design.json``, ``eco/rev2/*.patch``
+``rev2_synth``   rev2_source stamp, constraints, ``tools/synth.tcl``, platform stamp
+``rev2_patch``   rev2_synth stamp, eco stamp, ``patch_cones.py``
+``rev2_layout``  rev2_patch stamp, ``patch_layout.tcl``, ``patch_clock_scan.tcl``, ``eco.tcl``, ``route`` margins
+===============  ==============================================================
 
 A change in ``flow/tech/`` therefore redoes everything from synthesis on. The
 contents of the kit and of the tools are not hashed, so after either changes
@@ -456,6 +497,8 @@ folder                        contents
 ``pnr``                       work folder of the flow, with ``results``, ``logs``
                               and ``reports`` for ``base`` and ``eco``
 ``eco``                       sign-off extraction, repair report and log
+``rev2``                      patched sources, synthesis, patch, its reports,
+                              extraction, views and own checks of revision 2
 ``equivalence``, ``lint``     the equivalence job and lint
 ``views``                     hand-off views, with their work in ``work``
 ``signoff``                   sign-off reports and parasitics

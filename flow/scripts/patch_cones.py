@@ -735,6 +735,8 @@ def main():
     made = {}
     used = set()
 
+    # Copies are kept by net: two nets of one key, such as a net and its
+    # double inversion, must not become one net, or the copy closes a loop.
     def realize(net):
         key = synthesis_key[net]
         if key not in by_key and net in proven:
@@ -742,30 +744,30 @@ def main():
         if key in by_key:
             used.add(key)
             return ["old", key]
-        if key in made:
-            return made[key]
+        if net in made:
+            return made[net]
         instance, pin = synthesis.driver[net]
         if instance == "port":
             raise SystemExit("patch: port %s is not in the layout" % pin)
         master, pins = synthesis.instances[instance]
         kind = library[master]["kind"]
         if kind == "register":
-            made[key] = ["register", instance, pin, net]
-            return made[key]
+            made[net] = ["register", instance, pin, net]
+            return made[net]
         if kind == "buffer":
-            made[key] = realize(pins["A"][0])
-            return made[key]
+            made[net] = realize(pins["A"][0])
+            return made[net]
         if kind != "logic" and kind != "inverter":
             raise SystemExit("patch: %s %s can't be copied" % (kind, instance))
         new_name = "rev2_%d" % len(cells)
         new_net = "rev2_net_%d" % len(cells)
         cells.append((new_name, master))
-        made[key] = ["new", new_net]
+        made[net] = ["new", new_net]
         output = [name for name, direction in library[master]["pins"].items() if direction == "output"][0]
         pins_out.append((new_name, output, ["new", new_net]))
         for input_pin in library[master]["inputs"]:
             pins_out.append((new_name, input_pin, realize(pins[input_pin][0])))
-        return made[key]
+        return made[net]
 
     for name in new_registers:
         master, pins = synthesis.instances[name]

@@ -439,6 +439,50 @@ foreach entry $patch_sinks {
 }
 record "[dict size $new_nets] new nets, [llength $old_nets] inputs moved off their nets, $extra_count buffers or ties added for fanout"
 
+# Split the new nets over the fanout limit
+# Synthesis buffers a wide net, and the copy skips those buffers, so a new
+# net with more loads than the limit gets a buffer for each group of its
+# loads, grouped by place.
+set fanout_count 0
+proc split_fanout {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads [list $iterm [lindex [inst_center [$iterm getInst]] 0]]
+    }
+  }
+  if {[llength $loads] <= $::fanout_limit} {
+    return
+  }
+  set loads [lmap pair [lsort -real -index 1 $loads] {lindex $pair 0}]
+  for {set first 0} {$first < [llength $loads]} {incr first $::fanout_limit} {
+    set group [lrange $loads $first [expr {$first + $::fanout_limit - 1}]]
+    set cell [odb::dbInst_create $::block $::buffer_master rev2_fanout_[incr ::fanout_count]]
+    set branch [odb::dbNet_create $::block rev2_fanout_net_$::fanout_count]
+    set xs 0.0
+    set ys 0.0
+    foreach iterm $group {
+      lassign [inst_center [$iterm getInst]] x y
+      set xs [expr {$xs + $x}]
+      set ys [expr {$ys + $y}]
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $branch
+    $cell setLocation [expr {int($xs / [llength $group])}] [expr {int($ys / [llength $group])}]
+    $cell setPlacementStatus PLACED
+    dict set ::new_cells [$cell getName] $cell
+    touch $branch
+  }
+  touch $net
+  split_fanout $net
+}
+foreach net [dict values $new_nets] {
+  split_fanout $net
+}
+record "$fanout_count buffers added on new nets over the fanout limit"
+
 # Sweep the logic that no longer drives anything
 set removed {}
 set sweep 1
