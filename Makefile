@@ -26,6 +26,11 @@ PNR_RESULTS := $(PNR_DIR)/results/ihp-sg13g2/tse/base
 ECO_RESULTS := $(PNR_DIR)/results/ihp-sg13g2/tse/eco
 ECO_DIR := build/eco
 VIEWS_DIR := build/views
+REV2_DIR := build/rev2
+REV2_SOURCE := $(REV2_DIR)/source
+REV2_SYNTH := $(REV2_DIR)/synth
+REV2_RESULTS := $(PNR_DIR)/results/ihp-sg13g2/tse/rev2
+REV2_CONFIG := signoff/tse_rev2.toml
 NUM_CORES ?= 8
 
 SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -240,11 +245,6 @@ views: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.def
 # onto a copy of the sources, whose synthesis gives the new logic. The patch
 # script copies the changed cones into the routed release 1.1 layout, and the
 # post-route repair then runs on sign-off's extraction of the patched layout.
-REV2_DIR := build/rev2
-REV2_SOURCE := $(REV2_DIR)/source
-REV2_SYNTH := $(REV2_DIR)/synth
-REV2_RESULTS := $(PNR_DIR)/results/ihp-sg13g2/tse/rev2
-REV2_CONFIG := signoff/tse_rev2.toml
 REV2_PATCHES := $(sort $(wildcard eco/rev2/*.patch))
 REV2_RTL := $(addprefix $(REV2_SOURCE)/,$(RTL_FILES))
 REV2_SCAN_TWINS := sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 \
