@@ -32,6 +32,7 @@ REV2_SYNTH := $(REV2_DIR)/synth
 REV2_RESULTS := $(PNR_DIR)/results/ihp-sg13g2/tse/rev2
 REV2_CONFIG := signoff/tse_rev2.toml
 NUM_CORES ?= 8
+PYTHON_EXE ?= /opt/eda/bin/python
 
 SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
@@ -336,11 +337,8 @@ rev2-views: $(REV2_RESULTS)/6_final.gds $(REV2_RESULTS)/6_final.def
 
 rev2-picture: $(REV2_RESULTS)/6_final.def
 	@echo "make: layout picture runs/tse_rev2_layout.png with the ECO's cells marked"
-	env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(abspath $<) IMAGE_FILE=$(abspath runs/tse_rev2_layout.png) \
-	  IMAGE_MARK=$(abspath $(REV2_DIR))/patch_cells.txt \
-	  TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-	  ADDITIONAL_LEFS="$(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)" \
-	  openroad -no_init -exit flow/scripts/save_image.tcl
+	$(PYTHON_EXE) flow/scripts/mark_cells.py --def $< --mark $(REV2_DIR)/patch_cells.txt --out runs/tse_rev2_layout.png \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(SRAM_MACROS),--lef $(PLATFORM_DIR)/lef/$(macro).lef)
 
 # Picture of the signed layout for the README
 picture: $(ECO_RESULTS)/6_final.def
