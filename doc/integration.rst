@@ -143,18 +143,26 @@ Scan
 
    * - chains
      - clock
-     - flops per chain
+     - flops per chain, release 1.2
+     - release 1.1
      - ports
-   * - 0 to 6
+   * - 0
      - clk
+     - 1,251
      - 1,229
-     - scan_in[6:0], scan_out[6:0]
+     - scan_in[0], scan_out[0]
+   * - 1 to 6
+     - clk
+     - 1,252
+     - 1,229
+     - scan_in[6:1], scan_out[6:1]
    * - 7
      - pclk
+     - 373
      - 341
      - scan_in[7], scan_out[7]
 
-Every flop is on a chain (8,944 in all), each chain runs on one clock, and no
+Every flop is on a chain (9,136 in all in release 1.2, 8,944 in release 1.1), each chain runs on one clock, and no
 chain needs a lockup latch. scan_en selects the scan path and enables every
 clock gate. scan_mode hands rst_n and presetn straight to the registers'
 resets, bypassing the synchronizers, so the tester controls the resets in
