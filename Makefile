@@ -353,7 +353,7 @@ picture: $(ECO_RESULTS)/6_final.def
 # measure, first on release 1.1 and then on the revision 2 ECO; every one
 # runs, and the target fails if any of them failed.
 OWN_CHECKS := fourstate scan-shift bench-nmac utilization rc-correlation margin-correlation views-lef-check views-sdc-check views-check
-REV2_CHECKS := rev2-fourstate scan-shift utilization views-lef-check views-sdc-check views-check
+REV2_CHECKS := rev2-fourstate scan-shift utilization leaf-skew views-lef-check views-sdc-check views-check
 REV2_CHECK_SETTINGS := SCAN_NETLIST=$(REV2_RESULTS)/6_final.v UTILIZATION_FINAL_DEF=$(abspath $(REV2_RESULTS))/6_final.def \
   VIEWS_DIR=$(REV2_DIR)/views CHECKS_DIR=$(REV2_DIR)/checks SIM_DIR=$(REV2_DIR)/simchecks
 

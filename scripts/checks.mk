@@ -3,7 +3,7 @@
 CHECKS_DIR := build/correlation
 CHECKS_THREADS ?= 2
 
-.PHONY: rc-correlation margin-correlation margin-diagnosis utilization
+.PHONY: rc-correlation margin-correlation margin-diagnosis utilization leaf-skew
 
 # The signed layout and sign-off's extraction of it
 # Sign-off writes a SPEF for each corner from one OpenRCX model, so the slow
@@ -66,3 +66,13 @@ utilization:
 	env PLATFORM_DIR=$(PLATFORM_DIR) UTILIZATION_FLOORPLAN_DEF=$(abspath $(CHECKS_DIR))/2_floorplan.def \
 	  UTILIZATION_FINAL_DEF="$(UTILIZATION_FINAL_DEF)" \
 	  openroad -no_init -exit -threads $(CHECKS_THREADS) scripts/utilization.tcl 2>&1 | tee $(CHECKS_DIR)/utilization.log
+
+# Clock arrival at the registers of the revision 2 leaf buffers
+# Each new register must lie within the arrival spread of the old registers
+# of its clock, or that spread with it within the tree's 0.15 ns bound.
+leaf-skew:
+	@echo "make: clock arrival at the registers of the added leaf buffers"
+	mkdir -p $(CHECKS_DIR)
+	env PLATFORM_DIR=$(PLATFORM_DIR) LEAF_DEF=$(abspath $(REV2_RESULTS))/6_final.def \
+	  LEAF_SPEF=$(abspath build/signoff/tse_rev2/parasitics)/slow_1p08V_125C.spef \
+	  openroad -no_init -exit -threads $(CHECKS_THREADS) scripts/leaf_skew.tcl 2>&1 | tee $(CHECKS_DIR)/leaf_skew.log
