@@ -180,6 +180,16 @@ decisions that followed.
      - 0
      - 1,061,720
      - release-1.1.rst
+   * - revision 2 ECO on the seventeenth layout, release 1.2
+     - 0bbd460 and eco/rev2
+     - GDS, whole sign-off (OPEN) and own checks
+     - +0.104
+     - 0
+     - +0.111
+     - 0
+     - 0
+     - 1,080,290
+     - release-1.2.rst
 
 The first layout's sign-off row is SIGNOFF PASS, with both correlations
 missed. The second layout improved the stage-margin figure but missed hold by
@@ -189,4 +199,6 @@ layout was release 1.0. The eighth to seventeenth layouts moved setup repair
 to placement and closed the stage-margin correlation (98.0% on the
 seventeenth). The seventeenth layout, release 1.1, is the one whose figures
 signoff.csv now holds. The tenth layout equals the ninth up to global route
-and was not measured.
+and was not measured. The revision 2 ECO row is the fourth ECO run on the
+seventeenth layout, and its figures are the rows named tse_rev2 in
+signoff.csv.
