@@ -10,6 +10,16 @@ specification, and the outline, pins and grid in the specification, section
 Floorplan. Every figure below comes from the seventeenth layout (runs/, release
 1.1 record) unless a row names another run.
 
+Release 1.2 (revision 2) is the same layout with the revision 2 ECO. Its
+pins, outline, supply stripes and every cell of release 1.1 but 131 removed
+gates stay where they were, so the pin table and the grid hold for both.
+``make rev2-views`` writes its views into ``build/rev2/views``. On its first
+whole sign-off the clk port registers arrive at 3.169 ns on average at the
+slow corner with a spread of 0.101 ns, the pclk ones at 1.895 ns with
+0.017 ns, the least hold slack is +0.111 ns at the fast corner, and the
+static drop is 0.065% on VDD (release 1.2 record). The chains below are
+longer by the 192 new registers.
+
 Pins
 ----
 
