@@ -17,19 +17,20 @@ macro inputs differ in structure alone. The solver proved most of them equal
 in 2 s each and ABC's equivalence check the rest at once, mostly multiplier
 partial products::
 
-   patch: 6227 sinks differ in structure alone: 5999 proved equal, 10 proved changed, 218 undecided in 2 s
-   patch: the 218 undecided sinks were proved equal by SAT sweeping
+   patch: 6227 sinks differ in structure alone: 5993 proved equal, 10 proved changed, 224 undecided in 2 s
+   patch: the 224 undecided sinks were proved equal by SAT sweeping
    patch: 192 new registers, 403 changed register, gate or macro inputs
    patch: 214 nets of the changed cones proved equal to layout nets, 16 not
-   patch: 836 cells to add (192 registers, 644 logic), 19 existing inputs to reconnect, 197 layout nets reused
+   patch: 843 cells to add (192 registers, 651 logic), 19 existing inputs to reconnect, 203 layout nets reused
 
 The 19 reconnected inputs are the next states of ``u_apb.prdata`` bits 31 to
 16 and 1 to 0 (read-back and ID) and of ``u_peak.accepted``, which is what
 the plan expected. Random simulation alone never reads address 0 with
 ``psel`` high, so the ID bits came only from the proofs (review finding E3).
-The counts of the solver's 2 s proofs vary a little with the machine's load
-(5,995 to 5,999 in these runs), and ABC settled the rest each time, so the
-patch was the same in every run.
+The lines above are from the clean ``make signoff`` of commit 7263935. The
+counts of the solver's 2 s proofs vary a little with the machine's load
+(5,988 to 5,999 in these runs), and ABC settled the rest each time, so the
+fourth ECO run and the clean run wrote the same patch, byte for byte.
 
 Layout
 ------
