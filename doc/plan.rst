@@ -1184,9 +1184,13 @@ The ECO is built in these steps:
 #. New cells are placed where their connected cells pull them (an average
    over start cells and reused nets of a few copies) and legalized with every
    start cell locked, so no start cell moves. A pin that joins a reused
-   signal takes its nearest copy with fewer than 8 loads within 200 um; where
-   none has room, a buffer on the nearest copy takes over one of its loads.
-   A constant takes a new tie cell.
+   signal takes its nearest copy with fewer than 8 loads within 200 um.
+   Where none has room, a buffer hangs on the nearest start net of the
+   signal with room within 400 um, or takes over one load of the nearest
+   one, so no pin is more than one buffer from the signal's start nets. A
+   constant takes a new tie cell, because the layout's tie nets are
+   dont_touch. A copied net with more than 8 loads, which synthesis had
+   buffered, gets a buffer for each group of 8.
 #. The new registers are grouped by clock, at most 8 near each other. Each
    group gets a leaf buffer of the same cell as its nearest existing leaf,
    on that leaf's parent net, so the group sees the latency of its
