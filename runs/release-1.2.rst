@@ -140,6 +140,33 @@ flops), the four-state bench on the RTL and the final netlist, utilization,
 clock arrival at the new leaves, and the LEF, integration-constraint and
 timing-model checks of its views (every arc within 20 ps).
 
+Clean build
+-----------
+
+A clean ``make signoff NUM_CORES=8`` of commit 7263935 rebuilt release 1.1
+and the ECO in 70 minutes. Its revision 2 DEF equals that of the fourth ECO
+run (sha256 6002fa31ec19b9e5)::
+
+   SIGNOFF PASS tse: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  98.0% of the 1000 worst endpoints within 0.4 ns, target 95%
+   PASS  RC within 10% of the extraction on every layer
+   SIGNOFF OPEN tse_rev2 (not signed off): 29 passed; open: frozen, goals
+   scan: 8 chains, 9136 flops, 0 chains failed, 0 other faults
+   make: sign-off and own checks passed
+
+The clock arrival at the new leaves (``scripts/leaf_skew.tcl``) was added to
+the own checks after that commit and was run on that build's layout and
+extraction by hand, with the result above.
+
+Extra deck rules
+----------------
+
+``signoff run signoff/tse_extra.toml --only drc`` on the release 1.1 GDS,
+started at 18:31, passed with no marker after 19,444 s. The same with ``-D
+variant=rev2`` on the release 1.2 GDS (same DEF as above), started at 21:52,
+had 7 of 9 parts ended with no marker at 00:33, with extra parts 0 and 4
+still running. It counts as a failed check for release 1.2.
+
 Misses and open points
 ----------------------
 
