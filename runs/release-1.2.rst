@@ -183,3 +183,8 @@ Misses and open points
   neither way takes the input as changed, and sign-off's equivalence checks
   prove the result. The rtl check left 467 of 29,646 points to random
   cycles (multipliers), as 467 of 29,070 did on release 1.1.
+
+The release run on revision 2 (``signoff run signoff/tse_rev2.toml --release``
+on the clean build) ended ``SIGNOFF FAIL tse_rev2: 29 passed; failed: frozen,
+goals``, because the release bars allow no open item. CI (``bash .ci/run``)
+passed on commit 8950834 from a clean clone with an empty HOME in 789 s.
