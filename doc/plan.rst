@@ -1233,3 +1233,78 @@ The ECO is built in these steps:
    * - nets rerouted
      - at most 2,000
      - about 1,300 nets of new and reconnected pins, and half as many again for neighbours that the router moves
+
+Revision 2 ECO, second attempt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 met the function but missed four of the targets above: 1,022
+cells added, 131 removed, 4 moved and 2,011 nets rerouted. Its record names
+the causes, and release 1.2.1 changes the way the patch is cut, placed and
+repaired at each of them. The function, the RTL patch and the targets stay
+as they are.
+
+Each changed input of a start cell is patched in the cheapest of these ways
+that a proof accepts:
+
+#. Join at the output. Where the new next state N equals the old one O
+   joined with one net T of the new netlist (O or T, O and not T, O xor T),
+   or with a new register bit AND such a net (one AND-OR cell), the old cone
+   stays and only T is copied. For ``u_apb.prdata`` bits 31 to 16, T is the
+   new SPREAD bit under the read-back select, so the old read multiplexer
+   stays whole.
+#. Copy onto the twin registers. Each new register has a twin, the release
+   1.1 register whose uses it takes over (``u_peak.limit_athwart`` slot i
+   bit k for ``u_peak.limit_spread`` slot i bit k, and bit k + 16 of each
+   widened SPREAD register for bit k), listed in ``eco/rev2/twins.txt``.
+   Nets of the old cone that feed only this input are copied with the twin
+   in place of the old register, chosen greedily by how many differing
+   patterns each mends without spoiling another. For ``u_peak.accepted``
+   the athwartship comparison enters the mixed logic through two nets, and
+   both are copied onto the athwartship limit slots. Only the old
+   comparison gates then lose their loads.
+#. Replacement of one old net by a net of the new netlist, whose cone is
+   copied. For ``u_apb.prdata`` bits 1 and 0 (the ID) this is one select term.
+#. The whole cone, as in release 1.2.
+
+Random patterns rarely read one address, so the signatures that choose
+between these are drawn around a solver model of each difference. Every
+choice is then proved by SAT sweeping against the new netlist, input by
+input, and the next cheapest is tried where a proof fails. The sign-off's
+equivalence checks judge the result as before.
+
+Fanout. A constant pin takes the nearest new tie cell of its value within
+100 um that has fewer than 8 loads, and a new one only where there is none.
+New loads of a reused signal that find no net with room within 200 um are
+grouped by place, and each group of up to 8 loads within 100 um gets one
+buffer, on the nearest start net of the signal with room within 400 um or
+else taking over one load of the nearest one, so no start net exceeds 8
+loads. Changed inputs of start cells are moved before new pins are joined,
+so a net that loses a load has room for its replacement.
+
+Placement. Fill cells are taken out first, so their sites are free, while
+every start logic cell stays where it is. Each new cell, the fanout, tie and
+leaf buffers included, goes to the free site nearest its target point (the
+average of its connections, or its twin for a new register), searched in
+rings of rows and sites, most connected cells first. Every placed cell is
+then locked during later legalization. The record gives the largest and
+median distance from target point to placed cell, against the 221 um of
+release 1.2.
+
+Repair after the ECO. The repair reads the extraction of the patched layout
+at both corners, as before. Every start cell is fixed in place. The repair
+may size cells that the patch added, add buffers in free sites, and size a
+start cell only where the larger cell fits in free sites beside it, so
+that nothing moves. A size that does not fit is undone. The repair aims at
+the setup target below on paths through new cells and keeps the release
+hold margin. A miss that remains is recorded with its path, and the layout
+is not changed further by hand.
+
+Routing. Only the nets of new, removed and reconnected pins lose their wires.
+The record gives how many other nets the router moved.
+
+Targets of the second attempt. The frozen targets of the first table stand.
+Setup is set to at least +0.40 ns at the slow corner (``setup_slack_ns``),
+against +0.104 ns in release 1.2 and +0.821 ns for the whole block in
+release 1.1, and hold to at least +0.10 ns at the fast corner
+(``hold_slack_ns``), the integration margin. Both are goals of the revision 2
+sign-off configuration.

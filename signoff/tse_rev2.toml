@@ -64,5 +64,14 @@ max = 0
 figure = "nets_rerouted"
 max = 2000
 
+# Timing targets of the second attempt, set before its first run
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.40
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.10
+
 [decks]
 extra_rules = false
