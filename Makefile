@@ -272,7 +272,7 @@ $(REV2_SOURCE)/design.json: $(STAMPS)/rev2_source.sha
 	  d["model"] = p + d["model"]; json.dump(d, open(p + "design.json", "w"), indent=2)' $(REV2_SOURCE)
 
 # Synthesis of the patched RTL, with the release script and settings
-STAMP_FILES_rev2_synth = $(STAMPS)/rev2_source.sha $(SDC) tools/synth.tcl $(STAMPS)/platform.sha
+STAMP_FILES_rev2_synth = $(REV2_RTL) $(SDC) tools/synth.tcl $(STAMPS)/platform.sha
 
 rev2-synth: $(REV2_SYNTH)/netlist.v
 
@@ -284,7 +284,7 @@ $(REV2_SYNTH)/netlist.v: $(STAMPS)/rev2_synth.sha
 	$(call run_synthesis,$(REV2_SYNTH),)
 
 # The patch: changed cones of the new netlist against the release layout
-STAMP_FILES_rev2_patch = $(STAMPS)/rev2_synth.sha $(STAMPS)/eco.sha flow/scripts/patch_cones.py
+STAMP_FILES_rev2_patch = $(STAMPS)/rev2_synth.sha $(STAMPS)/eco.sha flow/scripts/patch_cones.py eco/rev2/twins.txt
 
 rev2-patch: $(REV2_DIR)/patch.tcl
 
@@ -293,7 +293,7 @@ $(STAMPS)/rev2_patch.sha: $(REV2_SYNTH)/netlist.v $(ECO_RESULTS)/6_final.odb
 $(REV2_DIR)/patch.tcl: $(STAMPS)/rev2_patch.sha
 	@echo "make: patch of the release layout for revision 2"
 	mkdir -p $(REV2_DIR)
-	python3 flow/scripts/patch_cones.py $(addprefix --liberty ,$(REV2_LIBERTY)) --scan-map "$(REV2_SCAN_TWINS)" \
+	python3 flow/scripts/patch_cones.py $(addprefix --liberty ,$(REV2_LIBERTY)) --scan-map "$(REV2_SCAN_TWINS)" --twins eco/rev2/twins.txt \
 	  --layout $(ECO_RESULTS)/6_final.v --synthesis $(REV2_SYNTH)/netlist.v --out $@ 2>&1 | tee $(REV2_DIR)/patch.log
 
 # The patched layout, repaired on sign-off's extraction
