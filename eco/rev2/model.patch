@@ -27,10 +27,10 @@ index 8e74918..e83942b 100644
       - true if the target of sample count p is dropped when the latest sample in the ring is ``latest``
     * - ``fft64(window)``
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 0772485..02c183a 100644
+index 0772485..2faee86 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -846,6 +846,127 @@ def case_race():
+@@ -846,6 +846,308 @@ def case_race():
      print("  %d races, SHIFT and REPLICA_LEN written after each ping's first beat" % len(races))
  
  
@@ -155,14 +155,199 @@ index 0772485..02c183a 100644
 +    print("  %d echoes at the two SPREAD limits, %d accepted" % (len(expected), sum(expected.values())))
 +
 +
++# Cases 11 to 14: limit edges, and a short case for SPREAD writes around resets
++
++EDGES_SPACING = 10
++ECHO_ENVELOPE = [0.3, 0.6, 0.7, 0.85, 1.0, 0.8, 0.3]
++SINGLE_ENVELOPE = [0.2, 1.0, 0.2]
++PAIR_ENVELOPE = [0.3, 0.9, 1.0, 0.2]
++
++
++def edge_ping(rng, echoes):
++    """One ping with an echo every EDGES_SPACING samples; each echo is
++    (envelope, along, athwart, along_step, athwart_step). Returns the
++    signal and the peak indices."""
++    samples = EDGES_SPACING * (len(echoes) + 1)
++    peaks = [EDGES_SPACING * (e + 1) for e in range(len(echoes))]
++    signal = silence(samples)
++    add_noise(rng, signal, 40)
++    for peak, (envelope, along, athwart, along_step, athwart_step) in zip(peaks, echoes):
++        add_echo(signal, peak, envelope, rng.uniform(10000, 14000), along, athwart,
++                 phase=rng.uniform(0, 2 * math.pi), along_step=along_step, athwart_step=athwart_step,
++                 phase_step=rng.uniform(-0.3, 0.3))
++    return signal, peaks
++
++
++def edge_tables(case, rng, model):
++    along, athwart = used_cells(model)
++    tables = {"start": refgain_writes([(rng.randint(-2000, 2000), rng.randint(-2000, 2000)) for _ in range(64)])}
++    tables["start"] += beam_writes(tm.WIN_BEAM_ALONG, {a: random_beam_word(rng, 2000) for a in along})
++    tables["start"] += beam_writes(tm.WIN_BEAM_ATHWART, {a: random_beam_word(rng, 2000) for a in athwart})
++    return tables
++
++
++def edge_decisions(model, peaks):
++    found = {d["index"]: d for d in model.decisions if d["ping"] == 0}
++    for peak in peaks:
++        require(peak in found, "no candidate at index %d" % peak)
++        for i in range(peak - EDGES_SPACING + 2, peak + EDGES_SPACING - 1):
++            require(i == peak or i not in found, "extra candidate at index %d" % i)
++    return found
++
++
++def case_edges(name, seed):
++    case = Case(name, seed)
++    rng = case.rng
++    length = 8
++    case.replica(strong_tap_replica(rng, length))
++    case.table_slot("start")
++    case.config(replica_len=length, shift=5, threshold=1 << 29, echo=0x0F01, spread=0xFFFFFFFF)
++
++    # Draw the angles: near 0, or near +-180 degrees with a drift through it
++    near_zero = lambda: cell_angle(rng.randint(13, 18), rng.randint(2, 13))
++    half_turn = lambda: (0x8000 + rng.randint(-0x20, 0x20)) & 0xFFFF
++    drift = lambda: rng.choice((1, -1)) * rng.randint(0x40, 0x100)
++    small = lambda: rng.choice((1, -1)) * rng.randint(0x40, 0xC0)
++    wide = lambda sa, st: (0xFFFF, 0xFFFF)
++
++    # Each entry: label, echo (envelope, along, athwart, steps), limits from
++    # the echo's spreads (sa, st), and whether the target is accepted
++    scenarios = [
++        ("along wraps, both at their limits", (ECHO_ENVELOPE, half_turn(), near_zero(), drift(), small()),
++         lambda sa, st: (sa, st), True),
++        ("along wraps, along one over its limit", (ECHO_ENVELOPE, half_turn(), near_zero(), drift(), small()),
++         lambda sa, st: (sa - 1, st), False),
++        ("athwart wraps, both at their limits", (ECHO_ENVELOPE, near_zero(), half_turn(), small(), drift()),
++         lambda sa, st: (sa, st), True),
++        ("athwart wraps, athwart one over its limit", (ECHO_ENVELOPE, near_zero(), half_turn(), small(), drift()),
++         lambda sa, st: (sa, st - 1), False),
++        ("both wrap, both at their limits", (ECHO_ENVELOPE, half_turn(), half_turn(), drift(), drift()),
++         lambda sa, st: (sa, st), True),
++        ("both wrap, athwart one over its limit, along at 0xFFFF", (ECHO_ENVELOPE, half_turn(), half_turn(),
++         drift(), drift()), lambda sa, st: (0xFFFF, st - 1), False),
++        ("athwart wraps, athwart field 0, along limit at the athwart spread",
++         (ECHO_ENVELOPE, near_zero(), half_turn(), small(), drift()), lambda sa, st: (st, 0), True),
++        ("athwart wraps, athwart field 0, along limit one under the athwart spread",
++         (ECHO_ENVELOPE, near_zero(), half_turn(), small(), drift()), lambda sa, st: (st - 1, 0), False),
++        ("both wrap, both limits 0xFFFF", (ECHO_ENVELOPE, half_turn(), half_turn(), drift(), drift()),
++         wide, True),
++        ("echo length 1, along limit 0, athwart limit 1", (SINGLE_ENVELOPE, near_zero(), near_zero(), 0, 0),
++         lambda sa, st: (0, 1), True),
++        ("echo length 2, along spread 2 over its limit of 1", (PAIR_ENVELOPE, near_zero(), near_zero(), 0, 0),
++         lambda sa, st: (1, 0xFFFF), False),
++        ("along limit 1, athwart limit 0xFFFF", (ECHO_ENVELOPE, near_zero(), near_zero(), small(), small()),
++         lambda sa, st: (1, 0xFFFF), False),
++        ("athwart limit 1, along limit 0xFFFF", (ECHO_ENVELOPE, near_zero(), near_zero(), small(), small()),
++         lambda sa, st: (0xFFFF, 1), False),
++    ]
++    rng.shuffle(scenarios)
++    echoes = [entry[1] for entry in scenarios]
++    pair = next(e for e, entry in enumerate(scenarios) if entry[1][0] is PAIR_ENVELOPE)
++
++    # Find a drift of the pair echo that gives the smallest along spread
++    # above 0. Angles are even, so that spread is 2, and noise sets most of it.
++    for along_step in sorted(range(-256, 257, 2), key=abs):
++        envelope, along, athwart, _, athwart_step = echoes[pair]
++        echoes[pair] = (envelope, along, athwart, along_step, athwart_step)
++        case.steps = [s for s in case.steps if s[0] != "sample"]
++        signal_rng = random.Random(seed * 7919)
++        signal, peaks = edge_ping(signal_rng, echoes)
++        flush = silence(1)
++        add_noise(signal_rng, flush, 40)
++        case.ping(signal)
++        case.ping(flush)
++        model = probe(case)
++        found = edge_decisions(model, peaks)
++        if found[peaks[pair]]["spread_along"] == 2 and found[peaks[pair]]["echo_length"] == 2:
++            break
++    else:
++        raise tm.ModelError("case check failed: no pair echo with an along spread of 2")
++
++    # Write the limits of each echo after its peak, and a value that would turn the decision one sample later
++    between = {}
++    expected = {}
++    for peak, (label, _, limits, accepted) in zip(peaks, scenarios):
++        d = found[peak]
++        sa, st = d["spread_along"], d["spread_athwart"]
++        if "wraps" in label or "wrap," in label:
++            wrapped = [sa] if label.startswith(("along", "both")) else []
++            wrapped += [st] if label.startswith(("athwart", "both")) else []
++            require(min(wrapped) >= 0xF000, "%s: spreads 0x%04x 0x%04x do not wrap" % (label, sa, st))
++        along, athwart = limits(sa, st)
++        require(0 <= along <= 0xFFFF and 0 <= athwart <= 0xFFFF, "%s: limits out of range" % label)
++        require(along != athwart or (along, athwart) == (0xFFFF, 0xFFFF), "%s: the two limits are equal" % label)
++        value = spread_value(along, athwart)
++        contrary = 0x00010001 if accepted else 0xFFFFFFFF
++        between[peak + 1] = [("write", tm.REG_SPREAD, value)]
++        between[peak + 2] = [("write", tm.REG_SPREAD, contrary)]
++        expected[peak] = accepted
++        case.notes.append("index %3d: echo length %d, spreads 0x%04x 0x%04x, SPREAD 0x%08x, %s"
++                          % (peak, d["echo_length"], sa, st, value, label))
++
++    case.steps = [s for s in case.steps if s[0] != "sample"]
++    case.ping(signal, between)
++    case.ping(flush)
++    model = probe(case)
++    model = write_case(case, case.program(edge_tables(case, rng, model)))
++
++    status = {d["index"]: d["status"] for d in model.decisions if d["ping"] == 0}
++    for peak, accepted in sorted(expected.items()):
++        want = "accepted" if accepted else "spread"
++        require(status.get(peak) == want, "index %d: %s, expected %s" % (peak, status.get(peak), want))
++    require(len(model.decisions) == len(expected), "candidates other than the echoes")
++    print("  %d echoes at wrapped spreads and limits of 0, 1 and 0xFFFF, %d accepted"
++          % (len(expected), sum(expected.values())))
++
++
++def case_limits_reset():
++    case = Case("limits_reset", 1201)
++    rng = case.rng
++    length = 8
++    case.replica(strong_tap_replica(rng, length))
++    case.table_slot("start")
++    case.config(replica_len=length, shift=5, threshold=1 << 29, echo=0x0F01, spread=0xFFFF)
++
++    # Echo 0 is rejected by the athwartship limit alone, echo 1 is accepted at both limits
++    echoes = [(ECHO_ENVELOPE, cell_angle(rng.randint(13, 18), 7), cell_angle(rng.randint(13, 18), 7), 0x40, 0x180),
++              (ECHO_ENVELOPE, cell_angle(rng.randint(13, 18), 7), cell_angle(rng.randint(13, 18), 7), 0x60, 0x40)]
++    signal, peaks = edge_ping(rng, echoes)
++    flush = silence(1)
++    add_noise(rng, flush, 40)
++    case.ping(signal)
++    case.ping(flush)
++    found = edge_decisions(probe(case), peaks)
++    first, second = (found[peak] for peak in peaks)
++
++    # Put the along limit at echo 0's athwart spread and the athwart limit at echo 1's
++    along_limit = first["spread_athwart"]
++    athwart_limit = second["spread_athwart"]
++    require(max(first["spread_along"], second["spread_along"]) <= along_limit, "along spreads above the along limit")
++    require(athwart_limit < first["spread_athwart"], "echo 0 must exceed the athwart limit")
++    require(min(second["spread_along"], second["spread_athwart"]) > 1, "echo 1 must be rejected at limits of 1")
++    setup = spread_value(along_limit, athwart_limit)
++    index = case.steps.index(("write", tm.REG_SPREAD, 0xFFFF))
++    case.steps[index] = ("write", tm.REG_SPREAD, setup)
++    case.notes.append("setup SPREAD 0x%08x" % setup)
++
++    model = probe(case)
++    model = write_case(case, case.program(edge_tables(case, rng, model)))
++    status = [model.decisions[e]["status"] for e in range(len(model.decisions))]
++    require(status == ["spread", "accepted"], "decisions %s, expected spread and accepted" % status)
++    print("  2 echoes: one rejected by the athwartship limit alone, one accepted at both limits")
++
++
  CASES = {
      "workload": case_workload,
      "pings": case_pings,
-@@ -856,6 +977,7 @@ CASES = {
+@@ -856,6 +1158,11 @@ CASES = {
      "queue": case_queue,
      "spread": case_spread,
      "race": case_race,
 +    "limits": case_limits,
++    "edges1": lambda: case_edges("edges1", 1101),
++    "edges2": lambda: case_edges("edges2", 1103),
++    "edges3": lambda: case_edges("edges3", 1104),
++    "limits_reset": case_limits_reset,
  }
  
  
