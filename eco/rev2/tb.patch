@@ -1,5 +1,5 @@
 diff --git a/tb/tse_tb.sv b/tb/tse_tb.sv
-index 7b2fe92..0fcbaec 100644
+index 7b2fe92..01b860d 100644
 --- a/tb/tse_tb.sv
 +++ b/tb/tse_tb.sv
 @@ -28,7 +28,7 @@ module tse_tb;
@@ -36,7 +36,7 @@ index 7b2fe92..0fcbaec 100644
        end
      end
      rec_map.delete();
-@@ -931,14 +935,33 @@ module tse_tb;
+@@ -931,14 +935,72 @@ module tse_tb;
      fail("STATUS bit 2 (configuration transfer busy) still set after 400 polls");
    endtask
  
@@ -48,10 +48,38 @@ index 7b2fe92..0fcbaec 100644
 +  int transfer_offset = 0;
 +  int transfer_writes = 0;
 +
++  // Bank checks over single pclk cycles of a transfer. Every SPREAD write
++  // after the first beat goes a set number of cycles after a THRESHOLD write,
++  // and the value that the program writes after the next beat is loaded into
++  // the core first, so a write that misses its bank turns the decision.
++  // That later write is then made just before the beat, and must miss it.
++  bit bank_sweep = 1'b0;
++  int bank_span = 1;
++  int bank_new_offset = 0;
++  int bank_old_offset = 0;
++  int bank_lead = 1;
++  int bank_new_writes [64];
++  int bank_old_writes [64];
++  bit transfer_busy [64];
++
++  function automatic bit is_spread_write(input int step);
++    return step >= 0 && step < prog_count && prog[step][143:136] == 8'h00 && prog[step][47:32] == REG_SPREAD;
++  endfunction
++
++  // Step of the SPREAD write right after the next beat, or -1
++  function automatic int spread_after_beat(input int step);
++    int beat;
++    beat = step + 1;
++    while (beat < prog_count && prog[beat][143:136] != 8'h01)
++      beat++;
++    return is_spread_write(beat + 1) ? beat + 1 : -1;
++  endfunction
++
    task automatic program_write(input int step);
      logic [15:0] address;
      logic [31:0] data;
      int resets_before;
++    int later;
 +    bit immediate;
      address = prog[step][47:32];
      data = prog[step][31:0];
@@ -60,7 +88,18 @@ index 7b2fe92..0fcbaec 100644
      resets_before = resets_applied;
 -    apb_access(1'b1, address, data, 1'b0);
 +    immediate = 1'b0;
-+    if (spread_in_transfer && address == REG_SPREAD) begin
++    if (bank_sweep && address == REG_SPREAD && step > beat_steps[0]) begin
++      later = spread_after_beat(step);
++      if (later >= 0) begin
++        reg_write(REG_SPREAD, prog[later][31:0]);
++        wait_config_idle();
++      end
++      reg_write(REG_THRESHOLD, shadow_or(REG_THRESHOLD, 32'h7FFF_FFFF));
++      repeat (bank_new_offset) wait_pclk(1);
++      bank_new_writes[bank_new_offset]++;
++      bank_new_offset = (bank_new_offset + 1) % bank_span;
++      immediate = 1'b1;
++    end else if (spread_in_transfer && address == REG_SPREAD) begin
 +      reg_write(REG_THRESHOLD, shadow_or(REG_THRESHOLD, 32'h7FFF_FFFF));
 +      repeat (transfer_offset) wait_pclk(1);
 +      transfer_offset = (transfer_offset + 1) % 8;
@@ -71,7 +110,76 @@ index 7b2fe92..0fcbaec 100644
      if (resets_applied != resets_before || stop_program)
        return;
      if (!apb_done)
-@@ -1843,8 +1866,21 @@ module tse_tb;
+@@ -947,6 +1009,54 @@ module tse_tb;
+       fail($sformatf("program step %0d: write of 0x%04h ended with pslverr", step, address));
+     else
+       shadow[int'(address)] = data;
++
++    // Check that the write owes a transfer
++    if (bank_sweep && immediate && apb_done && !apb_error) begin
++      apb_access(1'b0, REG_STATUS, 32'h0, 1'b1);
++      if (!apb_done || apb_error || apb_rdata[2] !== 1'b1)
++        fail($sformatf("program step %0d: STATUS 0x%08h right after a SPREAD write, bit 2 must be set",
++                       step, apb_rdata));
++    end
++  endtask
++
++  // Write SPREAD a set number of pclk cycles after a THRESHOLD write, and take
++  // the beat of beat_step 1 to 3 clk cycles after that write completes. The
++  // bank then reaches the core after the beat, so the beat sees the old limits.
++  task automatic bank_race(input int beat_step, input int write_step);
++    longint target;
++    real done_ns;
++    wait_edge(last_beat_edge + PERIOD);
++    target = 0;
++    fork
++      begin
++        reg_write(REG_THRESHOLD, shadow_or(REG_THRESHOLD, 32'h7FFF_FFFF));
++        repeat (bank_old_offset) wait_pclk(1);
++        apb_access(1'b1, REG_SPREAD, prog[write_step][31:0], 1'b1);
++        if (!apb_done || apb_error)
++          fail($sformatf("program step %0d: SPREAD write before a beat: done %0b pslverr %0b",
++                         write_step, apb_done, apb_error));
++        else
++          shadow[int'(REG_SPREAD)] = prog[write_step][31:0];
++      end
++      begin
++        do
++          @(negedge pclk);
++        while (!(psel && penable && pready === 1'b1 && pwrite && paddr == REG_SPREAD));
++        done_ns = $realtime + pclk_period / 2.0;
++        target = cycle + longint'($rtoi((done_ns - last_clk_ns) / clk_period)) + bank_lead;
++        wait_edge(target);
++        if (prog[beat_step][128])
++          ping_kinds.push_back(PING_CASE);
++        drive_beat(prog[beat_step][128], prog[beat_step][127:0]);
++        case_beat_taken();
++        case_beats_sent++;
++      end
++    join
++    if (last_beat_edge != target)
++      fail($sformatf("beat after a SPREAD write taken at clk cycle %0d, planned for %0d", last_beat_edge, target));
++    bank_old_writes[bank_old_offset]++;
++    bank_old_offset = (bank_old_offset + 1) % bank_span;
++    bank_lead = bank_lead % 3 + 1;
+   endtask
+ 
+   // Note the edge that took a case beat. A saturated sample counts after
+@@ -1009,7 +1119,12 @@ module tse_tb;
+         if (writes_pending)
+           wait_config_idle();
+         writes_pending = 1'b0;
+-        case_beat(step);
++        if (bank_sweep && step > beat_steps[0] && is_spread_write(step - 1) && is_spread_write(step + 1)) begin
++          bank_race(step, step + 1);
++          step++;
++        end else begin
++          case_beat(step);
++        end
+       end else if (kind == 8'h02) begin
+         return;
+       end else begin
+@@ -1843,8 +1958,75 @@ module tse_tb;
        fail($sformatf("only %0d records met an overrun", met));
    endtask
  
@@ -87,13 +195,67 @@ index 7b2fe92..0fcbaec 100644
 +    cycles = 2 * polls;
 +  endtask
 +
++  // Transfer length in single pclk cycles: the first offset after a THRESHOLD
++  // write at which a STATUS read finds bit 2 clear, at four clk phases
++  task automatic measure_transfer_cycles(output int cycles);
++    bit busy;
++    cycles = -1;
++    for (int offset = 0; offset < 40 && cycles < 0; offset++) begin
++      busy = 1'b0;
++      for (int trial = 0; trial < 4; trial++) begin
++        wait_config_idle();
++        repeat (trial) align_clk();
++        reg_write(REG_THRESHOLD, shadow_or(REG_THRESHOLD, 32'h7FFF_FFFF));
++        repeat (offset) wait_pclk(1);
++        apb_access(1'b0, REG_STATUS, 32'h0, 1'b1);
++        if (!apb_done || apb_error)
++          fail($sformatf("STATUS read %0d pclk cycles after a THRESHOLD write did not complete", offset));
++        busy |= apb_rdata[2];
++      end
++      transfer_busy[offset] = busy;
++      if (!busy)
++        cycles = offset;
++    end
++    if (cycles < 1)
++      fail($sformatf("configuration transfer of %0d pclk cycles", cycles));
++    wait_config_idle();
++  endtask
++
++  // Run a case with every SPREAD write after its first beat at each pclk
++  // cycle of a transfer, and the first cycle after it
++  task automatic run_bank_sweep(input string label, input int transfer);
++    string counts;
++    bank_span = transfer + 1;
++    bank_new_offset = 0;
++    bank_old_offset = 0;
++    foreach (bank_new_writes[k]) begin
++      bank_new_writes[k] = 0;
++      bank_old_writes[k] = 0;
++    end
++    bank_sweep = 1'b1;
++    run_case_exact(label);
++    bank_sweep = 1'b0;
++
++    // Check that every offset was reached both ways
++    counts = "";
++    for (int k = 0; k < bank_span; k++) begin
++      counts = {counts, $sformatf(" %0d:%0d/%0d%s", k, bank_new_writes[k], bank_old_writes[k],
++                                  transfer_busy[k] ? "" : " (after)")};
++      if (bank_new_writes[k] == 0 || bank_old_writes[k] == 0)
++        fail($sformatf("%s: offset %0d has %0d writes for the next bank and %0d raced with a beat",
++                       label, k, bank_new_writes[k], bank_old_writes[k]));
++    end
++    note($sformatf("%s: SPREAD writes by pclk offset after THRESHOLD, next bank/raced:%s", label, counts));
++  endtask
++
    // Configuration writes at every phase of the sample period
    task automatic test_config();
 +    int transfer;
++    int cycles;
      load_case("config");
      start_bench();
      run_case_exact("config as written");
-@@ -1856,6 +1892,27 @@ module tse_tb;
+@@ -1856,6 +2038,36 @@ module tse_tb;
      run_case_exact("config at shifting phases");
      write_phase_step = -1;
      extra_config_writes = 1'b0;
@@ -118,10 +280,19 @@ index 7b2fe92..0fcbaec 100644
 +    note($sformatf("%0d SPREAD writes 0 to 7 pclk cycles after a THRESHOLD write", transfer_writes));
 +    if (transfer_writes < 16)
 +      fail($sformatf("only %0d SPREAD writes were placed after a THRESHOLD write", transfer_writes));
++
++    // Place SPREAD writes at each pclk cycle of a transfer
++    fresh_core(200.0);
++    measure_transfer_cycles(cycles);
++    note($sformatf("a STATUS read %0d pclk cycles after a THRESHOLD write is the first to find bit 2 clear", cycles));
++    run_bank_sweep("limits with SPREAD at each cycle of a transfer", cycles);
++    fresh_core(200.0);
++    load_case("edges1");
++    run_bank_sweep("edges1 with SPREAD at each cycle of a transfer", cycles);
    endtask
  
    // Register file and memory windows
-@@ -1864,6 +1921,7 @@ module tse_tb;
+@@ -1864,6 +2076,7 @@ module tse_tb;
      logic [31:0] rw_masks [5];
      logic [31:0] rw_resets [5];
      logic [15:0] unmapped [12];
@@ -129,7 +300,7 @@ index 7b2fe92..0fcbaec 100644
      logic [31:0] value;
      int checked;
      int per_window [4];
-@@ -1878,7 +1936,7 @@ module tse_tb;
+@@ -1878,7 +2091,7 @@ module tse_tb;
      expect_reg(REG_STATUS, 32'h1, 32'hFFFF_FFF9, "STATUS after reset");
      expect_reg(REG_CAPABILITY, capability_value, '1, "CAPABILITY");
      rw_regs = '{REG_REPLICA_LEN, REG_SHIFT, REG_THRESHOLD, REG_ECHO, REG_SPREAD};
@@ -138,7 +309,7 @@ index 7b2fe92..0fcbaec 100644
      rw_resets = '{32'h0, 32'h0, 32'h7FFF_FFFF, 32'h0000_0F01, 32'h0000_FFFF};
      foreach (rw_regs[i])
        expect_reg(rw_regs[i], rw_resets[i], '1, "reset value");
-@@ -1894,6 +1952,12 @@ module tse_tb;
+@@ -1894,6 +2107,12 @@ module tse_tb;
        expect_reg(rw_regs[i], 32'h0, '1, "zero written");
        reg_write(rw_regs[i], rw_resets[i]);
      end
@@ -151,7 +322,7 @@ index 7b2fe92..0fcbaec 100644
      reg_write(REG_ID, 32'h0);
      expect_reg(REG_ID, ID_VALUE, '1, "ID after a write");
      reg_write(REG_CAPABILITY, 32'h0);
-@@ -2201,6 +2265,57 @@ module tse_tb;
+@@ -2201,6 +2420,57 @@ module tse_tb;
      check_counters(0, 0, 0, 0, 0, 0);
      shadow.delete();
      run_case_exact("replay after both resets");
@@ -209,13 +380,14 @@ index 7b2fe92..0fcbaec 100644
    endtask
  
    // Each record shows in RECORD_COUNT within 16 pclk cycles of its last beat
-@@ -2524,7 +2639,8 @@ module tse_tb;
+@@ -2524,7 +2794,9 @@ module tse_tb;
        capability_value = {7'd0, 9'(112 * n_mac), 14'd0, 2'(n_mac)};
      case (test_name)
        "workload", "pings", "angle_backpressure", "random": watchdog_us = 1500;
 -      "resets", "tables", "scan_reset": watchdog_us = 2500;
 +      "tables", "scan_reset": watchdog_us = 2500;
-+      "resets", "config": watchdog_us = 6000;
++      "config": watchdog_us = 12000;
++      "resets": watchdog_us = 6000;
        default: watchdog_us = 4000;
      endcase
      void'($urandom(seed));
