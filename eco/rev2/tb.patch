@@ -1,5 +1,5 @@
 diff --git a/tb/tse_tb.sv b/tb/tse_tb.sv
-index 7b2fe92..01b860d 100644
+index 7b2fe92..6e2d96a 100644
 --- a/tb/tse_tb.sv
 +++ b/tb/tse_tb.sv
 @@ -28,7 +28,7 @@ module tse_tb;
@@ -36,7 +36,7 @@ index 7b2fe92..01b860d 100644
        end
      end
      rec_map.delete();
-@@ -931,14 +935,72 @@ module tse_tb;
+@@ -931,14 +935,75 @@ module tse_tb;
      fail("STATUS bit 2 (configuration transfer busy) still set after 400 polls");
    endtask
  
@@ -53,6 +53,7 @@ index 7b2fe92..01b860d 100644
 +  // and the value that the program writes after the next beat is loaded into
 +  // the core first, so a write that misses its bank turns the decision.
 +  // That later write is then made just before the beat, and must miss it.
++  bit hold_setup_config = 1'b0;
 +  bit bank_sweep = 1'b0;
 +  int bank_span = 1;
 +  int bank_new_offset = 0;
@@ -85,6 +86,8 @@ index 7b2fe92..01b860d 100644
      data = prog[step][31:0];
 +    if (hold_setup_spread && address == REG_SPREAD && step < beat_steps[0])
 +      return;
++    if (hold_setup_config && address >= REG_REPLICA_LEN && address <= REG_ECHO && step < beat_steps[0])
++      return;
      resets_before = resets_applied;
 -    apb_access(1'b1, address, data, 1'b0);
 +    immediate = 1'b0;
@@ -110,7 +113,7 @@ index 7b2fe92..01b860d 100644
      if (resets_applied != resets_before || stop_program)
        return;
      if (!apb_done)
-@@ -947,6 +1009,54 @@ module tse_tb;
+@@ -947,6 +1012,54 @@ module tse_tb;
        fail($sformatf("program step %0d: write of 0x%04h ended with pslverr", step, address));
      else
        shadow[int'(address)] = data;
@@ -165,7 +168,7 @@ index 7b2fe92..01b860d 100644
    endtask
  
    // Note the edge that took a case beat. A saturated sample counts after
-@@ -1009,7 +1119,12 @@ module tse_tb;
+@@ -1009,7 +1122,12 @@ module tse_tb;
          if (writes_pending)
            wait_config_idle();
          writes_pending = 1'b0;
@@ -179,7 +182,7 @@ index 7b2fe92..01b860d 100644
        end else if (kind == 8'h02) begin
          return;
        end else begin
-@@ -1843,8 +1958,75 @@ module tse_tb;
+@@ -1843,8 +1961,75 @@ module tse_tb;
        fail($sformatf("only %0d records met an overrun", met));
    endtask
  
@@ -255,7 +258,7 @@ index 7b2fe92..01b860d 100644
      load_case("config");
      start_bench();
      run_case_exact("config as written");
-@@ -1856,6 +2038,36 @@ module tse_tb;
+@@ -1856,6 +2041,36 @@ module tse_tb;
      run_case_exact("config at shifting phases");
      write_phase_step = -1;
      extra_config_writes = 1'b0;
@@ -292,7 +295,7 @@ index 7b2fe92..01b860d 100644
    endtask
  
    // Register file and memory windows
-@@ -1864,6 +2076,7 @@ module tse_tb;
+@@ -1864,6 +2079,7 @@ module tse_tb;
      logic [31:0] rw_masks [5];
      logic [31:0] rw_resets [5];
      logic [15:0] unmapped [12];
@@ -300,7 +303,7 @@ index 7b2fe92..01b860d 100644
      logic [31:0] value;
      int checked;
      int per_window [4];
-@@ -1878,7 +2091,7 @@ module tse_tb;
+@@ -1878,7 +2094,7 @@ module tse_tb;
      expect_reg(REG_STATUS, 32'h1, 32'hFFFF_FFF9, "STATUS after reset");
      expect_reg(REG_CAPABILITY, capability_value, '1, "CAPABILITY");
      rw_regs = '{REG_REPLICA_LEN, REG_SHIFT, REG_THRESHOLD, REG_ECHO, REG_SPREAD};
@@ -309,7 +312,7 @@ index 7b2fe92..01b860d 100644
      rw_resets = '{32'h0, 32'h0, 32'h7FFF_FFFF, 32'h0000_0F01, 32'h0000_FFFF};
      foreach (rw_regs[i])
        expect_reg(rw_regs[i], rw_resets[i], '1, "reset value");
-@@ -1894,6 +2107,12 @@ module tse_tb;
+@@ -1894,6 +2110,12 @@ module tse_tb;
        expect_reg(rw_regs[i], 32'h0, '1, "zero written");
        reg_write(rw_regs[i], rw_resets[i]);
      end
@@ -322,7 +325,7 @@ index 7b2fe92..01b860d 100644
      reg_write(REG_ID, 32'h0);
      expect_reg(REG_ID, ID_VALUE, '1, "ID after a write");
      reg_write(REG_CAPABILITY, 32'h0);
-@@ -2201,6 +2420,57 @@ module tse_tb;
+@@ -2201,6 +2423,153 @@ module tse_tb;
      check_counters(0, 0, 0, 0, 0, 0);
      shadow.delete();
      run_case_exact("replay after both resets");
@@ -330,6 +333,102 @@ index 7b2fe92..01b860d 100644
 +    // Write SPREAD as each reset ends
 +    limits_after_reset(1'b1);
 +    limits_after_reset(1'b0);
++
++    // Write SPREAD at each cycle of the transfer after each reset
++    limits_reset_sweep(0);
++    limits_reset_sweep(1);
++    limits_reset_sweep(2);
++  endtask
++
++  // Assert rst_n (kind 0), presetn (1) or both (2) for the shortest time, and
++  // release at a pclk edge
++  task automatic reset_and_release(input int kind);
++    if (kind != 1)
++      core_reset_begin();
++    if (kind != 0)
++      apb_reset_begin();
++    #(reset_low_ns());
++    @(posedge pclk);
++    #(pclk_skew);
++    if (kind != 1) begin
++      rst_n = 1'b1;
++      stop_program = 1'b0;
++    end
++    if (kind != 0)
++      apb_reset_end();
++  endtask
++
++  // Write the setup SPREAD value of the limits_reset case at each pclk cycle
++  // of the transfer that follows a reset, then run the case. Under rst_n
++  // alone the other registers keep the case's values and only the windows
++  // are reloaded, so the transfer after the reset must carry the write, and a
++  // lost write leaves limits of 1 that reject the accepted echo. Under
++  // presetn the registers restart at their reset values, whose limits accept
++  // the echo that the setup value rejects.
++  task automatic limits_reset_sweep(input int kind);
++    string label;
++    int span;
++    bit busy;
++    label = kind == 0 ? "rst_n" : kind == 1 ? "presetn" : "rst_n and presetn";
++    load_case("limits_reset");
++
++    // Measure the transfer after the reset in single pclk cycles
++    span = -1;
++    for (int offset = 0; offset < 40 && span < 0; offset++) begin
++      busy = 1'b0;
++      for (int trial = 0; trial < 2; trial++) begin
++        repeat (trial) align_clk();
++        reset_and_release(kind);
++        repeat (offset) wait_pclk(1);
++        apb_access(1'b0, REG_STATUS, 32'h0, 1'b1);
++        if (!apb_done || apb_error)
++          fail($sformatf("STATUS read %0d pclk cycles after %s did not complete", offset, label));
++        busy |= apb_rdata[2];
++        wait_core_ready();
++      end
++      if (!busy)
++        span = offset;
++    end
++    note($sformatf("a STATUS read %0d pclk cycles after %s is the first to find bit 2 clear", span, label));
++    if (span < 1)
++      fail($sformatf("transfer after %s of %0d pclk cycles", label, span));
++
++    for (int offset = 0; offset <= span; offset++) begin
++      // Load the case's registers and limits of 1, or start the monitors afresh
++      if (kind == 0) begin
++        wait_core_ready();
++        for (int step = 0; step < beat_steps[0]; step++)
++          if (prog[step][47:32] >= REG_REPLICA_LEN && prog[step][47:32] <= REG_ECHO)
++            reg_write(prog[step][47:32], prog[step][31:0]);
++        reg_write(REG_SPREAD, 32'h0001_0001);
++        wait_config_idle();
++      end else if (kind == 1) begin
++        fresh_core(reset_low_ns());
++        reg_write(REG_SPREAD, 32'h0001_0001);
++        wait_config_idle();
++      end
++
++      // Reset, and write SPREAD offset cycles after the release
++      reset_and_release(kind);
++      repeat (offset) wait_pclk(1);
++      apb_access(1'b1, REG_SPREAD, setup_spread, 1'b1);
++      if (!apb_done || apb_error)
++        fail($sformatf("SPREAD write %0d pclk cycles after %s: done %0b pslverr %0b", offset, label, apb_done, apb_error));
++      if (kind != 0)
++        shadow.delete();
++      shadow[int'(REG_SPREAD)] = setup_spread;
++      wait_core_ready();
++      clear_reset_seen(1'b1);
++      expect_reg(REG_SPREAD, setup_spread, '1, $sformatf("SPREAD after its write %0d pclk cycles after %s", offset, label));
++
++      // Run the case on the written limits
++      hold_setup_spread = 1'b1;
++      hold_setup_config = kind == 0;
++      run_case_exact($sformatf("limits_reset with SPREAD written %0d pclk cycles after %s", offset, label));
++      hold_setup_spread = 1'b0;
++      hold_setup_config = 1'b0;
++    end
++    note($sformatf("SPREAD written at each of %0d pclk cycles after %s", span + 1, label));
 +  endtask
 +
 +  // Write the setup SPREAD value of the limits case in the first pclk cycle
@@ -380,14 +479,14 @@ index 7b2fe92..01b860d 100644
    endtask
  
    // Each record shows in RECORD_COUNT within 16 pclk cycles of its last beat
-@@ -2524,7 +2794,9 @@ module tse_tb;
+@@ -2524,7 +2893,9 @@ module tse_tb;
        capability_value = {7'd0, 9'(112 * n_mac), 14'd0, 2'(n_mac)};
      case (test_name)
        "workload", "pings", "angle_backpressure", "random": watchdog_us = 1500;
 -      "resets", "tables", "scan_reset": watchdog_us = 2500;
 +      "tables", "scan_reset": watchdog_us = 2500;
 +      "config": watchdog_us = 12000;
-+      "resets": watchdog_us = 6000;
++      "resets": watchdog_us = 20000;
        default: watchdog_us = 4000;
      endcase
      void'($urandom(seed));
