@@ -1,5 +1,5 @@
 diff --git a/tb/tse_tb.sv b/tb/tse_tb.sv
-index 7b2fe92..6e2d96a 100644
+index 7b2fe92..922b061 100644
 --- a/tb/tse_tb.sv
 +++ b/tb/tse_tb.sv
 @@ -28,7 +28,7 @@ module tse_tb;
@@ -182,7 +182,31 @@ index 7b2fe92..6e2d96a 100644
        end else if (kind == 8'h02) begin
          return;
        end else begin
-@@ -1843,8 +1961,75 @@ module tse_tb;
+@@ -1266,6 +1384,11 @@ module tse_tb;
+     ang_stall_pct = 20;
+     tgt_stall_pct = 20;
+     run_case_exact("pings");
++
++    // Limits at wrapped spreads, under the same stalls
++    fresh_core(reset_low_ns());
++    load_case("edges3");
++    run_case_exact("edges3");
+   endtask
+ 
+   // Random stalls, and a hold across the end of every record: with tgt_ready
+@@ -1292,6 +1415,11 @@ module tse_tb;
+     note($sformatf("random: tgt_ready held for %0d cycles near the end of %0d records", tgt_end_hold_cycles, tgt_end_holds));
+     if (tgt_end_holds < rec_count)
+       fail($sformatf("tgt_ready held near the end of only %0d of %0d records", tgt_end_holds, rec_count));
++
++    // Limits at wrapped spreads, under the same stalls
++    fresh_core(reset_low_ns());
++    load_case("edges2");
++    run_case_exact("edges2");
+   endtask
+ 
+   // Angle stream back-pressure across pings
+@@ -1843,8 +1971,75 @@ module tse_tb;
        fail($sformatf("only %0d records met an overrun", met));
    endtask
  
@@ -258,7 +282,7 @@ index 7b2fe92..6e2d96a 100644
      load_case("config");
      start_bench();
      run_case_exact("config as written");
-@@ -1856,6 +2041,36 @@ module tse_tb;
+@@ -1856,6 +2051,36 @@ module tse_tb;
      run_case_exact("config at shifting phases");
      write_phase_step = -1;
      extra_config_writes = 1'b0;
@@ -295,7 +319,7 @@ index 7b2fe92..6e2d96a 100644
    endtask
  
    // Register file and memory windows
-@@ -1864,6 +2079,7 @@ module tse_tb;
+@@ -1864,6 +2089,7 @@ module tse_tb;
      logic [31:0] rw_masks [5];
      logic [31:0] rw_resets [5];
      logic [15:0] unmapped [12];
@@ -303,7 +327,7 @@ index 7b2fe92..6e2d96a 100644
      logic [31:0] value;
      int checked;
      int per_window [4];
-@@ -1878,7 +2094,7 @@ module tse_tb;
+@@ -1878,7 +2104,7 @@ module tse_tb;
      expect_reg(REG_STATUS, 32'h1, 32'hFFFF_FFF9, "STATUS after reset");
      expect_reg(REG_CAPABILITY, capability_value, '1, "CAPABILITY");
      rw_regs = '{REG_REPLICA_LEN, REG_SHIFT, REG_THRESHOLD, REG_ECHO, REG_SPREAD};
@@ -312,7 +336,7 @@ index 7b2fe92..6e2d96a 100644
      rw_resets = '{32'h0, 32'h0, 32'h7FFF_FFFF, 32'h0000_0F01, 32'h0000_FFFF};
      foreach (rw_regs[i])
        expect_reg(rw_regs[i], rw_resets[i], '1, "reset value");
-@@ -1894,6 +2110,12 @@ module tse_tb;
+@@ -1894,6 +2120,12 @@ module tse_tb;
        expect_reg(rw_regs[i], 32'h0, '1, "zero written");
        reg_write(rw_regs[i], rw_resets[i]);
      end
@@ -325,7 +349,7 @@ index 7b2fe92..6e2d96a 100644
      reg_write(REG_ID, 32'h0);
      expect_reg(REG_ID, ID_VALUE, '1, "ID after a write");
      reg_write(REG_CAPABILITY, 32'h0);
-@@ -2201,6 +2423,153 @@ module tse_tb;
+@@ -2201,6 +2433,153 @@ module tse_tb;
      check_counters(0, 0, 0, 0, 0, 0);
      shadow.delete();
      run_case_exact("replay after both resets");
@@ -479,12 +503,15 @@ index 7b2fe92..6e2d96a 100644
    endtask
  
    // Each record shows in RECORD_COUNT within 16 pclk cycles of its last beat
-@@ -2524,7 +2893,9 @@ module tse_tb;
+@@ -2523,8 +2902,11 @@ module tse_tb;
+     if ($value$plusargs("n_mac=%d", n_mac))
        capability_value = {7'd0, 9'(112 * n_mac), 14'd0, 2'(n_mac)};
      case (test_name)
-       "workload", "pings", "angle_backpressure", "random": watchdog_us = 1500;
+-      "workload", "pings", "angle_backpressure", "random": watchdog_us = 1500;
 -      "resets", "tables", "scan_reset": watchdog_us = 2500;
++      "workload", "angle_backpressure": watchdog_us = 1500;
 +      "tables", "scan_reset": watchdog_us = 2500;
++      "pings", "random": watchdog_us = 3000;
 +      "config": watchdog_us = 12000;
 +      "resets": watchdog_us = 20000;
        default: watchdog_us = 4000;
