@@ -105,9 +105,7 @@ foreach entry $groups {
   foreach name $group {
     [[dict get $new_cells $name] findITerm CLK] connect $leaf_net
   }
-  lassign $center x y
-  $leaf setLocation [expr {int($x)}] [expr {int($y)}]
-  $leaf setPlacementStatus PLACED
+  place_cell $leaf $center clock
   dict set new_cells [$leaf getName] $leaf
   touch $parent
   touch $leaf_net
@@ -272,9 +270,8 @@ foreach inst [$block getInsts] {
   }
 }
 dict set patch_nets scan_enable [dict keys $enable_nets]
-foreach entry $patch_clocks {
-  join_signal [[dict get $new_cells [lindex $entry 0]] findITerm SCE] scan_enable
-}
+join_signal scan_enable [lmap entry $patch_clocks {[dict get $new_cells [lindex $entry 0]] findITerm SCE}]
+record "[expr {$extra_count - $buffer_count - $tie_count}] buffers added for scan enable"
 
 # Check the chains again from their ports
 set chains [trace_chains]
