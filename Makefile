@@ -297,9 +297,12 @@ $(REV2_DIR)/patch.tcl: $(STAMPS)/rev2_patch.sha
 	  --layout $(ECO_RESULTS)/6_final.v --synthesis $(REV2_SYNTH)/netlist.v --out $@ 2>&1 | tee $(REV2_DIR)/patch.log
 
 # The patched layout, repaired on sign-off's extraction
+# The repair aims at the plan's setup target for the revision 2 paths, and
+# keeps the release hold margin.
+REV2_SETUP_MARGIN := 0.40
 STAMP_FILES_rev2_layout = $(STAMPS)/rev2_patch.sha flow/scripts/patch_layout.tcl flow/scripts/patch_clock_scan.tcl \
-  flow/scripts/eco.tcl
-STAMP_VALUES_rev2_layout = $(call setup_margin,route) $(call hold_margin,route)
+  flow/scripts/patch_repair.tcl
+STAMP_VALUES_rev2_layout = $(REV2_SETUP_MARGIN) $(call setup_margin,route) $(call hold_margin,route)
 
 rev2-layout: $(REV2_RESULTS)/6_final.odb
 
@@ -316,13 +319,14 @@ $(REV2_RESULTS)/6_final.odb: $(STAMPS)/rev2_layout.sha
 	$(call write_def,$(REV2_RESULTS)/6_0_patched.odb,$(REV2_RESULTS)/6_0_patched.def)
 	@echo "make: repair of the patched layout"
 	signoff run $(REV2_CONFIG) -D stage=6_0_patched --only parasitics --out $(REV2_DIR)/extraction
-	env ECO_INPUT=$(abspath $(REV2_RESULTS))/6_0_patched.odb ECO_OUTPUT=$(abspath $(REV2_RESULTS))/6_1_fill.odb \
-	  ECO_SPEF_SLOW=$(abspath $(REV2_DIR))/extraction/parasitics/slow_1p08V_125C.spef \
-	  ECO_SPEF_FAST=$(abspath $(REV2_DIR))/extraction/parasitics/fast_1p32V_m40C.spef \
-	  ECO_REPORT=$(abspath $(REV2_DIR))/repair.rpt ECO_THREADS=$(NUM_CORES) TSE_SDC=$(abspath $(SDC)) TSE_MODE=layout \
-	  SRAM_MACROS="$(SRAM_MACROS)" SETUP_SLACK_MARGIN=$(call setup_margin,route) HOLD_SLACK_MARGIN=$(call hold_margin,route) \
+	env REPAIR_INPUT=$(abspath $(REV2_RESULTS))/6_0_patched.odb REPAIR_OUTPUT=$(abspath $(REV2_RESULTS))/6_1_fill.odb \
+	  REPAIR_SPEF_SLOW=$(abspath $(REV2_DIR))/extraction/parasitics/slow_1p08V_125C.spef \
+	  REPAIR_SPEF_FAST=$(abspath $(REV2_DIR))/extraction/parasitics/fast_1p32V_m40C.spef \
+	  REPAIR_REPORT=$(abspath $(REV2_DIR))/patch.rpt REPAIR_NEW_CELLS=$(abspath $(REV2_DIR))/patch_cells.txt \
+	  REPAIR_PATHS=$(abspath $(REV2_DIR))/repair_paths.rpt REPAIR_THREADS=$(NUM_CORES) TSE_SDC=$(abspath $(SDC)) TSE_MODE=layout \
+	  SRAM_MACROS="$(SRAM_MACROS)" SETUP_SLACK_MARGIN=$(REV2_SETUP_MARGIN) RELEASE_SETUP_MARGIN=$(call setup_margin,route) HOLD_SLACK_MARGIN=$(call hold_margin,route) \
 	  LATE_REPAIR_OPTIONS="$(LATE_REPAIR_OPTIONS)" ECO_HOLD_OPTIONS="$(ECO_HOLD_OPTIONS)" \
-	  $(call run_layout_script,flow/scripts/eco.tcl,$(REV2_RESULTS)/6_0_patched.odb,$(REV2_DIR)/unused.def) 2>&1 | tee $(REV2_DIR)/repair.log
+	  $(call run_layout_script,flow/scripts/patch_repair.tcl,$(REV2_RESULTS)/6_0_patched.odb,$(REV2_DIR)/unused.def) 2>&1 | tee $(REV2_DIR)/repair.log
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(REV2_RESULTS)/6_1_fill.sdc
 	$(call run_layout,route,FLOW_VARIANT=rev2 do-6_report)
 	$(call run_layout,route,FLOW_VARIANT=rev2 do-gds)
