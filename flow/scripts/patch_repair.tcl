@@ -178,6 +178,18 @@ proc through_patch {path_end} {
   return 0
 }
 
+proc patch_setup_slack {} {
+  set worst $::setup_margin
+  foreach corner {slow fast} {
+    foreach path_end [find_timing_paths -path_delay max -corner $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max $::setup_margin] {
+      if {[through_patch $path_end]} {
+        set worst [expr {min($worst, [$path_end slack] * 1e9)}]
+      }
+    }
+  }
+  return $worst
+}
+
 proc exclude_start_paths {} {
   set excluded {}
   foreach corner {slow fast} {
@@ -194,13 +206,34 @@ proc exclude_start_paths {} {
 }
 
 # Repair hold, then setup on the paths through the patch
-# Start cells may be resized only where the larger cell fits in place; any
+# The first round changes only the patch's cells and adds buffers, because
+# a resized start cell reroutes start nets and their neighbours. Later
+# rounds may resize start cells where the larger cell fits in place; any
 # other start cell that the repair resized takes its old size again and is
 # kept from the next round.
 set repair_options {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp}
 set kept {}
 set resized_in_place {}
-for {set round 1} {$round <= 3} {incr round} {
+set start_touch {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] && ![$inst isDoNotTouch]} {
+    dict set start_touch $name $inst
+  }
+}
+for {set round 1} {$round <= 4} {incr round} {
+  if {$round == 1} {
+    foreach inst [dict values $start_touch] {
+      $inst setDoNotTouch 1
+    }
+  } elseif {$round == 2} {
+    foreach inst [dict values $start_touch] {
+      $inst setDoNotTouch 0
+    }
+    if {[patch_setup_slack] >= $setup_margin} {
+      break
+    }
+  }
   foreach name [dict keys $kept] {
     [$block findInst $name] setDoNotTouch 1
   }
@@ -249,10 +282,14 @@ for {set round 1} {$round <= 3} {incr round} {
     dict unset resized_in_place $name
     incr reverted
   }
-  record "repair round $round: [dict size $resized_in_place] start cells resized in place, $reverted sizes taken back"
-  if {$reverted == 0} {
+  record [format "repair round %d: %d start cells resized in place, %d sizes taken back, setup on patch paths %+.3f ns or more" \
+    $round [dict size $resized_in_place] $reverted [patch_setup_slack]]
+  if {$round > 1 && $reverted == 0} {
     break
   }
+}
+foreach inst [dict values $start_touch] {
+  $inst setDoNotTouch 0
 }
 foreach name [dict keys $kept] {
   [$block findInst $name] setDoNotTouch 0
