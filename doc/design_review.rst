@@ -191,3 +191,89 @@ runs from 0 to 6, so all 112 slot bits are read. The release tree has 701
 clk and 45 pclk leaf buffers, every parent net has at most 7 loads, and the
 192 new registers in groups of 8 need 24 leaf buffers. The skew of the new
 leaves was not measured by the review.
+
+Revision 2 second attempt review
+--------------------------------
+
+Release 1.2 missed four ECO targets (1,022 cells added, 131 removed, 4 moved,
+2,011 nets rerouted) and lost setup to +0.104 ns. The causes named in its
+record are the rows C1 to C5. The plan of the second attempt (specification,
+section Revision 2 ECO, second attempt) was then read, with the first
+attempt's scripts and record, by a reviewer who had no part in it, before
+the first layout run of the new patch. Its findings are the rows F1 to F7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The release post-route repair resized two hold cells, an inverter and a buffer of the start, and its legalization moved each by up to 5 um.
+     - serious
+     - The repair after the ECO is its own script. Every start cell is fixed in place, the first round sizes only patch cells and adds buffers, and later rounds size a start cell only where the larger cell fits in free sites beside it.
+     - frozen check of the release 1.2.1 run (0 cells moved), repair lines in the release 1.2.1 record
+   * - C2
+     - The read-back inputs of ``u_apb.prdata`` bits 31 to 16 and 1 to 0 took the new netlist's whole read multiplexer, so the old one died (60 gates), and ``u_peak.accepted`` took a whole copy of its cone (71 gates died).
+     - serious
+     - Bits 31 to 16 keep the old cone and join the SPREAD term with one AND-OR cell, bits 1 and 0 replace one select net, and the acceptance logic copies two nets of its old cone onto the athwartship limit slots. Every choice is proved by SAT sweeping, and sign-off's equiv and rtl checks judge the result.
+     - patch log and frozen check of the release 1.2.1 run (42 cells removed), equiv and rtl of tse_rev2
+   * - C3
+     - 139 buffers and ties joined new pins to reused signals, because each constant took a tie cell and each pin without room took a buffer.
+     - moderate
+     - New tie cells are shared up to 8 pins within 100 um, and new loads of one signal that sit together share one buffer.
+     - patch report of the release 1.2.1 run (55 buffers, 19 ties)
+   * - C4
+     - Legalization moved copied cells up to 221 um from their targets, which cut setup to +0.104 ns.
+     - serious
+     - Each new cell is placed in the free site nearest its target, most connected first, and every placed cell is locked afterward.
+     - patch report of the release 1.2.1 run (largest and median distance), slack of tse_rev2
+   * - C5
+     - 2,011 nets were rerouted, about 585 of them neighbours that the router moved.
+     - moderate
+     - Only the nets of new, removed and reconnected pins lose their wires, the smaller patch touches fewer nets, and the record counts the neighbours.
+     - frozen check and patch report of the release 1.2.1 run
+   * - F1
+     - The athwartship comparison enters the acceptance logic through two nets, so no single net of the old cone can be replaced, and a one-net replacement copies the whole 480-cell cone again.
+     - serious
+     - Nets of the old cone are copied onto the twin registers (``u_peak.limit_athwart`` for ``u_peak.limit_spread``), chosen by a search over cuts that keeps each one that spoils no pattern, and proved before use.
+     - patch log of the release 1.2.1 run (two nets copied), equiv and rtl of tse_rev2
+   * - F2
+     - The repair aimed at the release setup margin of 0.00 ns, and no goal checked the plan's +0.40 ns.
+     - serious
+     - The repair aims at +0.40 ns on paths through patch cells, and ``setup_slack_ns`` and ``hold_slack_ns`` are goals of tse_rev2.
+     - goals of tse_rev2
+   * - F3
+     - No random pattern reads the ID, so the difference of ``u_apb.prdata`` bits 1 and 0 is zero on every signature and an OR join would be chosen for bit 0, which is wrong. One failed proof of all sinks swept together would send every input to a whole copy.
+     - moderate
+     - The signatures that choose a join are drawn around a solver model of each difference, and each input's choice is proved alone.
+     - patch log of the release 1.2.1 run (19 of 19 differences with a model), equiv
+   * - F4
+     - A repair that may not touch start cells can't speed a path whose weak driver is a start cell.
+     - moderate
+     - Start cells may be sized in place where the larger cell fits in free sites beside them.
+     - repair lines of the release 1.2.1 run
+   * - F5
+     - The SPREAD term of the read-back must keep the completion priorities (a window response in the same cycle wins), or the proof fails.
+     - moderate
+     - The join term is a net of the new netlist that the proof accepts with the priorities, not a term written by hand.
+     - equiv and rtl of tse_rev2, the register read-back checks of the bench on the ECO netlist
+   * - F6
+     - A buffer hung on the nearest start net without a room check could take a net of 8 loads to 9.
+     - minor
+     - A buffer hangs on a start net with room within 400 um, or takes over one load of the nearest one.
+     - electrical check of tse_rev2 (fanout)
+   * - F7
+     - Buffers, ties and leaf buffers set at raw points could overlap new registers and be moved by the last legalization.
+     - minor
+     - They are placed in free sites too, and the record counts cells that the legalizer moved.
+     - patch report of the release 1.2.1 run (0 cells moved by the legalizer)
+
+The review also found sound: the joins of bits 31 to 16 and bit 1 (the new
+term never meets a set old bit), the new tie nets (not dont_touch), the
+macro keep-outs of the free-site search, the 24 leaf buffers and the chain
+lengths. It expected about 890 cells added, and at least 71 removed without
+the fix of F1.
