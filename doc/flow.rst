@@ -46,7 +46,8 @@ target           scripts and hooks                         reads                
 ``rev2-patch``   ``patch_cones.py``                        ``eco/6_final.v``,        ``build/rev2/patch.tcl``
                                                            new netlist
 ``rev2``         ``patch_layout.tcl``,                     ``eco/6_final.odb``       ``rev2/6_final.*``, ``build/rev2``
-                 ``patch_clock_scan.tcl``, ``eco.tcl``
+                 ``patch_clock_scan.tcl``,
+                 ``patch_repair.tcl``
 ``rev2-views``   ``views.mk``, ``views_*.tcl``             ``rev2/``                 ``build/rev2/views``
 ===============  ========================================  ========================  ====================================
 
@@ -345,22 +346,37 @@ section Revision 2 ECO gives the method and its targets.
 ``build/rev2/source``, applies ``eco/rev2/*.patch`` and writes a
 ``design.json`` that names the copies. ``make rev2-synth`` synthesizes the
 copy with the release script. ``make rev2-patch`` runs ``patch_cones.py`` on
-``eco/6_final.v`` and the new netlist. It proves with Z3 (``z3`` on the path)
-and with ABC (``yosys-abc``), and writes ``build/rev2/patch.tcl`` and
-``patch.log``, which lists every reconnected input. ``make rev2`` applies the
-patch with ``patch_layout.tcl`` into ``rev2/6_0_patched.odb`` (report in
+``eco/6_final.v`` and the new netlist, with the twin registers of
+``eco/rev2/twins.txt``. It proves with Z3 (``z3`` on the path) and with ABC
+(``yosys-abc``), and writes ``build/rev2/patch.tcl`` and ``patch.log``. The
+log gives, for each changed input of a start cell, the cheapest cost of each
+way to patch it (join, copy onto twins, replacement of one net, whole copy)
+and the way that its proof accepted. ``make rev2`` applies the patch with
+``patch_layout.tcl`` into ``rev2/6_0_patched.odb`` (report in
 ``build/rev2/patch.rpt``, the added cells in ``patch_cells.txt``), has the
-sign-off command extract it, runs ``eco.tcl`` on that extraction into
-``rev2/6_1_fill.odb`` (``build/rev2/repair.rpt``), and writes
-``rev2/6_final.*`` and the GDS as the flow's variant ``rev2``. ``make
-rev2-views`` writes its views into ``build/rev2/views`` and ``make
-rev2-picture`` draws ``runs/tse_rev2_layout.png`` with the patch's cells
-marked.
+sign-off command extract it, runs ``patch_repair.tcl`` on that extraction
+into ``rev2/6_1_fill.odb`` (its lines are appended to ``patch.rpt``, its
+worst paths to ``repair_paths.rpt``), and writes ``rev2/6_final.*`` and the
+GDS as the flow's variant ``rev2``. ``make rev2-views`` writes its views
+into ``build/rev2/views`` and ``make rev2-picture`` draws
+``runs/tse_rev2_layout.png`` with the patch's cells marked.
 
 The patch script runs the solver in 8 processes with a 2 s limit a proof,
 and hands what they leave open to ABC at once. A proof that ends neither
 way takes its input as changed, so the patch can grow but never misses a
-change. The sign-off equivalence checks then prove the result.
+change. A join or copy that its own proof rejects is never used. The
+sign-off equivalence checks then prove the result.
+
+The layout script places every new cell itself, in the free site nearest
+its target, and locks every placed cell during later legalization, so the
+legalizer's count of moved cells in ``patch.rpt`` must read 0. The repair
+script fixes every start cell in place. Its first round sizes only patch
+cells and adds buffers. Later rounds may size a start cell where the larger
+cell fits in free sites to its right, and undo any other size. It aims at
+``REV2_SETUP_MARGIN`` (0.40 ns, the plan's setup target) on ends whose worst
+path passes a patch cell, and for the length of its setup repair it leaves
+the other ends below that margin out with temporary exceptions, which it
+removes afterward. The sign-off reads the block's own constraints.
 
 GDS, views and sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -403,7 +419,9 @@ the block                  ``flow/config.mk``, ``flow/constraints/tse.sdc``,
 the SG13G2 set-up          ``flow/tech/make_platform.tcl``, ``settings.tcl``, ``fit_layer_rc.py``,
                            ``fit_clock_latency.py``,
                            ``flow/scripts/scan_swap.tcl``, ``scan_cells.tcl``, ``tie_share.tcl``,
-                           ``sram_clock.tcl``, ``eco.tcl``, ``flow/settings/*.tcl``,
+                           ``sram_clock.tcl``, ``eco.tcl``, ``patch_cones.py``,
+                           ``patch_layout.tcl``, ``patch_clock_scan.tcl``, ``patch_repair.tcl``,
+                           ``flow/settings/*.tcl``,
                            ``tools/synth.tcl``, ``tools/hooks/pre_cts.tcl``
 the kit and the flow       cells, SRAMs, LEF, lists and rules of the kit, steps of the flow
 =========================  ===================================================================
@@ -474,9 +492,10 @@ stamp            hashes
 ``eco``          final stamp, ``eco.tcl``, ``route`` margins
 ``gds``          eco stamp
 ``rev2_source``  release RTL, bench and model, ``design.json``, ``eco/rev2/*.patch``
-``rev2_synth``   rev2_source stamp, constraints, ``tools/synth.tcl``, platform stamp
-``rev2_patch``   rev2_synth stamp, eco stamp, ``patch_cones.py``
-``rev2_layout``  rev2_patch stamp, ``patch_layout.tcl``, ``patch_clock_scan.tcl``, ``eco.tcl``, ``route`` margins
+``rev2_synth``   patched RTL, constraints, ``tools/synth.tcl``, platform stamp
+``rev2_patch``   rev2_synth stamp, eco stamp, ``patch_cones.py``, ``eco/rev2/twins.txt``
+``rev2_layout``  rev2_patch stamp, ``patch_layout.tcl``, ``patch_clock_scan.tcl``, ``patch_repair.tcl``,
+                 ``REV2_SETUP_MARGIN``, ``route`` margins
 ===============  ==============================================================
 
 A change in ``flow/tech/`` therefore redoes everything from synthesis on. The
