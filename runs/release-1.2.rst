@@ -174,7 +174,9 @@ Misses and open points
   against 1,000, 131 removed against 60, 4 moved against 0 and 2,011 nets
   rerouted against 2,000. The removals come from the read-back multiplexer,
   which the patch copies whole because the new synthesis built it
-  differently. The moves come from the release repair script, which lets
+  differently, and from the acceptance logic, whose cone is copied whole as
+  well (60 and 71 of the 131, as counted in the review of the second
+  attempt, design review, section Revision 2 second attempt review). The moves come from the release repair script, which lets
   a resized cell move in legalization.
 - Setup slack fell from +0.821 to +0.104 ns on the new acceptance path,
   whose copied logic was placed up to 221 um from where the averaging put

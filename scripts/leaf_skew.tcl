@@ -68,10 +68,11 @@ foreach pin [all_registers -clock_pins] {
   if {$arrival eq "" || $arrival eq "INF" || [string match */A_CLK [get_full_name $pin]]} {
     continue
   }
-  dict lappend all $clock $arrival
   set iterm [sta::sta_to_db_pin $pin]
   if {[dict exists $added "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]} {
     dict lappend new $clock $arrival
+  } else {
+    dict lappend all $clock $arrival
   }
 }
 
@@ -91,7 +92,7 @@ dict for {clock arrivals} $new {
   set new_low [tcl::mathfunc::min {*}$arrivals]
   set new_high [tcl::mathfunc::max {*}$arrivals]
   set outside [expr {max(0.0, $new_high - $high, $low - $new_low)}]
-  puts [format "leaves: %-5s %4d new registers %.3f to %.3f ns, all %5d registers %.3f to %.3f ns (spread %.3f)" \
+  puts [format "leaves: %-5s %4d new registers %.3f to %.3f ns, other %5d registers %.3f to %.3f ns (spread %.3f)" \
     $clock [llength $arrivals] $new_low $new_high [llength [dict get $all $clock]] $low $high [expr {$high - $low}]]
   if {$outside > 0.0 && $high - $low + $outside > $bound} {
     puts [format "leaves: FAIL %s new registers lie %.3f ns outside the old spread, beyond the %.2f ns bound" $clock $outside $bound]
