@@ -16,16 +16,16 @@ tse,timed_endpoints,45410
 tse,wire_length_um,3.44485e+06
 tse_rev2,bench_record_cycles,960
 tse_rev2,bench_sample_cycles,480
-tse_rev2,cell_area_um2,1.08029e+06
+tse_rev2,cell_area_um2,1.07962e+06
 tse_rev2,core_area_um2,3.68548e+06
 tse_rev2,die_area_um2,3.86602e+06
 tse_rev2,excepted_endpoints,9060
 tse_rev2,exceptions,8
-tse_rev2,hold_slack_ns,0.110537
+tse_rev2,hold_slack_ns,0.110657
 tse_rev2,max_delays_ns,8.68
 tse_rev2,period_ns,8.68
-tse_rev2,power_mw,54.9296
-tse_rev2,setup_slack_ns,0.104187
+tse_rev2,power_mw,54.8928
+tse_rev2,setup_slack_ns,0.592366
 tse_rev2,synth_cells,55647
 tse_rev2,timed_endpoints,46306
-tse_rev2,wire_length_um,3.5986e+06
+tse_rev2,wire_length_um,3.56796e+06
