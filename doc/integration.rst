@@ -10,15 +10,16 @@ specification, and the outline, pins and grid in the specification, section
 Floorplan. Every figure below comes from the seventeenth layout (runs/, release
 1.1 record) unless a row names another run.
 
-Release 1.2 (revision 2) is the same layout with the revision 2 ECO. Its
-pins, outline, supply stripes and every cell of release 1.1 but 131 removed
-gates stay where they were, so the pin table and the grid hold for both.
-``make rev2-views`` writes its views into ``build/rev2/views``. On its first
-whole sign-off the clk port registers arrive at 3.169 ns on average at the
-slow corner with a spread of 0.101 ns, the pclk ones at 1.895 ns with
-0.017 ns, the least hold slack is +0.111 ns at the fast corner, and the
-static drop is 0.065% on VDD (release 1.2 record). The chains below are
-longer by the 192 new registers.
+Release 1.2.1 (revision 2) is the same layout with the revision 2 ECO. Its
+pins, outline, supply stripes and every cell of release 1.1 but 42 removed
+gates stay where they were, and no cell of release 1.1 moved, so the pin
+table and the grid hold for both. ``make rev2-views`` writes its views into
+``build/rev2/views``. On its whole sign-off the clk port registers arrive at
+3.164 ns on average at the slow corner with a spread of 0.102 ns, the pclk
+ones at 1.894 ns with 0.016 ns, the least hold slack is +0.111 ns at the
+fast corner, and the static drop is 0.065% on VDD (release 1.2.1 record).
+Release 1.2 was a first build of the same revision, with the same pins and
+chains. The chains below are longer by the 192 new registers.
 
 Pins
 ----
@@ -153,7 +154,7 @@ Scan
 
    * - chains
      - clock
-     - flops per chain, release 1.2
+     - flops per chain, release 1.2.1
      - release 1.1
      - ports
    * - 0
@@ -172,7 +173,7 @@ Scan
      - 341
      - scan_in[7], scan_out[7]
 
-Every flop is on a chain (9,136 in all in release 1.2, 8,944 in release 1.1), each chain runs on one clock, and no
+Every flop is on a chain (9,136 in all in release 1.2.1, 8,944 in release 1.1), each chain runs on one clock, and no
 chain needs a lockup latch. scan_en selects the scan path and enables every
 clock gate. scan_mode hands rst_n and presetn straight to the registers'
 resets, bypassing the synchronizers, so the tester controls the resets in

@@ -190,6 +190,26 @@ decisions that followed.
      - 0
      - 1,080,290
      - release-1.2.rst
+   * - revision 2 ECO run 5, new patch with the release 1.2 layout scripts
+     - 0bbd460 and eco/rev2
+     - GDS, flow report
+     - -1.73 (flow report)
+     -
+     -
+     - 0
+     -
+     -
+     - release-1.2.1.rst
+   * - revision 2 ECO run 6, release 1.2.1
+     - 0bbd460 and eco/rev2
+     - GDS, whole sign-off (PASS) and own checks
+     - +0.592
+     - 0
+     - +0.111
+     - 0
+     - 0
+     - 1,079,620
+     - release-1.2.1.rst
 
 The first layout's sign-off row is SIGNOFF PASS, with both correlations
 missed. The second layout improved the stage-margin figure but missed hold by
@@ -199,6 +219,7 @@ layout was release 1.0. The eighth to seventeenth layouts moved setup repair
 to placement and closed the stage-margin correlation (98.0% on the
 seventeenth). The seventeenth layout, release 1.1, is the one whose figures
 signoff.csv now holds. The tenth layout equals the ninth up to global route
-and was not measured. The revision 2 ECO row is the fourth ECO run on the
-seventeenth layout, and its figures are the rows named tse_rev2 in
+and was not measured. The first revision 2 ECO row is the fourth ECO run on
+the seventeenth layout (release 1.2). ECO runs 5 and 6 are the second
+attempt, and run 6 (release 1.2.1) is the one whose figures are the rows named tse_rev2 in
 signoff.csv.
