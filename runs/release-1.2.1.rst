@@ -172,6 +172,32 @@ other registers and fails on that input::
    leaves: clk    160 new registers 3.275 to 3.543 ns, other  8603 registers 3.213 to 3.436 ns (spread 0.223)
    leaves: FAIL clk new registers lie 0.107 ns outside the old spread, beyond the 0.15 ns bound
 
+Bench of revision 2
+-------------------
+
+The bench of revision 2 gained three checks, each seen failing once on a
+bad input in a scratch copy, and then restored:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - failure
+   * - SPREAD written at each pclk offset 0 to 5 of a configuration transfer (5 cycles, read back one cycle at a time), and the bank that each write reaches
+     - the beat delayed by 40 clk, so it sees the new bank; an RTL copy that drops a write made during a busy transfer; STATUS bit 2 expected inverted
+     - ``record for sample count 126 (case count 126) is not expected``; ``case limits: no record for sample count 108``; ``STATUS 0x00000006 right after a SPREAD write, bit 2 must be set``
+   * - SPREAD written at each offset 0 to 11 of the transfer after rst_n, presetn and both, each at the 200 ns minimum
+     - the written value with its athwartship field cleared; the same RTL copy
+     - ``record for sample count 10 (case count 10) is not expected``; ``case limits_reset: no record for sample count 20``
+   * - cases edges1 to edges3 (seeds 1101, 1103, 1104): angle spreads that wrap past plus and minus 180 degrees with two limits, limits of 0, 1 and 0xFFFF
+     - the edges3 limit one below its wrapped spread
+     - ``case edges3: no record for sample count 50``
+
+Sign-off's bench (16 items), coverage (lines 98.7%, branches 97.1%) and
+mutants (30 of 30 and 20 of 20 caught) pass on the revision 2 RTL, and its
+gate simulation (24 items) on the ECO's final netlist.
+
 Misses and open points
 ----------------------
 
@@ -188,3 +214,9 @@ Misses and open points
   467 of 29,646 points to random cycles (multipliers), as before.
 - The solver's 2 s proofs of unchanged inputs vary with load; ABC settles
   the rest, so the patch stays the same.
+- The presetn and both-resets sweeps show that SPREAD takes the write at
+  each offset, but not that the transfer after the reset sends it again,
+  because the case's other setup writes send the whole bank anyway. Only the
+  rst_n sweep catches a lost transfer. The transfer and reset lengths were
+  measured at the nominal clocks only. Angles are even, so the limit of 1
+  is met by a spread of 2, and a one-sample echo can't be turned by SPREAD.
