@@ -161,6 +161,39 @@ on the same patch. The new registers arrive at 3.275 to 3.447 ns on clk and
 1.997 to 2.011 ns on pclk (slow corner, ``make leaf-skew``), against 3.213
 to 3.449 ns and 1.972 to 2.003 ns for the other registers.
 
+Clean build and release run
+---------------------------
+
+A clean ``make signoff NUM_CORES=8`` of commit d53dbec, from a new clone with
+an empty build folder, rebuilt release 1.1 and the ECO in 69 minutes. Its
+revision 2 DEF equals that of ECO run 6 (sha256 b7f2c235066a7058)::
+
+   SIGNOFF PASS tse: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  98.0% of the 1000 worst endpoints within 0.4 ns, target 95%
+   PASS  RC within 10% of the extraction on every layer
+   SIGNOFF PASS tse_rev2: 31 passed; not applicable: rebuilt, levels, faults
+   fourstate: 4 runs, 0 failed, 117.5 s
+   scan: 8 chains, 9136 flops, 0 chains failed, 0 other faults
+   info  final utilization 53.16%, with repair and the clock tree
+   leaves: PASS every new register lies within its clock's old spread or the 0.15 ns bound
+   make: sign-off and own checks passed
+
+The release run on that build (``signoff run signoff/tse_rev2.toml
+--release``) ended ``SIGNOFF PASS tse_rev2: 31 passed; not applicable:
+rebuilt, levels, faults``.
+
+Extra deck rules
+----------------
+
+``signoff run signoff/tse_extra.toml -D variant=rev2 --only drc`` started at
+05:15 on the release 1.2.1 GDS, in a clone of commit 3815ff2 whose build was
+checked up to date (GDS sha256 78e32005218a6e74, the same as ECO run 6). At
+07:09, 7 of its 9 parts had ended with no marker (back, front, wells and
+extra parts 1, 2, 3 and 5, the last at 06:05), and extra parts 0 and 4
+were still running. On the release 1.1 GDS the whole deck took 5 hours 24
+minutes, so it was still running when this record was written, and it
+counts as a failed check for release 1.2.1.
+
 Leaf-skew check
 ---------------
 
