@@ -344,6 +344,48 @@ rev2-picture: $(REV2_RESULTS)/6_final.def
 	$(PYTHON_EXE) flow/scripts/mark_cells.py --def $< --mark $(REV2_DIR)/patch_cells.txt --out runs/tse_rev2_layout.png \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(SRAM_MACROS),--lef $(PLATFORM_DIR)/lef/$(macro).lef)
 
+# Derivative tse_mac2: revision 2 at two lanes, laid out anew
+# Its sources are the revision 2 copy with the patches in mac2 on top, so
+# that the release and revision 2 sources stay as they are. mac2/bench.json,
+# where present, replaces the bench entry of the copy's design.json.
+MAC2_PATCHES := $(sort $(wildcard mac2/*.patch))
+MAC2_DIR := build/mac2
+MAC2_SOURCE := $(MAC2_DIR)/source
+MAC2_SYNTH := $(MAC2_DIR)/synth
+MAC2_RTL := $(addprefix $(MAC2_SOURCE)/,$(RTL_FILES))
+MAC2_CONFIG := signoff/tse_mac2.toml
+
+.PHONY: mac2-source mac2-synth
+
+STAMP_FILES_mac2_source = $(STAMP_FILES_rev2_source) $(MAC2_PATCHES) $(wildcard mac2/bench.json) \
+  $(shell find tests/mac2 -type f 2>/dev/null | sort)
+
+mac2-source: $(MAC2_SOURCE)/design.json
+
+$(MAC2_SOURCE)/design.json: $(STAMPS)/mac2_source.sha
+	@echo "make: patched sources of tse_mac2 in $(MAC2_SOURCE)"
+	rm -rf $(MAC2_SOURCE)
+	mkdir -p $(MAC2_SOURCE)
+	cp -r rtl tb model $(MAC2_SOURCE)/
+	for patch in $(REV2_PATCHES) $(MAC2_PATCHES); do echo "make: applying $$patch"; patch -p1 -s --no-backup-if-mismatch -d $(MAC2_SOURCE) < $$patch; done
+	python3 -c 'import json, os, sys; d = json.load(open("design.json")); p = sys.argv[1] + "/"; \
+	  b = "mac2/bench.json"; d["bench"] = json.load(open(b)) if os.path.exists(b) else d["bench"]; \
+	  d["files"] = [p + f for f in d["files"]]; d["bench"]["files"] = [p + f for f in d["bench"]["files"]]; \
+	  d["model"] = p + d["model"]; json.dump(d, open(p + "design.json", "w"), indent=2)' $(MAC2_SOURCE)
+
+# Synthesis of the derivative, with the release script and settings
+STAMP_FILES_mac2_synth = $(MAC2_RTL) $(SDC) tools/synth.tcl $(STAMPS)/platform.sha
+
+mac2-synth: $(MAC2_SYNTH)/netlist.v
+	@cat $(MAC2_SYNTH)/summary.txt
+
+$(STAMPS)/mac2_synth.sha: $(MAC2_SOURCE)/design.json $(PLATFORM_DIR)/config.mk
+
+$(MAC2_SYNTH)/netlist.v: private RTL_FILES = $(MAC2_RTL)
+$(MAC2_SYNTH)/netlist.v: $(STAMPS)/mac2_synth.sha
+	@echo "make: synthesis of tse_mac2 into $(MAC2_SYNTH)"
+	$(call run_synthesis,$(MAC2_SYNTH),)
+
 # Picture of the signed layout for the README
 picture: $(ECO_RESULTS)/6_final.def
 	@echo "make: layout picture runs/tse_layout.png"
