@@ -1,5 +1,5 @@
 # Sign-off of tse
-include = "signoff/tse_common.toml"
+include = ["signoff/tse.limits.toml", "signoff/tse_common.toml"]
 name = "tse"
 
 design = "design.json"

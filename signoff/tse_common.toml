@@ -1,5 +1,6 @@
-# Sign-off of tse, common part
-include = "signoff/tse.limits.toml"
+# Sign-off of tse, common part: modes, port budgets beyond the specification's,
+# structure, macros, scan and crossings. Each level includes its own limits
+# file beside this one, so that no limit is included twice.
 
 # Modes, from one constraints file
 [[mode]]

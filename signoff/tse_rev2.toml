@@ -1,5 +1,5 @@
 # Sign-off of tse revision 2, the ECO on release 1.1
-include = "signoff/tse_common.toml"
+include = ["signoff/tse.limits.toml", "signoff/tse_common.toml"]
 name = "tse_rev2"
 
 # The patched copy of the sources, made by make rev2-source
