@@ -22,15 +22,59 @@ SYNTH_NAME := $(if $(N_MAC),synth_nmac$(N_MAC),synth)
 SYNTH_DIR := build/$(SYNTH_NAME)
 SYNTH_PARAMETERS := $(if $(N_MAC),N_MAC=$(N_MAC))
 PNR_DIR := build/pnr
-PNR_RESULTS := $(PNR_DIR)/results/ihp-sg13g2/tse/base
-ECO_RESULTS := $(PNR_DIR)/results/ihp-sg13g2/tse/eco
+FLOW_VARIANT := base
+ECO_VARIANT := eco
 ECO_DIR := build/eco
 VIEWS_DIR := build/views
+LAYOUT_STAMP :=
+LAYOUT_SETTINGS :=
+LAYOUT_STAMP_FILES :=
+MARGINS := flow/tech/margins.tsv
+PICTURE := runs/tse_layout.png
 REV2_DIR := build/rev2
 REV2_SOURCE := $(REV2_DIR)/source
 REV2_SYNTH := $(REV2_DIR)/synth
 REV2_RESULTS := $(PNR_DIR)/results/ihp-sg13g2/tse/rev2
 REV2_CONFIG := signoff/tse_rev2.toml
+MAC2_DIR := build/mac2
+MAC2_SOURCE := $(MAC2_DIR)/source
+MAC2_SYNTH := $(MAC2_DIR)/synth
+MAC2_RTL := $(addprefix $(MAC2_SOURCE)/,$(RTL_FILES))
+MAC2_CONFIG := signoff/tse_mac2.toml
+
+# Level that the layout targets build
+# LEVEL=tse_mac2 points synthesis, layout, repair, views and checks at the
+# derivative's own folders, stamps, margins and clock latency, with the pins
+# of release 1.1's layout.
+LEVEL ?= tse
+ifeq ($(LEVEL),tse_mac2)
+SYNTH_DIR := $(MAC2_SYNTH)
+FLOW_VARIANT := mac2
+ECO_VARIANT := mac2_eco
+ECO_DIR := $(MAC2_DIR)/eco
+VIEWS_DIR := $(MAC2_DIR)/views
+SIGNOFF_CONFIG := $(MAC2_CONFIG)
+LAYOUT_STAMP := mac2_
+MARGINS := flow/mac2/margins.tsv
+PICTURE := runs/tse_mac2_layout.png
+PIN_REFERENCE_DEF := $(PNR_DIR)/results/ihp-sg13g2/tse/eco/6_final.def
+LAYOUT_SETTINGS := FOOTPRINT_TCL=$(abspath flow/scripts/floorplan_mac2.tcl) TSE_CLOCK_LATENCY=$(abspath flow/mac2/clock_latency.tsv) \
+  PIN_REFERENCE_DEF=$(abspath $(PIN_REFERENCE_DEF))
+LAYOUT_STAMP_FILES := flow/scripts/floorplan_mac2.tcl $(wildcard flow/mac2/*) $(PIN_REFERENCE_DEF)
+SIGNOFF_SPEF := $(abspath build/signoff/tse_mac2/parasitics)/slow_1p08V_125C.spef
+else ifneq ($(LEVEL),tse)
+$(error LEVEL is tse or tse_mac2, not $(LEVEL))
+endif
+PNR_RESULTS := $(PNR_DIR)/results/ihp-sg13g2/tse/$(FLOW_VARIANT)
+ECO_RESULTS := $(PNR_DIR)/results/ihp-sg13g2/tse/$(ECO_VARIANT)
+
+# Inputs of the derivative's own checks
+ifeq ($(LEVEL),tse_mac2)
+export DESIGN_JSON := $(MAC2_SOURCE)/design.json
+export MARGIN_TABLE := $(abspath $(MARGINS))
+export TSE_CLOCK_LATENCY := $(abspath flow/mac2/clock_latency.tsv)
+export MARGIN_PLACE_DEF := $(abspath $(PNR_RESULTS))/3_place.def
+endif
 NUM_CORES ?= 8
 PYTHON_EXE ?= /opt/eda/bin/python
 
@@ -38,8 +82,8 @@ SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
 
 # Stage margins from the technology set-up
-setup_margin = $(shell awk -F'\t' '$$1 == "$(1)" {print $$2}' flow/tech/margins.tsv)
-hold_margin = $(shell awk -F'\t' '$$1 == "$(1)" {print $$3}' flow/tech/margins.tsv)
+setup_margin = $(shell awk -F'\t' '$$1 == "$(1)" {print $$2}' $(MARGINS))
+hold_margin = $(shell awk -F'\t' '$$1 == "$(1)" {print $$3}' $(MARGINS))
 
 include tools/tools.mk
 include tools/sim.mk
@@ -99,31 +143,34 @@ synth: $(SYNTH_DIR)/netlist.v
 
 $(STAMPS)/$(SYNTH_NAME).sha: $(PLATFORM_DIR)/config.mk
 
+ifeq ($(LEVEL),tse)
 $(SYNTH_DIR)/netlist.v: $(STAMPS)/$(SYNTH_NAME).sha
 	@echo "make: synthesis of tse $(SYNTH_PARAMETERS) into $(SYNTH_DIR)"
 	$(call run_synthesis,$(SYNTH_DIR),$(SYNTH_PARAMETERS))
+endif
 
 # Floorplan, with the scan swap and the power grid
-STAMP_FILES_floorplan = $(SYNTH_DIR)/netlist.v $(SDC) flow/config.mk \
+STAMP_FILES_$(LAYOUT_STAMP)floorplan = $(SYNTH_DIR)/netlist.v $(SDC) flow/config.mk \
   flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/pdn.tcl \
-  $(wildcard flow/scripts/scan_cells.tcl) \
+  $(wildcard flow/scripts/scan_cells.tcl) $(LAYOUT_STAMP_FILES) \
   tools/tools.mk $(STAMPS)/platform.sha
-STAMP_VALUES_floorplan = $(call setup_margin,place) $(call hold_margin,place)
+STAMP_VALUES_$(LAYOUT_STAMP)floorplan = $(call setup_margin,place) $(call hold_margin,place)
 
 floorplan: $(PNR_RESULTS)/2_floorplan.odb
 
-$(STAMPS)/floorplan.sha: $(SYNTH_DIR)/netlist.v
+$(STAMPS)/$(LAYOUT_STAMP)floorplan.sha: $(SYNTH_DIR)/netlist.v
 
-$(PNR_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
+$(PNR_RESULTS)/2_floorplan.odb: $(STAMPS)/$(LAYOUT_STAMP)floorplan.sha
 	@echo "make: floorplan with the router"
+	$(if $(PIN_REFERENCE_DEF),@test -f $(PIN_REFERENCE_DEF) || { echo "make: no $(PIN_REFERENCE_DEF) for the pins (make gds first)"; exit 1; })
 	mkdir -p $(PNR_RESULTS)
 	cp $(SYNTH_DIR)/netlist.v $(PNR_RESULTS)/1_2_yosys.v
 	cp $(SDC) $(PNR_RESULTS)/1_2_yosys.sdc
 	$(call run_layout,place,do-1_synth do-floorplan)
 
 # Placement through detailed placement, with the chains stitched
-STAMP_FILES_place = $(STAMPS)/floorplan.sha flow/scripts/scan_stitch.tcl flow/scripts/tie_share.tcl flow/settings/post_place.tcl
-STAMP_VALUES_place = $(PLACE_ELECTRICAL_MARGIN)
+STAMP_FILES_$(LAYOUT_STAMP)place = $(STAMPS)/$(LAYOUT_STAMP)floorplan.sha flow/scripts/scan_stitch.tcl flow/scripts/tie_share.tcl flow/settings/post_place.tcl
+STAMP_VALUES_$(LAYOUT_STAMP)place = $(PLACE_ELECTRICAL_MARGIN)
 
 # Slew and load headroom at placement
 # Routes run longer than placement estimates on the long nets of the logic
@@ -134,9 +181,9 @@ PLACE_ELECTRICAL_MARGIN := 20
 
 place: $(PNR_RESULTS)/3_place.odb
 
-$(STAMPS)/place.sha: $(PNR_RESULTS)/2_floorplan.odb
+$(STAMPS)/$(LAYOUT_STAMP)place.sha: $(PNR_RESULTS)/2_floorplan.odb
 
-$(PNR_RESULTS)/3_place.odb: $(STAMPS)/place.sha
+$(PNR_RESULTS)/3_place.odb: $(STAMPS)/$(LAYOUT_STAMP)place.sha
 	@echo "make: placement with the router"
 	$(call run_layout,place,do-place SLEW_MARGIN=$(PLACE_ELECTRICAL_MARGIN) CAP_MARGIN=$(PLACE_ELECTRICAL_MARGIN))
 
@@ -159,37 +206,37 @@ equivalence: $(PNR_RESULTS)/3_place.v $(SYNTH_DIR)/netlist.v
 	$(call run_equivalence,build/equivalence,$<,$(SYNTH_DIR),$(SYNTH_PARAMETERS))
 
 # Clock tree
-STAMP_FILES_cts = $(STAMPS)/place.sha flow/settings/post_cts.tcl flow/settings/late_repair.tcl flow/scripts/sram_clock.tcl tools/hooks/pre_cts.tcl
-STAMP_VALUES_cts = $(call setup_margin,cts) $(call hold_margin,cts)
+STAMP_FILES_$(LAYOUT_STAMP)cts = $(STAMPS)/$(LAYOUT_STAMP)place.sha flow/settings/post_cts.tcl flow/settings/late_repair.tcl flow/scripts/sram_clock.tcl tools/hooks/pre_cts.tcl
+STAMP_VALUES_$(LAYOUT_STAMP)cts = $(call setup_margin,cts) $(call hold_margin,cts)
 
 cts: $(PNR_RESULTS)/4_cts.odb
 
-$(STAMPS)/cts.sha: $(PNR_RESULTS)/3_place.odb
+$(STAMPS)/$(LAYOUT_STAMP)cts.sha: $(PNR_RESULTS)/3_place.odb
 
-$(PNR_RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
+$(PNR_RESULTS)/4_cts.odb: $(STAMPS)/$(LAYOUT_STAMP)cts.sha
 	@echo "make: clock tree with the router"
 	$(call run_layout,cts,do-cts)
 
 # Global and detailed routing, with filler cells
-STAMP_FILES_route = $(STAMPS)/cts.sha flow/settings/pre_global_route.tcl
-STAMP_VALUES_route = $(call setup_margin,grt) $(call hold_margin,grt)
+STAMP_FILES_$(LAYOUT_STAMP)route = $(STAMPS)/$(LAYOUT_STAMP)cts.sha flow/settings/pre_global_route.tcl
+STAMP_VALUES_$(LAYOUT_STAMP)route = $(call setup_margin,grt) $(call hold_margin,grt)
 
 route: $(PNR_RESULTS)/5_route.odb
 
-$(STAMPS)/route.sha: $(PNR_RESULTS)/4_cts.odb
+$(STAMPS)/$(LAYOUT_STAMP)route.sha: $(PNR_RESULTS)/4_cts.odb
 
-$(PNR_RESULTS)/5_route.odb: $(STAMPS)/route.sha
+$(PNR_RESULTS)/5_route.odb: $(STAMPS)/$(LAYOUT_STAMP)route.sha
 	@echo "make: routing with the router"
 	$(call run_layout,grt,do-route)
 
 # Metal fill and final reports
-STAMP_FILES_final = $(STAMPS)/route.sha
+STAMP_FILES_$(LAYOUT_STAMP)final = $(STAMPS)/$(LAYOUT_STAMP)route.sha
 
 final: $(PNR_RESULTS)/6_final.odb
 
-$(STAMPS)/final.sha: $(PNR_RESULTS)/5_route.odb
+$(STAMPS)/$(LAYOUT_STAMP)final.sha: $(PNR_RESULTS)/5_route.odb
 
-$(PNR_RESULTS)/6_final.odb: $(STAMPS)/final.sha
+$(PNR_RESULTS)/6_final.odb: $(STAMPS)/$(LAYOUT_STAMP)final.sha
 	@echo "make: metal fill and final reports with the router"
 	$(call run_layout,route,do-finish)
 
@@ -202,16 +249,16 @@ $(PNR_RESULTS)/6_final.def: $(PNR_RESULTS)/6_final.odb
 # both corners, and the repaired layout goes through the flow's final report
 # as its own variant. Without an endpoint below the route margins the layout
 # is kept as it is.
-STAMP_FILES_eco = $(STAMPS)/final.sha flow/scripts/eco.tcl
-STAMP_VALUES_eco = $(call setup_margin,route) $(call hold_margin,route)
+STAMP_FILES_$(LAYOUT_STAMP)eco = $(STAMPS)/$(LAYOUT_STAMP)final.sha flow/scripts/eco.tcl
+STAMP_VALUES_$(LAYOUT_STAMP)eco = $(call setup_margin,route) $(call hold_margin,route)
 
 eco: $(ECO_RESULTS)/6_final.odb
 
-$(STAMPS)/eco.sha: $(PNR_RESULTS)/6_final.odb $(PNR_RESULTS)/6_final.def
+$(STAMPS)/$(LAYOUT_STAMP)eco.sha: $(PNR_RESULTS)/6_final.odb $(PNR_RESULTS)/6_final.def
 
-$(ECO_RESULTS)/6_final.odb: $(STAMPS)/eco.sha
+$(ECO_RESULTS)/6_final.odb: $(STAMPS)/$(LAYOUT_STAMP)eco.sha
 	@echo "make: post-route repair"
-	signoff run $(SIGNOFF_CONFIG) -D variant=base --only parasitics --out $(ECO_DIR)/extraction
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --only parasitics --out $(ECO_DIR)/extraction
 	mkdir -p $(ECO_RESULTS)
 	env ECO_INPUT=$(abspath $(PNR_RESULTS))/6_final.odb ECO_OUTPUT=$(abspath $(ECO_RESULTS))/6_1_fill.odb \
 	  ECO_SPEF_SLOW=$(abspath $(ECO_DIR))/extraction/parasitics/slow_1p08V_125C.spef \
@@ -221,20 +268,20 @@ $(ECO_RESULTS)/6_final.odb: $(STAMPS)/eco.sha
 	  LATE_REPAIR_OPTIONS="$(LATE_REPAIR_OPTIONS)" ECO_HOLD_OPTIONS="$(ECO_HOLD_OPTIONS)" \
 	  $(call run_layout_script,flow/scripts/eco.tcl,$(PNR_RESULTS)/6_final.odb,$(ECO_DIR)/unused.def) 2>&1 | tee $(ECO_DIR)/eco.log
 	cp $(PNR_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	$(call run_layout,route,FLOW_VARIANT=eco do-6_report)
+	$(call run_layout,route,FLOW_VARIANT=$(ECO_VARIANT) do-6_report)
 
 $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v: $(ECO_RESULTS)/6_final.odb
 
 # GDS of the repaired layout
-STAMP_FILES_gds = $(STAMPS)/eco.sha
+STAMP_FILES_$(LAYOUT_STAMP)gds = $(STAMPS)/$(LAYOUT_STAMP)eco.sha
 
 gds: $(ECO_RESULTS)/6_final.gds
 
-$(STAMPS)/gds.sha: $(ECO_RESULTS)/6_final.odb
+$(STAMPS)/$(LAYOUT_STAMP)gds.sha: $(ECO_RESULTS)/6_final.odb
 
-$(ECO_RESULTS)/6_final.gds: $(STAMPS)/gds.sha
+$(ECO_RESULTS)/6_final.gds: $(STAMPS)/$(LAYOUT_STAMP)gds.sha
 	@echo "make: GDS merge"
-	$(call run_layout,route,FLOW_VARIANT=eco do-gds)
+	$(call run_layout,route,FLOW_VARIANT=$(ECO_VARIANT) do-gds)
 
 # Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC
 # scripts/views.mk writes them from the signed layout into $(VIEWS_DIR).
@@ -349,11 +396,6 @@ rev2-picture: $(REV2_RESULTS)/6_final.def
 # that the release and revision 2 sources stay as they are. mac2/bench.json,
 # where present, replaces the bench entry of the copy's design.json.
 MAC2_PATCHES := $(sort $(wildcard mac2/*.patch))
-MAC2_DIR := build/mac2
-MAC2_SOURCE := $(MAC2_DIR)/source
-MAC2_SYNTH := $(MAC2_DIR)/synth
-MAC2_RTL := $(addprefix $(MAC2_SOURCE)/,$(RTL_FILES))
-MAC2_CONFIG := signoff/tse_mac2.toml
 
 .PHONY: mac2-source mac2-synth
 
@@ -386,10 +428,27 @@ $(MAC2_SYNTH)/netlist.v: $(STAMPS)/mac2_synth.sha
 	@echo "make: synthesis of tse_mac2 into $(MAC2_SYNTH)"
 	$(call run_synthesis,$(MAC2_SYNTH),)
 
+# Layout of the derivative
+# Each target runs the release target of the same stage with LEVEL=tse_mac2.
+# The floorplan copies the pins of release 1.1's repaired layout, which
+# make gds builds.
+MAC2_STAGES := floorplan place early cts route final eco gds views picture utilization
+.PHONY: mac2 $(addprefix mac2-,$(MAC2_STAGES)) mac2-pins-check
+
+$(addprefix mac2-,$(MAC2_STAGES)):
+	$(MAKE) --no-print-directory $(patsubst mac2-%,%,$@) LEVEL=tse_mac2
+
+mac2: mac2-gds
+
+# Pins of the derivative's LEF view against release 1.1's
+mac2-pins-check:
+	@echo "make: pins of the tse_mac2 LEF view against release 1.1's"
+	python3 scripts/compare_pins.py build/views/tse.lef $(MAC2_DIR)/views/tse.lef
+
 # Picture of the signed layout for the README
 picture: $(ECO_RESULTS)/6_final.def
-	@echo "make: layout picture runs/tse_layout.png"
-	env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(abspath $<) IMAGE_FILE=$(abspath runs/tse_layout.png) \
+	@echo "make: layout picture $(PICTURE)"
+	env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(abspath $<) IMAGE_FILE=$(abspath $(PICTURE)) \
 	  TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	  ADDITIONAL_LEFS="$(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)" \
 	  openroad -no_init -exit flow/scripts/save_image.tcl
