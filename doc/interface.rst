@@ -459,3 +459,30 @@ on revision 2. The athwartship limit travels with the alongship limit through
 the configuration bank, so both limits of one bank apply from the same sample
 period, and a core reset, an APB reset or a write during a ping treats them as
 it treats SPREAD in revision 1.
+
+Two-lane derivative
+~~~~~~~~~~~~~~~~~~~
+
+tse_mac2 is revision 2 built with two multiply lanes. It reads the same ID
+(0x54534502), has the same ports at the same positions, and differs from
+revision 2 in these values alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - revision 2
+     - tse_mac2
+   * - CAPABILITY
+     - 0x00700001 (N_MAC 1, up to 112 taps)
+     - 0x00E00002 (N_MAC 2, up to 224 taps)
+   * - REPLICA_LEN above the maximum
+     - 112 applies
+     - 224 applies
+
+A replica of 224 taps fits the replica macro and is written through the
+memory window as any other. Two lanes apply a replica of L taps in half the
+cycles that one lane takes, so the full 224-tap replica keeps the sample
+period of the full 112-tap one, with the same 32 idle cycles for replica
+writes. Software reads CAPABILITY to find the largest
+replica that the block takes.

@@ -1308,3 +1308,171 @@ against +0.104 ns in release 1.2 and +0.821 ns for the whole block in
 release 1.1, and hold to at least +0.10 ns at the fast corner
 (``hold_slack_ns``), the integration margin. Both are goals of the revision 2
 sign-off configuration.
+
+Derivative tse_mac2
+-------------------
+
+tse_mac2 is revision 2 with two multiply lanes (N_MAC = 2), laid out anew in
+the outline of release 1.1 with every pin where release 1.1 has it, so that
+the chip can take either block in the same place. The interface
+specification gives what the host sees: CAPABILITY reads 0x00E00002 and a
+replica of up to 224 taps. The sources are the revision 2 copy with one more
+patch, which sets the top's default N_MAC to 2. The release and revision 2
+sources are not changed.
+
+Function and throughput
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each tap group of four cycles applies two taps to every quadrant (section
+`Matched filter`_), so a replica of L taps takes 2L tap cycles. The full
+224-tap replica then takes 448 tap cycles, as the full 112-tap replica does
+at one lane, and the sample period keeps the figures of section `Throughput`_:
+about 460 cycles against the 480 budget. The record path does not change.
+
+The lanes read the history macros in pairs. Lane 0 reads quadrants 0 and 2
+(``u_hist0``, ``u_hist2``) and lane 1 quadrants 1 and 3 (``u_hist1``,
+``u_hist3``). The replica is read twice a group, once for each held tap
+(``tap_slot[0]`` and ``tap_slot[1]``), and both lanes take both taps.
+
+Size
+~~~~
+
+The first synthesis of the derivative gives 59,339 cells, 3,640 of them
+buffers that the layout flow removes, and 9,419 registers (revision 2 copy
+with N_MAC = 2, slow corner, registers kept). The revision 1 RTL gave 59,686
+cells at N_MAC = 2 at the first synthesis of the block (section `Outline`_),
+before the register and tie-cell changes of section `Size`_. The second lane
+adds 3,692 cells and 135 registers to revision 2 at one lane (55,647 cells in
+sign-off's count of release 1.2.1's synthesis). The ceiling of 64,000 cells
+holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - cells
+     - registers
+     - run
+   * - revision 1, N_MAC = 2, first synthesis
+     - 59,686
+     -
+     - first synthesis of the block
+   * - revision 2, N_MAC = 1 (release 1.2.1)
+     - 55,647
+     - 9,284
+     - sign-off of release 1.2.1
+   * - tse_mac2 (revision 2, N_MAC = 2)
+     - 59,339
+     - 9,419
+     - first synthesis of the derivative
+
+Floorplan
+~~~~~~~~~
+
+The die, the core, the macro rows and the pins are those of release 1.1
+(section `Floorplan`_). The rows were drawn for two lanes, and the data flow
+of two lanes keeps them. u_replica stands in the north row between the two
+history pairs, and each lane's multiplier and its operand registers belong
+below its pair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - x (um)
+     - placed
+   * - lane 0: u_hist0, u_hist2 pin edges
+     - 17.8 to 866.4, centre 442
+     - below its pair, in the band's north half
+   * - u_replica pin edge, ``replica_read``
+     - 881.8 to 1,298.4, centre 1,090
+     - at the macro's pins
+   * - ``tap_slot[0]``, ``tap_slot[1]``
+     - between 442 and 1,873
+     - by the placer, between the two loads of each bit
+   * - lane 1: u_hist1, u_hist3 pin edges
+     - 1,448.6 to 2,297.3, centre 1,873
+     - below its pair, in the band's north half
+
+The macro rows need no change, and the pins are copied from release 1.1's
+layout rather than placed for this netlist. The floorplan script of release
+1.1 places the macros, and a second script moves every signal pin onto the
+shape that it has in release 1.1's repaired layout. An own check compares
+the pins of both LEF views.
+
+Replica broadcast
+~~~~~~~~~~~~~~~~~
+
+The replica read reaches the lanes through two register stages, which the
+tap path already has at every lane count:
+
+#. ``replica_read`` (24 bits) registers the macro's read data at its pins.
+#. ``tap_slot[0]`` and ``tap_slot[1]`` (24 bits each) hold the group's two
+   taps. Each drives one input of the tap select of both lanes.
+#. ``operand_tap[0]`` and ``operand_tap[1]`` (24 bits each) register the
+   selected tap at each lane's multiplier.
+
+The longest hop is from a held tap to the far lane. With ``tap_slot`` at the
+replica, lane 0's operand register is about 650 um away and lane 1's about
+780 um, plus up to 200 um down into the band. Each held-tap bit is one net
+with a load at each lane, about 1,430 um of wire from west to east. At
+0.44 ohm and 0.15 fF a micron (Metal2 to Metal5 in the layer table of the
+flow's technology set-up), that is about 630 ohm and 215 fF. The wire's own
+delay, 0.38 RC, is about 50 ps. The driver's delay into 215 fF is about
+0.35 ns at the slow corner, or about 0.5 ns when the repair splits the wire
+with two buffers, so the hop takes clock to output (0.4 ns), the wire
+(0.5 ns), the tap select (0.3 ns) and setup (0.2 ns), about 1.4 ns of the
+8.42 ns left after uncertainty. The history data take one hop of at most
+about 450 um to their lane's sample register. Neither needs another
+register stage at 115.2 MHz.
+
+The path from a history or replica address to the accumulator update keeps
+its seven cycles, from the edge that loads the address to the edge that
+loads the accumulator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+     - loaded at the edge
+   * - 1
+     - address
+     - ``hist_addr``, ``rep_addr``
+   * - 2
+     - SRAM read
+     - the macros take the address (their clock is about 0.9 ns early)
+   * - 3
+     - read
+     - ``hist_read``, ``replica_read``
+   * - 4
+     - transport
+     - ``lane_sample``, ``tap_slot``
+   * - 5
+     - operand
+     - ``operand_sample``, ``operand_tap``
+   * - 6, 7
+     - multiply
+     - ``u_cmac`` stages 1 and 2
+   * - 8
+     - accumulate
+     - quadrant accumulators
+
+Every hop is one clock, and no path is timed over more than one. The path
+still holds at two lanes where each hop meets setup at the slow corner,
+which the layout's timing shows, hop by hop, at placement and after routing.
+
+Timing, margins and correlation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative keeps every target of tse: the clocks, port budgets, hold
+margin of at least 0.10 ns after the post-route repair, IR drop and layers,
+at the slow and fast corners with OCV in both modes. The layout flow and its
+settings are those of release 1.1, with three inputs of the derivative's
+own in ``flow/mac2``: the stage margins, the planned SRAM clock latency and
+the clock branch summary that the latency is fitted to. The first layout of
+tse_mac2 runs with release 1.1's values. The placement margin and the
+latency table of the layouts after it come from that first layout, on
+sign-off's extraction, as section `Stage margins and RC correlation`_ derives
+them for release 1.1. Both correlations are then judged on tse_mac2's own
+sign-off run.
