@@ -91,11 +91,15 @@ include scripts/checks.mk
 include scripts/views.mk
 
 .PHONY: help lint platform synth floorplan place early equivalence cts route final eco gds views picture signoff clean FORCE
-.PHONY: ci-lock-bench ci-rev2 ci-synth ci-floorplan ci-place ci-early ci-equivalence
+.PHONY: ci-lock-bench ci-rev2 ci-mac2 ci-mac2-synth ci-synth ci-floorplan ci-place ci-early ci-equivalence
 
 help:
 	@echo "targets: lint platform synth [N_MAC=1|2|3] floorplan place early equivalence cts route final eco gds views signoff"
 	@echo "simulation: fourstate scan-shift bench-nmac"
+	@echo "revision 2 ECO: rev2-source rev2-synth rev2-patch rev2-layout rev2 rev2-views rev2-picture"
+	@echo "derivative tse_mac2: mac2-source mac2-synth $(addprefix mac2-,$(MAC2_STAGES)) mac2 mac2-pins-check"
+	@echo "  (or any stage target with LEVEL=tse_mac2)"
+	@echo "checks: utilization rc-correlation margin-correlation tap-path leaf-skew views-lef-check views-sdc-check views-check"
 
 # Content stamps
 # A stage is redone when the hash of its inputs changes, not their dates.
@@ -459,11 +463,16 @@ picture: $(ECO_RESULTS)/6_final.def
 # runs, and the target fails if any of them failed.
 OWN_CHECKS := fourstate scan-shift bench-nmac utilization rc-correlation margin-correlation views-lef-check views-sdc-check views-check
 REV2_CHECKS := rev2-fourstate scan-shift utilization leaf-skew views-lef-check views-sdc-check views-check
+MAC2_CHECKS := fourstate scan-shift utilization rc-correlation margin-correlation tap-path \
+  views-lef-check views-sdc-check views-check mac2-pins-check
+MAC2_CHECK_SETTINGS := LEVEL=tse_mac2 CHECKS_DIR=$(MAC2_DIR)/correlation SIM_DIR=$(MAC2_DIR)/simchecks
 REV2_CHECK_SETTINGS := SCAN_NETLIST=$(REV2_RESULTS)/6_final.v UTILIZATION_FINAL_DEF=$(abspath $(REV2_RESULTS))/6_final.def \
   VIEWS_DIR=$(REV2_DIR)/views CHECKS_DIR=$(REV2_DIR)/checks SIM_DIR=$(REV2_DIR)/simchecks
 
 signoff: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.def $(SYNTH_DIR)/netlist.v views \
   $(REV2_RESULTS)/6_final.gds $(REV2_RESULTS)/6_final.def $(REV2_SYNTH)/netlist.v rev2-views
+	@echo "make: layout and views of tse_mac2"
+	$(MAKE) --no-print-directory gds views LEVEL=tse_mac2
 	@echo "make: sign-off of tse"
 	failed=""; \
 	signoff run $(SIGNOFF_CONFIG) || failed="signoff"; \
@@ -476,6 +485,12 @@ signoff: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.def $(SYNTH_DIR)/netl
 	for check in $(REV2_CHECKS); do \
 	  echo "make: own check $$check of revision 2"; \
 	  $(MAKE) --no-print-directory $$check $(REV2_CHECK_SETTINGS) || failed="$$failed rev2:$$check"; \
+	done; \
+	echo "make: sign-off of tse_mac2"; \
+	signoff run $(MAC2_CONFIG) || failed="$$failed signoff-mac2"; \
+	for check in $(MAC2_CHECKS); do \
+	  echo "make: own check $$check of tse_mac2"; \
+	  $(MAKE) --no-print-directory $$check $(MAC2_CHECK_SETTINGS) || failed="$$failed mac2:$$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make: sign-off failed:$$failed"; exit 1; fi; \
 	echo "make: sign-off and own checks passed"
@@ -490,6 +505,14 @@ ci-rev2: rev2-source
 	signoff run $(REV2_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci_rev2
 
 ci-synth: synth
+
+ci-mac2: mac2-source
+	@echo "make: lock, design and bench checks of tse_mac2 on its sources"
+	signoff run $(MAC2_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci_mac2
+
+ci-mac2-synth: mac2-synth
+	@echo "make: early sign-off of the synthesized tse_mac2"
+	signoff run $(MAC2_CONFIG) --early $(MAC2_SYNTH)/netlist.v
 
 ci-floorplan: $(PNR_RESULTS)/3_place.def
 	@echo "make: floorplan and scan targets on the placed design"

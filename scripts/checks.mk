@@ -3,7 +3,7 @@
 CHECKS_DIR := build/correlation
 CHECKS_THREADS ?= 2
 
-.PHONY: rc-correlation margin-correlation margin-diagnosis utilization leaf-skew
+.PHONY: rc-correlation margin-correlation margin-diagnosis utilization leaf-skew tap-path
 
 # The signed layout and sign-off's extraction of it
 # Sign-off writes a SPEF for each corner from one OpenRCX model, so the slow
@@ -76,3 +76,15 @@ leaf-skew:
 	env PLATFORM_DIR=$(PLATFORM_DIR) LEAF_DEF=$(abspath $(REV2_RESULTS))/6_final.def \
 	  LEAF_SPEF=$(abspath build/signoff/tse_rev2/parasitics)/slow_1p08V_125C.spef \
 	  openroad -no_init -exit -threads $(CHECKS_THREADS) scripts/leaf_skew.tcl 2>&1 | tee $(CHECKS_DIR)/leaf_skew.log
+
+# Tap path of the matched filter, hop by hop, on the signed layout
+# Every register stage from the SRAM addresses to the accumulators must meet
+# setup at the slow corner on sign-off's extraction.
+TAP_DEF ?= $(SIGNED_DEF)
+TAP_SPEF ?= $(SIGNOFF_SPEF)
+
+tap-path:
+	@echo "make: tap path of the matched filter on $(TAP_DEF)"
+	mkdir -p $(CHECKS_DIR)
+	env PLATFORM_DIR=$(PLATFORM_DIR) TAP_DEF="$(TAP_DEF)" TAP_SPEF="$(TAP_SPEF)" \
+	  openroad -no_init -exit -threads $(CHECKS_THREADS) scripts/tap_path.tcl 2>&1 | tee $(CHECKS_DIR)/tap_path.log
