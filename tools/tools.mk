@@ -32,8 +32,7 @@ define run_synthesis
 endef
 
 # The router: one call of the layout flow, $(1) stage, $(2) flow targets.
-# The stage margins of the level's margins table go to the repair steps, and
-# the level's own settings come before the targets, which may override them.
+# The stage margins of flow/tech/margins.tsv go to the repair steps.
 define run_layout
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  -o $(abspath $(PNR_RESULTS))/1_2_yosys.v -o $(abspath $(PNR_RESULTS))/1_2_yosys.sdc \
@@ -42,7 +41,7 @@ define run_layout
 	  OPENROAD_EXE=$(LAYPNR) PNR_SEED=7 NUM_CORES=$(NUM_CORES) \
 	  PRE_CTS_TCL=$(abspath tools/hooks/pre_cts.tcl) LATE_REPAIR_OPTIONS="$(LATE_REPAIR_OPTIONS)" \
 	  SETUP_SLACK_MARGIN=$(call setup_margin,$(1)) HOLD_SLACK_MARGIN=$(call hold_margin,$(1)) \
-	  FLOW_VARIANT=$(FLOW_VARIANT) $(LAYOUT_SETTINGS) $(2)
+	  $(2)
 endef
 
 # Write a saved stage as DEF or Verilog: $(1) .odb, $(2) output
