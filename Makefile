@@ -58,8 +58,8 @@ LAYOUT_STAMP := mac2_
 MARGINS := flow/mac2/margins.tsv
 PICTURE := runs/tse_mac2_layout.png
 PIN_REFERENCE_DEF := $(PNR_DIR)/results/ihp-sg13g2/tse/eco/6_final.def
-LAYOUT_SETTINGS := FOOTPRINT_TCL=$(abspath flow/scripts/floorplan_mac2.tcl) TSE_CLOCK_LATENCY=$(abspath flow/mac2/clock_latency.tsv) \
-  PIN_REFERENCE_DEF=$(abspath $(PIN_REFERENCE_DEF))
+LAYOUT_SETTINGS := FLOW_VARIANT=$(FLOW_VARIANT) FOOTPRINT_TCL=$(abspath flow/scripts/floorplan_mac2.tcl) \
+  TSE_CLOCK_LATENCY=$(abspath flow/mac2/clock_latency.tsv) PIN_REFERENCE_DEF=$(abspath $(PIN_REFERENCE_DEF))
 LAYOUT_STAMP_FILES := flow/scripts/floorplan_mac2.tcl $(wildcard flow/mac2/*) $(PIN_REFERENCE_DEF)
 SIGNOFF_SPEF := $(abspath build/signoff/tse_mac2/parasitics)/slow_1p08V_125C.spef
 else ifneq ($(LEVEL),tse)
@@ -89,6 +89,12 @@ include tools/tools.mk
 include tools/sim.mk
 include scripts/checks.mk
 include scripts/views.mk
+
+# Check and simulation folders of the derivative
+ifeq ($(LEVEL),tse_mac2)
+CHECKS_DIR := $(MAC2_DIR)/correlation
+SIM_DIR := $(MAC2_DIR)/simchecks
+endif
 
 .PHONY: help lint platform synth floorplan place early equivalence cts route final eco gds views picture signoff clean FORCE
 .PHONY: ci-lock-bench ci-rev2 ci-mac2 ci-mac2-synth ci-synth ci-floorplan ci-place ci-early ci-equivalence
@@ -130,6 +136,7 @@ LINT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp
   $(foreach macro,$(SRAM_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(macro).v)
 
 lint:
+	$(if $(filter tse_mac2,$(LEVEL)),@echo "make: lint and equivalence serve release 1.1; sign-off's checks cover tse_mac2"; exit 1)
 	@echo "make: lint of the RTL"
 	$(run_lint)
 	@echo "make: Verilator lint of the RTL"
@@ -170,7 +177,7 @@ $(PNR_RESULTS)/2_floorplan.odb: $(STAMPS)/$(LAYOUT_STAMP)floorplan.sha
 	mkdir -p $(PNR_RESULTS)
 	cp $(SYNTH_DIR)/netlist.v $(PNR_RESULTS)/1_2_yosys.v
 	cp $(SDC) $(PNR_RESULTS)/1_2_yosys.sdc
-	$(call run_layout,place,do-1_synth do-floorplan)
+	$(call run_layout,place,$(LAYOUT_SETTINGS) do-1_synth do-floorplan)
 
 # Placement through detailed placement, with the chains stitched
 STAMP_FILES_$(LAYOUT_STAMP)place = $(STAMPS)/$(LAYOUT_STAMP)floorplan.sha flow/scripts/scan_stitch.tcl flow/scripts/tie_share.tcl flow/settings/post_place.tcl
@@ -189,7 +196,7 @@ $(STAMPS)/$(LAYOUT_STAMP)place.sha: $(PNR_RESULTS)/2_floorplan.odb
 
 $(PNR_RESULTS)/3_place.odb: $(STAMPS)/$(LAYOUT_STAMP)place.sha
 	@echo "make: placement with the router"
-	$(call run_layout,place,do-place SLEW_MARGIN=$(PLACE_ELECTRICAL_MARGIN) CAP_MARGIN=$(PLACE_ELECTRICAL_MARGIN))
+	$(call run_layout,place,$(LAYOUT_SETTINGS) do-place SLEW_MARGIN=$(PLACE_ELECTRICAL_MARGIN) CAP_MARGIN=$(PLACE_ELECTRICAL_MARGIN))
 
 $(PNR_RESULTS)/3_place.def: $(PNR_RESULTS)/3_place.odb
 	@echo "make: writing the placed design as DEF"
@@ -206,6 +213,7 @@ early: $(PNR_RESULTS)/3_place.def
 
 # Equivalence of the placed netlist with the RTL
 equivalence: $(PNR_RESULTS)/3_place.v $(SYNTH_DIR)/netlist.v
+	$(if $(filter tse_mac2,$(LEVEL)),@echo "make: lint and equivalence serve release 1.1; sign-off's checks cover tse_mac2"; exit 1)
 	@echo "make: equivalence of $< with the RTL"
 	$(call run_equivalence,build/equivalence,$<,$(SYNTH_DIR),$(SYNTH_PARAMETERS))
 
@@ -219,7 +227,7 @@ $(STAMPS)/$(LAYOUT_STAMP)cts.sha: $(PNR_RESULTS)/3_place.odb
 
 $(PNR_RESULTS)/4_cts.odb: $(STAMPS)/$(LAYOUT_STAMP)cts.sha
 	@echo "make: clock tree with the router"
-	$(call run_layout,cts,do-cts)
+	$(call run_layout,cts,$(LAYOUT_SETTINGS) do-cts)
 
 # Global and detailed routing, with filler cells
 STAMP_FILES_$(LAYOUT_STAMP)route = $(STAMPS)/$(LAYOUT_STAMP)cts.sha flow/settings/pre_global_route.tcl
@@ -231,7 +239,7 @@ $(STAMPS)/$(LAYOUT_STAMP)route.sha: $(PNR_RESULTS)/4_cts.odb
 
 $(PNR_RESULTS)/5_route.odb: $(STAMPS)/$(LAYOUT_STAMP)route.sha
 	@echo "make: routing with the router"
-	$(call run_layout,grt,do-route)
+	$(call run_layout,grt,$(LAYOUT_SETTINGS) do-route)
 
 # Metal fill and final reports
 STAMP_FILES_$(LAYOUT_STAMP)final = $(STAMPS)/$(LAYOUT_STAMP)route.sha
@@ -242,7 +250,7 @@ $(STAMPS)/$(LAYOUT_STAMP)final.sha: $(PNR_RESULTS)/5_route.odb
 
 $(PNR_RESULTS)/6_final.odb: $(STAMPS)/$(LAYOUT_STAMP)final.sha
 	@echo "make: metal fill and final reports with the router"
-	$(call run_layout,route,do-finish)
+	$(call run_layout,route,$(LAYOUT_SETTINGS) do-finish)
 
 $(PNR_RESULTS)/6_final.def: $(PNR_RESULTS)/6_final.odb
 	@echo "make: writing the final design as DEF"
@@ -272,7 +280,7 @@ $(ECO_RESULTS)/6_final.odb: $(STAMPS)/$(LAYOUT_STAMP)eco.sha
 	  LATE_REPAIR_OPTIONS="$(LATE_REPAIR_OPTIONS)" ECO_HOLD_OPTIONS="$(ECO_HOLD_OPTIONS)" \
 	  $(call run_layout_script,flow/scripts/eco.tcl,$(PNR_RESULTS)/6_final.odb,$(ECO_DIR)/unused.def) 2>&1 | tee $(ECO_DIR)/eco.log
 	cp $(PNR_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	$(call run_layout,route,FLOW_VARIANT=$(ECO_VARIANT) do-6_report)
+	$(call run_layout,route,$(LAYOUT_SETTINGS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report)
 
 $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v: $(ECO_RESULTS)/6_final.odb
 
@@ -285,7 +293,7 @@ $(STAMPS)/$(LAYOUT_STAMP)gds.sha: $(ECO_RESULTS)/6_final.odb
 
 $(ECO_RESULTS)/6_final.gds: $(STAMPS)/$(LAYOUT_STAMP)gds.sha
 	@echo "make: GDS merge"
-	$(call run_layout,route,FLOW_VARIANT=$(ECO_VARIANT) do-gds)
+	$(call run_layout,route,$(LAYOUT_SETTINGS) FLOW_VARIANT=$(ECO_VARIANT) do-gds)
 
 # Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC
 # scripts/views.mk writes them from the signed layout into $(VIEWS_DIR).
@@ -465,7 +473,7 @@ OWN_CHECKS := fourstate scan-shift bench-nmac utilization rc-correlation margin-
 REV2_CHECKS := rev2-fourstate scan-shift utilization leaf-skew views-lef-check views-sdc-check views-check
 MAC2_CHECKS := fourstate scan-shift utilization rc-correlation margin-correlation tap-path \
   views-lef-check views-sdc-check views-check mac2-pins-check
-MAC2_CHECK_SETTINGS := LEVEL=tse_mac2 CHECKS_DIR=$(MAC2_DIR)/correlation SIM_DIR=$(MAC2_DIR)/simchecks
+MAC2_CHECK_SETTINGS := LEVEL=tse_mac2
 REV2_CHECK_SETTINGS := SCAN_NETLIST=$(REV2_RESULTS)/6_final.v UTILIZATION_FINAL_DEF=$(abspath $(REV2_RESULTS))/6_final.def \
   VIEWS_DIR=$(REV2_DIR)/views CHECKS_DIR=$(REV2_DIR)/checks SIM_DIR=$(REV2_DIR)/simchecks
 
@@ -525,4 +533,4 @@ ci-early: early
 ci-equivalence: equivalence
 
 clean:
-	rm -rf build/platform build/stamps build/synth build/synth_nmac* build/pnr build/eco build/equivalence build/views build/rev2
+	rm -rf build/platform build/stamps build/synth build/synth_nmac* build/pnr build/eco build/equivalence build/views build/rev2 build/mac2
