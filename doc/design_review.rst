@@ -277,3 +277,89 @@ term never meets a set old bit), the new tie nets (not dont_touch), the
 macro keep-outs of the free-site search, the 24 leaf buffers and the chain
 lengths. It expected about 890 cells added, and at least 71 removed without
 the fix of F1.
+
+Derivative tse_mac2 review
+--------------------------
+
+The plan of the two-lane derivative (specification, section Derivative
+tse_mac2) and its build set-up were read by a reviewer who had no part in
+them. The review came in after the first layout of tse_mac2 had run with
+release 1.1's margins, and before any later layout. That first layout was
+used only to measure the lanes' placement and to fit the derivative's
+margins. The findings are the rows M1 to M12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The bench and model were still at one lane. The tables run expected CAPABILITY 0x00700001 and failed at two lanes, and no case wrote a replica length above 112, so lengths 113 to 224 and the clamp above 224 were never run.
+     - serious
+     - The derivative's bench and model patches take the lane count from the build, and new cases run a 224-tap replica and a length above the maximum.
+     - bench, coverage, mutants and gatesim of tse_mac2
+   * - M2
+     - The router call in the tools include took the level's settings, and that file is an input of release 1.1's floorplan stamp, so the next build would lay out release 1.1 and the revision 2 ECO again.
+     - serious
+     - The tools include is back as it was, and the Makefile passes the derivative's settings in its own router calls. The release stamps hash the same inputs as before.
+     - release 1.1 and revision 2 DEF checksums of the clean run, equal to release 1.2.1's
+   * - M3
+     - The pins are copied from the build's release 1.1 layout, and the pin check compares with the build's release 1.1 view, so both could agree with a release 1.1 that differs from the one shipped.
+     - moderate
+     - After M2 the release 1.1 layout is rebuilt only from unchanged inputs, and the clean run compares its DEF checksum with the shipped one. The floorplan stops if the reference layout is missing.
+     - release 1.1 DEF checksum of the clean run, pin check of the views
+   * - M4
+     - No target ran the project's own checks on tse_mac2, its checks shared the release's folders, lint and equivalence took the release RTL under LEVEL=tse_mac2, and clean left the derivative's files.
+     - moderate
+     - make signoff runs every own check of tse_mac2 in folders of its own, lint and equivalence stop under LEVEL=tse_mac2 (sign-off's equiv and rtl checks cover the derivative), and clean removes build/mac2.
+     - make signoff of the clean run
+   * - M5
+     - The plan named three inputs in flow/mac2 and the folder held two; the latency fit writes into the platform's folder by default.
+     - moderate
+     - flow/mac2 holds the clock branch summary of the first layout, and the fit is run with both paths given (recorded with the runs).
+     - flow/mac2 files and the runs record
+   * - M6
+     - The size table gave 9,284 registers for revision 2 at one lane, which is release 1.0's count, so the second lane's registers were wrong.
+     - moderate
+     - 9,136 and 283, split by register group.
+     - synthesis summaries of release 1.2.1 and tse_mac2
+   * - M7
+     - The lane table put each lane below its history pair, but no fence does that, and the first layout put both lanes near the replica, so the broadcast is about 300 to 500 um, not 1,430 um.
+     - moderate
+     - The plan gives the placement of the first layout and derives both cases. No fence is set.
+     - tap path check at placement and after routing
+   * - M8
+     - The broadcast delay took 0.35 ns for a flop driving 215 fF, where the slow Liberty gives about 1.27 ns, and counted clock to output twice. The binding hops (multiplier first stage, SRAM read) were left out.
+     - minor
+     - Figures corrected, and the binding hops named.
+     - tap path check
+   * - M9
+     - The scan chain lengths and the utilization of the derivative were not stated.
+     - minor
+     - Given in the runs record and the integration notes.
+     - scan shift and utilization checks of tse_mac2
+   * - M10
+     - Two lanes take 4 ceil(L/2) tap cycles, not 2L, for an odd L; "two register stages" was followed by three; the SRAM clock is about 1 ns early, not 0.9; ``length[8]`` and ``lowest[8]`` stay 0 at N_MAC = 2.
+     - minor
+     - Wording corrected.
+     - none needed
+   * - M11
+     - One clock gate stops both lanes, about 1,000 registers over 2.3 mm.
+     - minor
+     - Its branch offset is in each layout's clock branch summary.
+     - clocks check of tse_mac2, clock branch summary
+   * - M12
+     - Hold at the SRAM data pins met on the first layout (+0.143 ns at u_hist1) but was not recorded, and the latency fit moves it.
+     - minor
+     - Recorded for the final layout.
+     - slack check of tse_mac2 at the fast corner
+
+The review also found sound: CAPABILITY and the clamp, the lane and slot
+schedule with two replica reads a group, the seven cycles from address to
+accumulator and 457 of 480 cycles at 224 taps, the macro positions, the wire
+RC figures, the patch stack, the derivative's configuration and limits, and
+the unchanged pins through pin placement.

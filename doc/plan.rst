@@ -1324,10 +1324,11 @@ Function and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Each tap group of four cycles applies two taps to every quadrant (section
-`Matched filter`_), so a replica of L taps takes 2L tap cycles. The full
-224-tap replica then takes 448 tap cycles, as the full 112-tap replica does
-at one lane, and the sample period keeps the figures of section `Throughput`_:
-about 460 cycles against the 480 budget. The record path does not change.
+`Matched filter`_), so a replica of L taps takes 4 ceil(L/2) tap cycles, 2L
+for an even L. The full 224-tap replica then takes 448 tap cycles, as the
+full 112-tap replica does at one lane, and the sample period keeps the
+figures of section `Throughput`_: 457 cycles to the last accumulate against
+the 480 budget. The record path does not change.
 
 The lanes read the history macros in pairs. Lane 0 reads quadrants 0 and 2
 (``u_hist0``, ``u_hist2``) and lane 1 quadrants 1 and 3 (``u_hist1``,
@@ -1342,9 +1343,16 @@ buffers that the layout flow removes, and 9,419 registers (revision 2 copy
 with N_MAC = 2, slow corner, registers kept). The revision 1 RTL gave 59,686
 cells at N_MAC = 2 at the first synthesis of the block (section `Outline`_),
 before the register and tie-cell changes of section `Size`_. The second lane
-adds 3,692 cells and 135 registers to revision 2 at one lane (55,647 cells in
-sign-off's count of release 1.2.1's synthesis). The ceiling of 64,000 cells
-holds.
+adds 3,692 cells and 283 registers to revision 2 at one lane (55,647 cells and
+9,136 registers in the synthesis of release 1.2.1): 32 each of
+``lane_sample`` and ``operand_sample``, 24 each of ``tap_slot`` and
+``operand_tap``, and 112 and 58 in the second multiplier's two stages, plus
+one bit of ``u_peak.history_valid`` that synthesis keeps at two lanes and
+not at one. The ceiling of 64,000 cells holds.
+
+At N_MAC = 2 the largest replica length is 224, so ``length[8]`` and
+``lowest[8]`` (section `Kept registers`_) stay at 0 in the derivative. They
+are kept registers with a constant value, as they are at N_MAC = 1.
 
 .. list-table::
    :header-rows: 1
@@ -1359,8 +1367,8 @@ holds.
      - first synthesis of the block
    * - revision 2, N_MAC = 1 (release 1.2.1)
      - 55,647
-     - 9,284
-     - sign-off of release 1.2.1
+     - 9,136
+     - synthesis of release 1.2.1
    * - tse_mac2 (revision 2, N_MAC = 2)
      - 59,339
      - 9,419
@@ -1370,61 +1378,80 @@ Floorplan
 ~~~~~~~~~
 
 The die, the core, the macro rows and the pins are those of release 1.1
-(section `Floorplan`_). The rows were drawn for two lanes, and the data flow
-of two lanes keeps them. u_replica stands in the north row between the two
-history pairs, and each lane's multiplier and its operand registers belong
-below its pair:
+(section `Floorplan`_). The rows were drawn with u_replica in the north row
+between the two history pairs, which the data flow of two lanes keeps: lane 0
+reads u_hist0 and u_hist2 west of the replica, and lane 1 reads u_hist1 and
+u_hist3 east of the pin gap. The macro rows need no change, and the pins are
+copied from release 1.1's layout rather than placed for this netlist. The
+floorplan script of release 1.1 places the macros, and a second script moves
+every signal pin onto the shape that it has in release 1.1's repaired layout.
+An own check compares the pins of both LEF views.
+
+Each lane reads two history macros 432 um apart and both held taps, so the
+cheapest place for a lane is between its pair and the replica, and no fence
+is set. The first layout's placement put both multipliers within 600 um of
+the replica's centre, with each lane on the side of its pairs' pin edges
+nearest the replica:
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - x (um)
-     - placed
-   * - lane 0: u_hist0, u_hist2 pin edges
-     - 17.8 to 866.4, centre 442
-     - below its pair, in the band's north half
-   * - u_replica pin edge, ``replica_read``
-     - 881.8 to 1,298.4, centre 1,090
-     - at the macro's pins
+     - x of the macros' pin edges (um)
+     - centre placed in the first layout (um)
+   * - u_hist0, u_hist2 (lane 0)
+     - 17.8 to 866.4
+     -
+   * - lane 0 multiplier
+     -
+     - 906, 592
+   * - u_replica, ``replica_read``
+     - 881.8 to 1,298.4
+     - 1,060, 742
    * - ``tap_slot[0]``, ``tap_slot[1]``
-     - between 442 and 1,873
-     - by the placer, between the two loads of each bit
-   * - lane 1: u_hist1, u_hist3 pin edges
-     - 1,448.6 to 2,297.3, centre 1,873
-     - below its pair, in the band's north half
+     -
+     - 1,212, 663 and 1,224, 651
+   * - lane 1 multiplier
+     -
+     - 1,427, 570
+   * - u_hist1, u_hist3 (lane 1)
+     - 1,448.6 to 2,297.3
+     -
 
-The macro rows need no change, and the pins are copied from release 1.1's
-layout rather than placed for this netlist. The floorplan script of release
-1.1 places the macros, and a second script moves every signal pin onto the
-shape that it has in release 1.1's repaired layout. An own check compares
-the pins of both LEF views.
+The utilization at the floorplan and of the final layout is reported by the
+project's own script for each layout (runs record).
 
 Replica broadcast
 ~~~~~~~~~~~~~~~~~
 
-The replica read reaches the lanes through two register stages, which the
-tap path already has at every lane count:
+The replica read reaches the lanes through three registers, which the tap
+path has at every lane count:
 
 #. ``replica_read`` (24 bits) registers the macro's read data at its pins.
 #. ``tap_slot[0]`` and ``tap_slot[1]`` (24 bits each) hold the group's two
    taps. Each drives one input of the tap select of both lanes.
-#. ``operand_tap[0]`` and ``operand_tap[1]`` (24 bits each) register the
-   selected tap at each lane's multiplier.
+#. ``operand_tap`` (24 bits for each lane) registers the selected tap at the
+   lane's multiplier.
 
-The longest hop is from a held tap to the far lane. With ``tap_slot`` at the
-replica, lane 0's operand register is about 650 um away and lane 1's about
-780 um, plus up to 200 um down into the band. Each held-tap bit is one net
-with a load at each lane, about 1,430 um of wire from west to east. At
-0.44 ohm and 0.15 fF a micron (Metal2 to Metal5 in the layer table of the
-flow's technology set-up), that is about 630 ohm and 215 fF. The wire's own
-delay, 0.38 RC, is about 50 ps. The driver's delay into 215 fF is about
-0.35 ns at the slow corner, or about 0.5 ns when the repair splits the wire
-with two buffers, so the hop takes clock to output (0.4 ns), the wire
-(0.5 ns), the tap select (0.3 ns) and setup (0.2 ns), about 1.4 ns of the
-8.42 ns left after uncertainty. The history data take one hop of at most
-about 450 um to their lane's sample register. Neither needs another
-register stage at 115.2 MHz.
+The longest hop is from a held tap to the far lane. Placed as the first
+layout places them, a held tap is 210 to 490 um from the two operand
+registers that it feeds, so one held-tap bit is a net of up to about 700 um.
+Were the lanes fenced below their history pairs, the same net would span
+about 1,430 um from lane 0 to lane 1. At 0.44 ohm and 0.15 fF a micron (Metal2
+to Metal5 in the layer table of the flow's technology set-up), 1,430 um is
+about 630 ohm and 215 fF, whose own delay, 0.38 RC, is about 50 ps. A small
+scan flop (sg13g2_sdfrbpq_1) takes about 1.27 ns from clock to output into
+215 fF at the slow corner, and about 0.5 ns into a buffer that the repair
+puts at the start of the wire, which then drives the wire in about 0.4 ns.
+With the tap select (0.3 ns) and setup (0.2 ns) the hop takes 1.4 to 2 ns of
+the 8.42 ns left after uncertainty. The history data take one hop of at most
+about 450 um to the lane's sample register. Neither needs another register
+stage at 115.2 MHz.
+
+The hops that bind are elsewhere: the multiplier's first stage (operand to
+partial products, about 6.8 ns at the slow corner) and the SRAM read into
+``hist_read`` and ``replica_read`` (the macros' 5.5 to 6.1 ns from clock to
+output, less the early clock). Both are the same at one lane.
 
 The path from a history or replica address to the accumulator update keeps
 its seven cycles, from the edge that loads the address to the edge that
@@ -1441,7 +1468,7 @@ loads the accumulator:
      - ``hist_addr``, ``rep_addr``
    * - 2
      - SRAM read
-     - the macros take the address (their clock is about 0.9 ns early)
+     - the macros take the address (their clock is about 1 ns early)
    * - 3
      - read
      - ``hist_read``, ``replica_read``
@@ -1459,8 +1486,15 @@ loads the accumulator:
      - quadrant accumulators
 
 Every hop is one clock, and no path is timed over more than one. The path
-still holds at two lanes where each hop meets setup at the slow corner,
-which the layout's timing shows, hop by hop, at placement and after routing.
+still holds at two lanes where each hop meets setup at the slow corner.
+``scripts/tap_path.tcl`` times the worst path into every register group of
+each stage from the stage before, at placement and on sign-off's extraction,
+and fails on a missing path or a negative slack.
+
+One clock gate (``u_mf.u_datapath_gate``) stops both lanes, about 1,000
+registers, while the matched filter is idle. Its branch is balanced with the
+free-running registers by the tree, as at one lane, and the clock branch
+summary of each layout gives its offset.
 
 Timing, margins and correlation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
