@@ -23,3 +23,11 @@ gds = "build/pnr/results/ihp-sg13g2/tse/$variant/6_final.gds"
 # patience.
 [decks]
 extra_rules = false
+
+# Outline and pins of release 1.1
+# The derivative takes release 1.1's place in the chip, so its ports, pin
+# shapes, pin order and outline must equal those of release 1.1's repaired
+# layout. Its cells are its own.
+[frozen]
+start = "build/pnr/results/ihp-sg13g2/tse/eco/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
