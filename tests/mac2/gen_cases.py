@@ -1,18 +1,7 @@
 #!/usr/bin/env python3
-# Test cases of the two-lane derivative tse_mac2
-#
-# Run from the top of the repository after make mac2-source:
-#
-#   python3 tests/mac2/gen_cases.py              all cases
-#   python3 tests/mac2/gen_cases.py clamp        some of them
-#
-# The cases come from the model and the case generator of the derivative's
-# copy of the sources (build/mac2/source/model, revision 2 with N_MAC = 2 by
-# mac2/model.patch), and are written to tests/mac2/cases. Each case stops the
-# generator with an error if it no longer shows what it is meant to show.
+# Case generator of tse_mac2
 
 import os
-import random
 import sys
 
 sys.dont_write_bytecode = True
@@ -20,7 +9,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 MODEL_DIR = os.path.join(ROOT, "build", "mac2", "source", "model")
 sys.path.insert(0, MODEL_DIR)
 if not os.path.exists(os.path.join(MODEL_DIR, "gen_cases.py")):
-    sys.exit("gen_cases: no %s; run make mac2-source first" % os.path.relpath(MODEL_DIR, ROOT))
+    sys.exit("gen_cases: no %s, run make mac2-source first" % os.path.relpath(MODEL_DIR, ROOT))
 
 import gen_cases as gen  # noqa: E402
 import tse_model as tm  # noqa: E402
@@ -38,7 +27,7 @@ def ping_beats(model, ping):
 
 
 def rerun(program, max_len=None, replica=None):
-    """The model's outputs with another clamp or other replica words."""
+    """Rerun the model with another clamp or other replica words."""
     saved = tm.MAX_REPLICA_LEN
     try:
         if max_len is not None:
@@ -73,7 +62,7 @@ def noise_ping(rng, samples, amplitude):
     return signal
 
 
-# Workload: the release workload case at the derivative's longest replica
+# Workload at 224 taps
 
 def case_workload():
     require(tm.MAX_REPLICA_LEN == FULL and tm.N_MAC == 2,
@@ -81,7 +70,7 @@ def case_workload():
     gen.case_workload()
 
 
-# taps224: every tap of the full replica, and the ping-start suppression over it
+# Every tap of the full replica
 
 TAPS224_SAMPLES = [236, 12]
 
@@ -90,12 +79,11 @@ def case_taps224():
     case = gen.Case("taps224", 2241)
     rng = case.rng
 
-    # Random taps on all 224, and more above them that only a longer filter would read
+    # Load random taps, 16 of them above the replica
     case.replica(random_taps(rng, FULL + 16))
     case.config(replica_len=FULL, shift=7, threshold=0x7FFFFFFF, echo=0x0F01, spread=0xFFFF)
 
-    # A ping longer than the replica, so that the filter fills from one tap
-    # to all 224, then a short ping that must not reach back into the first
+    # Fill the filter in a long ping, then start a short one
     for samples in TAPS224_SAMPLES:
         case.ping(noise_ping(rng, samples, 7000))
     program = case.program({})
@@ -103,8 +91,7 @@ def case_taps224():
     require(model.sat_count == 0, "saturation in the taps224 case")
     require(model.ping_length == FULL, "the case does not run at %d taps" % FULL)
 
-    # Each tap of the groups at the ends and at the lane boundary turns beats
-    # once the ping holds enough samples to reach it
+    # Flip taps at the ends and at the lane boundary
     words = replica_words(program)
     for tap in (0, 1, 110, 111, 112, 113, 222, 223):
         changed = dict(words)
@@ -118,7 +105,8 @@ def case_taps224():
                         % (tap, ping, differ[:1], first))
             else:
                 require(differ == [], "tap %d changes ping %d, whose samples can't reach it" % (tap, ping))
-    # A filter one tap shorter or longer changes every beat
+
+    # Shorten and lengthen the filter by one tap
     for length in (FULL - 1, FULL + 1):
         other = rerun([w if not (w >> 136 == tm.STEP_WRITE and (w >> 32) & 0xFFFF == tm.REG_REPLICA_LEN)
                        else tm.pack_write(tm.REG_REPLICA_LEN, length) for w in program], max_len=FULL + 1)
@@ -128,7 +116,7 @@ def case_taps224():
           " L = 223 or 225 turns every beat")
 
 
-# clamp: REPLICA_LEN above the maximum, and at and below it
+# REPLICA_LEN above 224 taps
 
 CLAMP_WRITES = [0x0E1, 0x1FF, 0x0E0, 0x100, 0x0DF, 0xFFFFFFFF, 0x2E0, 0x2E1, 0x1C0]
 CLAMP_SAMPLES = 12
@@ -138,8 +126,7 @@ def case_clamp():
     case = gen.Case("clamp", 2242)
     rng = case.rng
 
-    # Every tap of the memory is written, so that a filter longer than 224
-    # taps would read known values that differ from those it should read
+    # Load all 512 taps, so that a longer filter reads known values
     case.replica(random_taps(rng, 512))
     case.config(replica_len=FULL, shift=3, threshold=0x7FFFFFFF, echo=0x0F01, spread=0xFFFF)
     for value in CLAMP_WRITES:
@@ -149,9 +136,9 @@ def case_clamp():
     model = gen.write_case(case, program)
     require(model.sat_count == 0, "saturation in the clamp case")
 
-    # Each ping above the maximum differs from an unclamped filter, and the
-    # ping at L = 223 from one at 224
+    # Compare with an unclamped filter and with a clamp at 223 taps
     unclamped = rerun(program, max_len=511)
+    short = rerun(program, max_len=FULL - 1)
     for ping, value in enumerate(CLAMP_WRITES):
         length = value & 0x1FF
         ours = ping_beats(model, ping)
@@ -162,11 +149,11 @@ def case_clamp():
                     "ping %d (REPLICA_LEN 0x%x): an unclamped filter gives some same beats" % (ping, value))
         else:
             require(ours == theirs, "ping %d below the maximum differs unclamped" % ping)
-    full_ping = CLAMP_WRITES.index(0x0E0)
-    short_ping = CLAMP_WRITES.index(0x0DF)
-    require(all(a[2] != b[2] for a, b in zip(ping_beats(model, full_ping), ping_beats(model, short_ping))),
-            "pings at L = 224 and 223 share beats")
-    print("  REPLICA_LEN %s, %d samples a ping; every clamped ping differs from an unclamped filter" % (
+        if length >= FULL:
+            require(all(a != b for a, b in zip(ours, ping_beats(short, ping))),
+                    "ping %d (REPLICA_LEN 0x%x): a clamp at %d taps gives some same beats" % (ping, value, FULL - 1))
+    print("  REPLICA_LEN %s, %d samples a ping; pings above 224 differ from an unclamped filter,"
+          " pings from 224 up from a clamp at 223" % (
         ", ".join("0x%x" % v for v in CLAMP_WRITES), CLAMP_SAMPLES))
 
 
