@@ -72,7 +72,7 @@ def case_workload():
 
 # Every tap of the full replica
 
-TAPS224_SAMPLES = [236, 12]
+TAPS224_SAMPLES = [520, 12]
 
 
 def case_taps224():
@@ -83,7 +83,7 @@ def case_taps224():
     case.replica(random_taps(rng, FULL + 16))
     case.config(replica_len=FULL, shift=7, threshold=0x7FFFFFFF, echo=0x0F01, spread=0xFFFF)
 
-    # Fill the filter in a long ping, then start a short one
+    # Fill the filter and wrap the 512-sample history in a long ping, then start a short one
     for samples in TAPS224_SAMPLES:
         case.ping(noise_ping(rng, samples, 7000))
     program = case.program({})
