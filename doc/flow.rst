@@ -378,6 +378,64 @@ path passes a patch cell, and for the length of its setup repair it leaves
 the other ends below that margin out with temporary exceptions, which it
 removes afterward. The sign-off reads the block's own constraints.
 
+Derivative tse_mac2
+~~~~~~~~~~~~~~~~~~~
+
+The two-lane derivative is laid out anew with the release stage targets.
+``LEVEL=tse_mac2`` on any stage target (or the ``mac2-*`` targets, which add
+it) points synthesis, layout, repair, views and checks at the derivative's
+own files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.1
+     - tse_mac2
+   * - sources
+     - ``rtl``
+     - ``build/mac2/source`` (``make mac2-source``: the revision 2 copy with ``mac2/*.patch``)
+   * - synthesis
+     - ``build/synth``
+     - ``build/mac2/synth``
+   * - layout, flow variant
+     - ``base``, then ``eco``
+     - ``mac2``, then ``mac2_eco``
+   * - stamps
+     - ``build/stamps/floorplan.sha`` and on
+     - ``build/stamps/mac2_floorplan.sha`` and on
+   * - stage margins
+     - ``flow/tech/margins.tsv``
+     - ``flow/mac2/margins.tsv``
+   * - planned SRAM clock latency
+     - ``flow/tech/clock_latency.tsv``
+     - ``flow/mac2/clock_latency.tsv``
+   * - floorplan
+     - ``floorplan.tcl``
+     - ``floorplan_mac2.tcl``: ``floorplan.tcl``, then every signal pin copied from release 1.1's ``eco/6_final.def``
+   * - views, checks
+     - ``build/views``, ``build/correlation``
+     - ``build/mac2/views``, ``build/mac2/correlation``
+
+Build release 1.1 first (``make gds``), since the derivative's floorplan
+reads its pins and stops without them. The files in ``flow/mac2`` are
+inputs of the derivative's floorplan stamp, so a change to any of them lays
+the derivative out again from the floorplan and leaves the release alone.
+
+The margins and latency of ``flow/mac2`` come from the derivative's first
+layout, which ran with release 1.1's tables. Its clock branches were written
+by ``scripts/clock_branches.tcl`` (``BRANCH_DEF`` and ``BRANCH_SPEF`` on that
+layout and sign-off's extraction of it, ``BRANCH_OUT=flow/mac2/clock_branches.tsv``),
+the latency by ``python3 flow/tech/fit_clock_latency.py
+flow/mac2/clock_branches.tsv flow/mac2/clock_latency.tsv`` (give both paths,
+or the fit writes the release table), and the placement margin by ``make
+margin-correlation LEVEL=tse_mac2`` on that layout (the line "margin that
+centers the median"). Note that the correlation target makes its layouts
+first, so a changed ``flow/mac2`` file starts a new layout there.
+
+Lint and the placement equivalence target serve release 1.1 only. Sign-off's
+equiv and rtl checks prove the derivative's netlist.
+
 GDS, views and sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~
 
