@@ -21,6 +21,21 @@ fast corner, and the static drop is 0.065% on VDD (release 1.2.1 record).
 Release 1.2 was a first build of the same revision, with the same pins and
 chains. The chains below are longer by the 192 new registers.
 
+The derivative tse_mac2 (release 1.3, two multiply lanes) is a layout of its
+own in the same die and core. Its ports, pin shapes, pin order and outline
+equal release 1.1's: sign-off's frozen check compares its layout with
+release 1.1's, and ``make mac2-pins-check`` compares both LEF views (373
+pins, 473 shapes). So the pin table below and the supply stripes hold for it
+too, and the chip can take it in release 1.1's place. ``make views
+LEVEL=tse_mac2`` writes its views into ``build/mac2/views``. On its whole
+sign-off (third layout of tse_mac2, release 1.3 record) the clk port
+registers arrive at 3.404 ns at the slow corner and the pclk ones at
+2.166 ns, with a port skew of 0.110 ns, the least hold slack is +0.127 ns at
+the fast corner, the drop is 0.062% on VDD at 61.8 mW on the 224-tap
+workload, and its chains hold 1,292 or 1,293 flops (chains 0 to 6, clk) and
+373 (chain 7, pclk), 9,419 in all. Balance your tree for its arrivals, which
+are later than release 1.1's, if you swap it in.
+
 Pins
 ----
 

@@ -210,6 +210,46 @@ decisions that followed.
      - 0
      - 1,079,620
      - release-1.2.1.rst
+   * - tse_mac2 first synthesis
+     - 0bbd460, eco/rev2 and mac2
+     - synthesis
+     - -1.54 (estimate)
+     -
+     -
+     -
+     -
+     - 924,145
+     - release-1.3.rst
+   * - tse_mac2 layout 1, release 1.1's margin and latency
+     - 0bbd460, eco/rev2 and mac2
+     - GDS, whole sign-off (layout checks PASS, bench at one lane FAIL)
+     - +0.920
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - 1,134,307
+     - release-1.3.rst
+   * - tse_mac2 layout 2, margin and latency from layout 1
+     - 0bbd460, eco/rev2 and mac2
+     - GDS, whole sign-off (hold below the 0.10 ns target)
+     - +0.814
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - 1,132,416
+     - release-1.3.rst
+   * - tse_mac2 layout 3, post-route hold margin 0.13 ns, release 1.3
+     - 0bbd460, eco/rev2 and mac2
+     - GDS, whole sign-off (PASS) and own checks
+     - +0.814
+     - 0
+     - +0.127
+     - 0
+     - 0
+     - 1,133,652
+     - release-1.3.rst
 
 The first layout's sign-off row is SIGNOFF PASS, with both correlations
 missed. The second layout improved the stage-margin figure but missed hold by
@@ -223,3 +263,8 @@ and was not measured. The first revision 2 ECO row is the fourth ECO run on
 the seventeenth layout (release 1.2). ECO runs 5 and 6 are the second
 attempt, and run 6 (release 1.2.1) is the one whose figures are the rows named tse_rev2 in
 signoff.csv.
+
+The tse_mac2 rows are the derivative's own layouts, numbered from one. Its
+first layout measured the margin and latency for the later ones, the second
+missed the hold target by 3 ps, and the third, release 1.3, is the one whose
+figures are the rows named tse_mac2 in signoff.csv.

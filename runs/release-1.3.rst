@@ -1,0 +1,239 @@
+Release 1.3: the two-lane derivative tse_mac2
+=============================================
+
+Release 1.3 adds ``tse_mac2``, revision 2 at two multiply lanes (N_MAC = 2,
+replica up to 224 taps), laid out anew in release 1.1's die with release
+1.1's pins (specification, section Derivative tse_mac2). Release 1.1 and the
+revision 2 ECO are built from unchanged files. Every figure below names the
+run that made it. The derivative's layouts are numbered from one.
+
+What changed
+------------
+
+- ``mac2/rtl.patch`` sets the top's default N_MAC to 2 in a copy of the
+  revision 2 sources (``make mac2-source``). ``mac2/tb.patch``,
+  ``mac2/model.patch``, ``mac2/bench.json`` and ``tests/mac2`` move the
+  bench and model to two lanes, run the workload at 224 taps and add the
+  generated taps224 and clamp cases.
+- ``signoff/tse_common.toml`` no longer includes a limits file. Each level
+  includes its own locked limits beside it, so ``signoff/tse_mac2.toml``
+  includes ``tse_mac2.limits.toml`` and no limit is read twice. Its
+  ``[frozen]`` table keeps release 1.1's ports, pin shapes, pin order and
+  outline.
+- ``LEVEL=tse_mac2`` runs the release stage targets on the derivative's own
+  synthesis, variant, stamps, margins and planned clock latency
+  (``flow/mac2``). ``flow/scripts/floorplan_mac2.tcl`` copies every signal
+  pin from release 1.1's repaired layout. The tools include is unchanged, so
+  the release stamps are too.
+- New own checks: ``scripts/compare_pins.py`` (pins of both LEF views) and
+  ``scripts/tap_path.tcl`` (every register hop of the tap path, address to
+  accumulator). ``make signoff`` signs off and checks all three levels, and
+  CI gains the derivative's lock, design, bench, coverage, mutants,
+  synthesis and early sign-off.
+
+Synthesis
+---------
+
+The first synthesis of the derivative (``make mac2-synth``, 8 s) gives
+59,339 cells, 3,640 of them buffers, 924,145 um2 and 9,419 registers, against
+55,647 cells and 9,136 registers for revision 2 at one lane. The limit is
+64,000. The worst path of the synthesis estimate is in the angle unit
+(-1.54 ns), as it is at one lane (-1.50 ns).
+
+Layouts
+-------
+
+The first layout ran with release 1.1's placement margin (0.31 ns) and
+planned SRAM clock latency, to measure the derivative. Routing left no
+overflow and no violation (tightest global-route cell 86% full, at 1,426,
+562 um, beside lane 1's multiplier). Sign-off passed timing with setup
++0.920 ns and hold +0.105 ns. Its bench, coverage, mutants and gatesim
+failed, because the bench still expected one lane::
+
+   FAIL  bench        15 of 16 items passed
+           fail run/test=tables,seed=2: ... CAPABILITY: 0x001c reads 0x00e00002, expected 0x00700001
+
+Its layout checks that ran after 09:20 (routing, power, IR, DRC, LVS) read
+files that a second build of the derivative rewrote during the run: a
+correlation target, run by hand, rebuilt its layout first because the
+latency table had just changed. Only its figures up to the slack check
+(09:19) are used here, and the measurements below were taken on copies of
+the first layout made before that.
+
+On the first layout, the 1,000 worst endpoints routed 0.248 ns worse than
+placed (median), and the SRAM clocks arrived 0.975 to 1.078 ns ahead of the
+registers (release 1.1's table: 1.113 to 1.247). The second layout took
+both: a placement margin of 0.25 ns and the latency fitted to the first
+layout's clock branches (``flow/mac2``). Placement and the tree were
+unchanged in slack (+1.24 and +0.88 ns), since placement repair had nothing
+to mend at either margin. Its sign-off missed the hold target by 3 ps::
+
+   hold_slack_ns=0.096966
+   Startpoint: in_data[18] (input port clocked by clk)
+   Endpoint: u_input.port_data[18]$_DFF_P_           0.0970   slack (MET)
+
+The post-route repair had reached +0.111 ns on that end, and rerouting its
+hold buffers cost 14 ps. The third layout raises the derivative's
+post-route hold margin to 0.13 ns (``flow/mac2/margins.tsv``). It is the
+second layout up to the repair, which now changes 260 cells and reroutes
+519 nets, and gives +0.127 ns of hold at sign-off. Its worst setup path runs
+from ``u_mf.clear[0]`` to the accumulator ``u_mf.res_acc_i[39]`` (+0.814 ns),
+and the whole sign-off of the working build ended::
+
+   SIGNOFF PASS tse_mac2: 30 passed; not applicable: rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - layout 1
+     - layout 2
+     - layout 3 (release 1.3)
+     - release 1.2.1
+   * - placement margin, SRAM clock latency
+     - release 1.1's
+     - layout 1's
+     - layout 1's
+     -
+   * - post-route hold margin
+     - 0.11 ns
+     - 0.11 ns
+     - 0.13 ns
+     - 0.11 ns
+   * - setup, slow
+     - +0.920 ns
+     - +0.814 ns
+     - +0.814 ns
+     - +0.592 ns
+   * - hold, fast
+     - +0.105 ns
+     - +0.097 ns
+     - +0.127 ns
+     - +0.111 ns
+   * - cells repaired after routing
+     - 147
+     - 105
+     - 260
+     -
+   * - stage-margin correlation
+     -
+     - 96.3%
+     - 96.3%
+     - 98.0% (release 1.1)
+   * - RC, worst layer
+     -
+     - within 3%
+     - within 3%
+     - within 3% (release 1.1)
+   * - workload power
+     - 55.4 mW (one-lane bench)
+     - 53.9 mW (one-lane bench)
+     - 61.8 mW (224-tap workload)
+     - 54.9 mW
+
+Tap path and replica broadcast
+------------------------------
+
+``scripts/tap_path.tcl`` times the worst path into each register group of
+the tap path from the stage before. On the third layout with sign-off's
+extraction (slow corner) every hop meets setup. The held taps sit at x
+1,212 to 1,224 um, 300 to 370 um from ``replica_read``, and the far
+operand registers are 482 um from them. The lanes' multipliers are at
+x 906 um and 1,427 um, both within 600 um of the replica.
+
+.. list-table::
+   :header-rows: 1
+
+   * - hop
+     - slack (ns)
+     - span (um)
+   * - rep_addr to u_replica
+     - +6.722
+     - 794
+   * - hist_addr to u_hist0 (worst macro)
+     - +5.948
+     - 1,269
+   * - u_replica to replica_read
+     - +2.244
+     - 184
+   * - u_hist0 to hist_read
+     - +1.678
+     - 299
+   * - replica_read to tap_slot
+     - +5.926
+     - 371
+   * - tap_slot to operand_tap (far lane)
+     - +6.640
+     - 482
+   * - operand to lane 1 partial products
+     - +0.903
+     - 62
+   * - partial to product
+     - +1.477
+     - 193
+   * - product to accumulator
+     - +1.241
+     - 280
+
+With the core clock cut to 7.5 ns in a copy of the constraints, the check
+failed as it should::
+
+   lane 1 partial  -0.277  10.672  62.2  u_mf.operand_tap\[13\]$_DFF_P_ -> u_mf.g_lane\[1\].u_cmac.partial_ii\[26\]$_DFF_P_
+   tap path: FAIL, 2 groups without a path from the stage before or below zero slack
+
+Own checks of the third layout
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift (final netlist)
+     - 8 chains, 9,419 flops: 1,292 (chains 0 to 2, 4, 5), 1,293 (3, 6), 373 (7, pclk), all PASS
+   * - four-state (RTL and synthesized netlist)
+     - 4 runs, 0 failed, no X or Z reports
+   * - utilization
+     - 53.08% at the floorplan, 54.62% final; FAIL against the 52% (+0.11 point) at which release 1.1's outline was sized (signoff/pending)
+   * - stage-margin correlation
+     - 96.3% of the 1,000 worst endpoints within 0.4 ns (median -0.014 ns), PASS
+   * - RC correlation
+     - every layer within 3% of OpenRCX, PASS
+   * - tap path
+     - every hop meets setup, PASS
+   * - pins of the LEF views
+     - 373 pins and 473 shapes equal, outline equal, PASS
+   * - LEF, SDC and timing-model checks of the views
+     - PASS, every arc within 20 ps at the fast corner
+
+The pin check was seen failing on a LEF with ``ang_data[0]`` moved by 2 um::
+
+   pins: FAIL pin ang_data[0] has 1 shapes, 1 before, first differing [('Metal2', (540.94, 0.0, 541.14, 0.72))]
+
+Bench
+-----
+
+The bench of revision 2 failed at two lanes only on CAPABILITY. The
+derivative's patches set its lane count to 2, read cases of
+``tests/mac2/cases`` before release cases of the same name, run the
+workload at 224 taps, cover replica taps 0 to 223 in the race run, and read
+REPLICA_LEN back after the clamp case. ``tests/mac2/cases/README.rst`` gives
+the cases, their generator and the bad inputs that each new check failed
+on. The sign-off of the derivative's sources (``make ci-mac2``) gave
+lock 2 of 2, design 14 of 14, bench 16 of 16, coverage (lines 98.7%,
+branches 97.4%) and mutants 30 of 30 (control 20 of 20), with
+bench_sample_cycles 480 and bench_record_cycles 960.
+
+Not checked or missed
+---------------------
+
+- Utilization: the floorplan of the derivative is at 53.08%, above the 52%
+  at which the frozen outline was sized for one lane. The item stands in
+  signoff/pending, and ``make signoff`` reports it as a failed own check.
+- The review came in after the first layout, which was a measuring run.
+- At 224 taps the target records are checked in the workload case only,
+  whose replica is one strong tap. The SHIFT clamp above 16 in the matched
+  filter is still not covered by a branch. The bad designs of the new
+  cases were run in the simulator, not in sign-off's Verilator build.
+- The extra IHP deck rules were not started on the derivative's GDS, since
+  six hours did not lie ahead of the landing when its layout was final.
