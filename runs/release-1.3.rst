@@ -224,6 +224,67 @@ lock 2 of 2, design 14 of 14, bench 16 of 16, coverage (lines 98.7%,
 branches 97.4%) and mutants 30 of 30 (control 20 of 20), with
 bench_sample_cycles 480 and bench_record_cycles 960.
 
+Sign-off runs
+-------------
+
+The release run on the working build of the third layout (``signoff run
+signoff/tse_mac2.toml --release``) passed::
+
+   SIGNOFF PASS tse_mac2: 31 passed; not applicable: rebuilt, levels, faults
+
+A clean ``make signoff NUM_CORES=8`` of commit 11cc5df ran from a new clone
+with an empty build from 10:35:42 to 12:13:41 (98 minutes, 8 cores). Its
+sign-off lines and own-check verdicts::
+
+   SIGNOFF PASS tse: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  98.0% of the 1000 worst endpoints within 0.4 ns, target 95%
+   SIGNOFF PASS tse_rev2: 31 passed; not applicable: rebuilt, levels, faults
+   leaves: PASS every new register lies within its clock's old spread or the 0.15 ns bound
+   SIGNOFF PASS tse_mac2: 31 passed; not applicable: rebuilt, levels, faults
+   fourstate: netlist.test=resets,seed=3     PASS    44.4 s  exit 0, 0 X/Z reports
+   FAIL  floorplan utilization 53.08%, at most the frozen outline's target 52.0% and 0.11 point
+   PASS  RC within 10% of the extraction on every layer
+   PASS  96.3% of the 1000 worst endpoints within 0.4 ns, target 95%
+   tap path: every hop of the tap path meets setup
+   pins: PASS, 373 pins and 473 shapes equal, outline equal
+   make: sign-off failed: mac2:utilization
+
+Every other own check of the three levels passed (the four-state runs, the
+scan shift of all 8 chains with 1,292 or 1,293 flops on chains 0 to 6 and
+373 on chain 7 for tse_mac2, the bench at N_MAC = 2 and 3 for tse, the
+utilization of tse and revision 2 at 51.20%, the view checks). The DEFs
+equal the working build's: sha256 dfb29a0f5e1c5f1d (release 1.1),
+b7f2c235066a7058 (revision 2) and c19c8c841b3464b9 (tse_mac2). The figures
+of tse_mac2 in that run equal those of the third layout above (setup +0.814
+ns, worst tap-path hop +0.903 ns into lane 1's partial products).
+
+The release run on that clean build (``signoff run signoff/tse_mac2.toml
+--release``, 14:43 to 15:06) passed with the same figures::
+
+   figures: bench_sample_cycles=480 bench_record_cycles=960 synth_cells=59339 die_area_um2=3.866e+06 core_area_um2=3.6855e+06 cell_area_um2=1.1337e+06 wire_length_um=3.6572e+06 power_mw=61.799 period_ns=8.68 setup_slack_ns=0.81352 hold_slack_ns=0.12746 timed_endpoints=47440 exceptions=8 excepted_endpoints=9062 max_delays_ns=8.68
+   SIGNOFF PASS tse_mac2: 31 passed; not applicable: rebuilt, levels, faults
+
+Extra deck rules
+----------------
+
+``signoff run signoff/tse_extra.toml -D variant=rev2 --only drc`` ran again
+on the release 1.2.1 GDS, in a clone of commit 5a6d4c2 whose build gave the
+same GDS as ECO run 6 (sha256 78e32005218a6e74), from 08:50:56 to 13:09:21::
+
+   PASS  drc          3 of 3 items passed, 15501 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
+No part has a marker. Parts back, front, wells and extra 1, 2, 3 and 5 had
+ended by 09:34, extra part 0 at 11:27 and extra part 4 at 13:09. This closes
+the item that the release 1.2.1 record left open.
+
+``signoff run signoff/tse_extra.toml -D variant=mac2_eco --only drc`` started
+at 14:40:10 on the tse_mac2 GDS of the clean build of commit 11cc5df (sha256
+16fa8ac8d31e10c5; the GDS checksum differs from build to build, the DEF is
+the working one). It had not ended when this record was written, so it
+counts as a failed check for release 1.3.
+
 Not checked or missed
 ---------------------
 
@@ -235,5 +296,5 @@ Not checked or missed
   whose replica is one strong tap. The SHIFT clamp above 16 in the matched
   filter is still not covered by a branch. The bad designs of the new
   cases were run in the simulator, not in sign-off's Verilator build.
-- The extra IHP deck rules were not started on the derivative's GDS, since
-  six hours did not lie ahead of the landing when its layout was final.
+- The extra IHP deck rules on the derivative's GDS had not ended when this
+  record was written (section Extra deck rules).

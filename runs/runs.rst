@@ -250,6 +250,16 @@ decisions that followed.
      - 0
      - 1,133,652
      - release-1.3.rst
+   * - clean make signoff of 11cc5df: tse, tse_rev2 and tse_mac2 rebuilt from a new clone
+     - 0bbd460, eco/rev2 and mac2
+     - GDS at all three levels, whole sign-off (PASS at each) and own checks (tse_mac2 utilization FAIL)
+     - +0.814 (tse_mac2)
+     - 0
+     - +0.127 (tse_mac2)
+     - 0
+     - 0
+     - 1,133,652 (tse_mac2; each DEF equal to the working one)
+     - release-1.3.rst
 
 The first layout's sign-off row is SIGNOFF PASS, with both correlations
 missed. The second layout improved the stage-margin figure but missed hold by
