@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Case generator of tse_mac2
 
+import math
 import os
 import sys
 
@@ -26,12 +27,14 @@ def ping_beats(model, ping):
     return [beat for beat in model.ang_beats if beat[0] == ping]
 
 
-def rerun(program, max_len=None, replica=None):
-    """Rerun the model with another clamp or other replica words."""
-    saved = tm.MAX_REPLICA_LEN
+def rerun(program, max_len=None, replica=None, matched_filter=None):
+    """Rerun the model with another clamp, replica words or filter."""
+    saved = (tm.MAX_REPLICA_LEN, tm.matched_filter)
     try:
         if max_len is not None:
             tm.MAX_REPLICA_LEN = max_len
+        if matched_filter is not None:
+            tm.matched_filter = matched_filter
         words = list(program)
         if replica is not None:
             words = [w for w in words if not (w >> 136 == tm.STEP_WRITE
@@ -40,7 +43,7 @@ def rerun(program, max_len=None, replica=None):
             words = writes + words
         return tm.run_steps(words)
     finally:
-        tm.MAX_REPLICA_LEN = saved
+        tm.MAX_REPLICA_LEN, tm.matched_filter = saved
 
 
 def replica_words(program):
@@ -157,10 +160,117 @@ def case_clamp():
         ", ".join("0x%x" % v for v in CLAMP_WRITES), CLAMP_SAMPLES))
 
 
+# Target records at 224 taps
+
+FILTER = tm.matched_filter
+RECORDS224_PEAKS = [(60, [1.0]), (236, [0.6, 1.0, 0.5]), (258, [1.0]), (279, [0.4, 1.0]),
+                    (301, [1.0, 0.7]), (322, [0.5, 1.0, 0.8, 0.4])]
+RECORDS224_SAMPLES = 360
+
+
+def lane_fault(lane, slot):
+    """Matched filter in which one lane drops the taps of one slot."""
+    def faulty(history, taps, length):
+        kept = [(0, 0) if j % 2 == slot else tap for j, tap in enumerate(taps)]
+        good = FILTER(history, taps, length)
+        bad = FILTER(history, kept, length)
+        return [bad[k] if k % 2 == lane else good[k] for k in range(4)]
+    return faulty
+
+
+def record_keys(model):
+    return {(t["count"], tuple(t["beats"])) for t in model.records}
+
+
+def kept_records(model, other):
+    return len(record_keys(model) & record_keys(other))
+
+
+def table_program(case, rng, limit):
+    """Program with random words in every table cell, so that any angle reads a known cell."""
+    tables = {"start": gen.refgain_writes([(rng.randint(-2000, 2000), rng.randint(-1000, 1000))
+                                           for _ in range(64)])}
+    for base in (tm.WIN_BEAM_ALONG, tm.WIN_BEAM_ATHWART):
+        tables["start"] += gen.beam_writes(base, {a: gen.random_beam_word(rng, limit) for a in range(512)})
+    return case.program(tables)
+
+
+def case_records224():
+    case = gen.Case("records224", 2243)
+    rng = case.rng
+    taps = gen.chirp_replica(FULL)
+
+    # Load a chirp on all 224 taps and send its echoes
+    # The first echo starts before the ping, so only the upper taps meet it.
+    case.replica(taps)
+    case.table_slot("start")
+    case.config(replica_len=FULL, shift=9, threshold=0x7FFFFFFF, echo=0x0F01, spread=0xFFFF)
+    signal = gen.silence(RECORDS224_SAMPLES)
+    gen.add_noise(rng, signal, 300)
+    for peak, envelope in RECORDS224_PEAKS:
+        gen.add_echo(signal, peak, envelope, rng.uniform(2500, 4000), rng.randrange(gen.TURN),
+                     rng.randrange(gen.TURN), phase=rng.uniform(0, 2 * math.pi), taps=taps)
+    case.ping(signal)
+
+    # Place the threshold between the noise and the weakest echo
+    model = gen.probe(case)
+    codes = [s["code"] for s in model.samples]
+    weakest = min(codes[peak] for peak, _ in RECORDS224_PEAKS)
+    noise = max(codes[:40])
+    require(noise < weakest, "noise reaches the weakest echo")
+    threshold = (noise + weakest) // 2
+    case.steps = [s for s in case.steps if s[:2] != ("write", tm.REG_THRESHOLD)]
+    case.steps.insert(case.steps.index(("tables", "start")) + 1, ("write", tm.REG_THRESHOLD, threshold))
+    case.notes.append("threshold 0x%08x between noise 0x%08x and the weakest echo 0x%08x"
+                      % (threshold, noise, weakest))
+
+    program = table_program(case, rng, 1500)
+    model = gen.write_case(case, program)
+    require(model.sat_count == 0, "saturation in the records224 case")
+    require(model.ping_length == FULL, "the case does not run at %d taps" % FULL)
+    indices = sorted({t["index"] for t in model.records})
+    require(all(any(abs(i - peak) <= 2 for i in indices) for peak, _ in RECORDS224_PEAKS),
+            "an echo has no record near its peak (records at %s)" % indices)
+    total = len(model.records)
+
+    # Drop the taps of one slot in one lane
+    for lane in (0, 1):
+        for slot in (0, 1):
+            other = rerun(program, matched_filter=lane_fault(lane, slot))
+            kept = kept_records(model, other)
+            require(kept == 0, "lane %d without its slot %d taps keeps %d of %d records"
+                    % (lane, slot, kept, total))
+
+    # Negate the even, odd, lower and upper taps
+    words = replica_words(program)
+    groups = [("even taps", range(0, FULL, 2)), ("odd taps", range(1, FULL, 2)),
+              ("taps 0 to 111", range(0, FULL // 2)), ("taps 112 to 223", range(FULL // 2, FULL))]
+    for label, group in groups:
+        changed = dict(words)
+        for tap in group:
+            value_i, value_q = tm.to_signed(words[tap] >> 12, 12), tm.to_signed(words[tap], 12)
+            changed[tap] = ((-value_i & 0xFFF) << 12) | (-value_q & 0xFFF)
+        other = record_keys(rerun(program, replica=changed))
+
+        # A record whose window ends before the ping reaches the group can't change
+        reach = FULL - 1 - max(group)
+        for target in model.records:
+            same = (target["count"], tuple(target["beats"])) in other
+            if target["index"] + tm.WINDOW_AFTER >= reach:
+                require(not same, "%s negated keep the record at index %d" % (label, target["index"]))
+            else:
+                require(same, "%s negated change the record at index %d, which can't reach them"
+                        % (label, target["index"]))
+    print("  %d records at indices %s; each lane without either slot, and the even, odd, lower"
+          " or upper taps negated, change every record that reaches them"
+          % (total, ", ".join(map(str, indices))))
+
+
 CASES = {
     "workload": case_workload,
     "taps224": case_taps224,
     "clamp": case_clamp,
+    "records224": case_records224,
 }
 
 
