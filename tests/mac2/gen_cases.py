@@ -27,14 +27,16 @@ def ping_beats(model, ping):
     return [beat for beat in model.ang_beats if beat[0] == ping]
 
 
-def rerun(program, max_len=None, replica=None, matched_filter=None):
-    """Rerun the model with another clamp, replica words or filter."""
-    saved = (tm.MAX_REPLICA_LEN, tm.matched_filter)
+def rerun(program, max_len=None, replica=None, matched_filter=None, model_class=None):
+    """Rerun the model with another clamp, replica words, filter or model class."""
+    saved = (tm.MAX_REPLICA_LEN, tm.matched_filter, tm.TseModel)
     try:
         if max_len is not None:
             tm.MAX_REPLICA_LEN = max_len
         if matched_filter is not None:
             tm.matched_filter = matched_filter
+        if model_class is not None:
+            tm.TseModel = model_class
         words = list(program)
         if replica is not None:
             words = [w for w in words if not (w >> 136 == tm.STEP_WRITE
@@ -43,7 +45,7 @@ def rerun(program, max_len=None, replica=None, matched_filter=None):
             words = writes + words
         return tm.run_steps(words)
     finally:
-        tm.MAX_REPLICA_LEN, tm.matched_filter = saved
+        tm.MAX_REPLICA_LEN, tm.matched_filter, tm.TseModel = saved
 
 
 def replica_words(program):
@@ -266,11 +268,82 @@ def case_records224():
           % (total, ", ".join(map(str, indices))))
 
 
+# SHIFT above 16
+
+SHIFT_WRITES = [0x11, 0x1F, 0x10, 0xFFFFFFF8]
+SHIFT_SAMPLES = 80
+
+
+class UnclampedShift(tm.TseModel):
+    """Model that applies SHIFT as written, above 16 too."""
+
+    @property
+    def ping_shift(self):
+        return self._ping_shift
+
+    # The model stores min(SHIFT, 16) at each ping's first beat, so the setter puts the written value back.
+    @ping_shift.setter
+    def ping_shift(self, value):
+        self._ping_shift = self.registers[tm.REG_SHIFT] if value == 16 else value
+
+
+def case_shift_clamp():
+    case = gen.Case("shift_clamp", 2244)
+    rng = case.rng
+    taps = gen.chirp_replica(FULL)
+
+    # Send one strong echo a ping after each SHIFT write
+    case.replica(taps)
+    case.table_slot("start")
+    case.config(replica_len=FULL, threshold=1 << 25, echo=0x0F01, spread=0xFFFF)
+    for value in SHIFT_WRITES:
+        case.write(tm.REG_SHIFT, value)
+        signal = gen.silence(SHIFT_SAMPLES)
+        gen.add_noise(rng, signal, 100)
+        gen.add_echo(signal, 40, [0.5, 1.0, 0.7], 28000, rng.randrange(gen.TURN), rng.randrange(gen.TURN),
+                     phase=rng.uniform(0, 2 * math.pi), taps=taps)
+        case.ping(signal)
+    program = table_program(case, rng, 1500)
+    model = gen.write_case(case, program)
+    require(model.sat_count == 0, "saturation in the shift_clamp case")
+
+    # Check a record in each ping, carrying the applied shift
+    for ping, value in enumerate(SHIFT_WRITES):
+        found = [t for t in model.records if t["ping"] == ping]
+        require(found, "ping %d (SHIFT 0x%x) has no record" % (ping, value))
+        require(all(t["shift"] == min(value & 0x1F, 16) for t in found),
+                "ping %d records a shift other than %d" % (ping, min(value & 0x1F, 16)))
+        require(all(t["index"] >= 30 for t in found), "ping %d has a record in its noise" % ping)
+
+    # Compare with SHIFT written as 16 and with an unclamped shift
+    at16 = rerun([tm.pack_write(tm.REG_SHIFT, 16)
+                  if w >> 136 == tm.STEP_WRITE and (w >> 32) & 0xFFFF == tm.REG_SHIFT else w for w in program])
+    require(at16.ang_beats == model.ang_beats and record_keys(at16) == record_keys(model),
+            "SHIFT written as 16 gives other results")
+    unclamped = rerun(program, model_class=UnclampedShift)
+    for ping, value in enumerate(SHIFT_WRITES):
+        ours = ping_beats(model, ping)
+        theirs = ping_beats(unclamped, ping)
+        records = {(t["count"], tuple(t["beats"])) for t in model.records if t["ping"] == ping}
+        require(len(ours) == SHIFT_SAMPLES, "ping %d has %d beats" % (ping, len(ours)))
+        if value & 0x1F > 16:
+            require(all(a != b for a, b in zip(ours, theirs)),
+                    "ping %d (SHIFT 0x%x): an unclamped shift gives some same beats" % (ping, value))
+            require(not records & record_keys(unclamped),
+                    "ping %d (SHIFT 0x%x): an unclamped shift gives some same records" % (ping, value))
+        else:
+            require(ours == theirs, "ping %d at SHIFT 16 differs unclamped" % ping)
+    print("  SHIFT %s, %d samples a ping; every beat and record above 16 differs from an unclamped"
+          " shift, and the case equals one with SHIFT written as 16" % (
+              ", ".join("0x%x" % v for v in SHIFT_WRITES), SHIFT_SAMPLES))
+
+
 CASES = {
     "workload": case_workload,
     "taps224": case_taps224,
     "clamp": case_clamp,
     "records224": case_records224,
+    "shift_clamp": case_shift_clamp,
 }
 
 
