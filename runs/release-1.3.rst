@@ -14,7 +14,7 @@ What changed
   revision 2 sources (``make mac2-source``). ``mac2/tb.patch``,
   ``mac2/model.patch``, ``mac2/bench.json`` and ``tests/mac2`` move the
   bench and model to two lanes, run the workload at 224 taps and add the
-  generated taps224 and clamp cases.
+  generated taps224, clamp, records224 and shift_clamp cases.
 - ``signoff/tse_common.toml`` no longer includes a limits file. Each level
   includes its own locked limits beside it, so ``signoff/tse_mac2.toml``
   includes ``tse_mac2.limits.toml`` and no limit is read twice. Its
@@ -224,6 +224,38 @@ lock 2 of 2, design 14 of 14, bench 16 of 16, coverage (lines 98.7%,
 branches 97.4%) and mutants 30 of 30 (control 20 of 20), with
 bench_sample_cycles 480 and bench_record_cycles 960.
 
+Two cases were added after the clean run to close weaknesses of that bench.
+``records224`` runs a chirp on all 224 taps and checks eight target records
+one by one; its generator shows that every record changes when either lane
+drops the taps of either slot. ``shift_clamp`` writes SHIFT values of 17,
+31 and 0xFFFFFFF8 (24) and checks that the results equal those at 16, which
+covers the matched filter's SHIFT clamp branch for the first time. Each was
+seen failing on bad designs run by the sign-off command's bench and on bad
+expectations (``tests/mac2/cases/README.rst``).
+
+records224 first ran at the end of the workload run. The sign-off of that
+head (commit 50f600f, working build of the third layout) then failed its
+record check, because the power comes from the whole workload run::
+
+   FAIL  record       16 of 17 items passed, 0 s
+           fail power_mw: 59.441, recorded as 61.799 (within 1.24)
+
+records224 was moved to the end of the pings run, and the workload run is
+again the one that gave 61.8 mW. The sign-off of that head (commit fae8b09,
+same working build, 17:16 to 17:42) passed::
+
+   PASS  bench        16 of 16 items passed, 278 s
+   PASS  coverage     3 of 3 items passed, 405 s
+   PASS  gatesim      24 of 24 items passed, 833 s
+   PASS  power        4 of 4 items passed, 1043 s
+   PASS  mutants      2 of 2 items passed, 1141 s
+   figures: bench_sample_cycles=480 bench_record_cycles=960 ... power_mw=61.799 ... setup_slack_ns=0.81352 hold_slack_ns=0.12746
+   SIGNOFF PASS tse_mac2: 31 passed; not applicable: rebuilt, levels, faults
+
+CI on a clean clone of the same commit gave coverage of the derivative's
+sources at 98.682% of lines and 97.548% of branches (716 of 734, one more
+than before, the SHIFT clamp) and mutants 30 of 30 (control 20 of 20).
+
 Sign-off runs
 -------------
 
@@ -292,9 +324,16 @@ Not checked or missed
   at which the frozen outline was sized for one lane. The item stands in
   signoff/pending, and ``make signoff`` reports it as a failed own check.
 - The review came in after the first layout, which was a measuring run.
-- At 224 taps the target records are checked in the workload case only,
-  whose replica is one strong tap. The SHIFT clamp above 16 in the matched
-  filter is still not covered by a branch. The bad designs of the new
-  cases were run in the simulator, not in sign-off's Verilator build.
+- The clean run and its release run are of commit 11cc5df, before the
+  records224 and shift_clamp cases. The bench with them passed in CI and in
+  the sign-off of the later head on the working build (section Bench).
+- Bench weaknesses that remain: records224 detects no lane fault that
+  taps224 and the older cases miss, and its failures can fall behind the 60
+  error lines that the bench prints. The new records have FFT block exponent
+  0 with no FFT scaling shift. Of the SHIFT values 18 to 30 only 24 is
+  written. The generator's checks depend on the model's internal functions
+  and stop with an error if those change. The bad designs of taps224 and
+  clamp were run in the simulator, not in sign-off's Verilator build, and
+  of the lane fault design after the move only the pings run was rerun.
 - The extra IHP deck rules on the derivative's GDS had not ended when this
   record was written (section Extra deck rules).
