@@ -314,8 +314,14 @@ the item that the release 1.2.1 record left open.
 ``signoff run signoff/tse_extra.toml -D variant=mac2_eco --only drc`` started
 at 14:40:10 on the tse_mac2 GDS of the clean build of commit 11cc5df (sha256
 16fa8ac8d31e10c5; the GDS checksum differs from build to build, the DEF is
-the working one). It had not ended when this record was written, so it
-counts as a failed check for release 1.3.
+the working one). It ended at 19:52:45::
+
+   PASS  drc          3 of 3 items passed, 18750 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
+No part has a marker. Parts back, front, wells and extra 1, 2, 3 and 5 had
+ended by 15:28, extra part 0 at 17:37 and extra part 4 at 19:52.
 
 Not checked or missed
 ---------------------
@@ -335,5 +341,5 @@ Not checked or missed
   and stop with an error if those change. The bad designs of taps224 and
   clamp were run in the simulator, not in sign-off's Verilator build, and
   of the lane fault design after the move only the pings run was rerun.
-- The extra IHP deck rules on the derivative's GDS had not ended when this
-  record was written (section Extra deck rules).
+- The extra IHP deck rules passed on the derivative's GDS, but, as on
+  every run, density was not checked and the SRAMs are black boxes.
