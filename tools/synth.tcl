@@ -28,6 +28,12 @@ foreach macro [setting SYNTH_MACROS] {
 }
 read_lef -tech $platform/lef/sg13g2_tech.lef
 set_dont_use [concat [setting DONT_USE_CELLS] [setting SCAN_CELLS]]
+# Clock gating of the derivative: the kit's scan clock gate, which the
+# platform bars from other use, serves as the gate of register enables
+set clock_gate [optional SYNTH_CLOCK_GATE]
+if {$clock_gate ne ""} {
+  unset_dont_use $clock_gate
+}
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
 set_thread_count [setting SYNTH_THREADS]
 flow_source $platform/setRC.tcl
@@ -46,6 +52,21 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Units kept apart, for the size of each unit
+if {[optional SYNTH_KEEP_UNITS] ne ""} {
+  set_keep_hierarchy -all -across
+}
+
+# Enables of register groups as clock gates: the gate cell and the fewest and
+# most register bits behind one gate
+if {$clock_gate ne ""} {
+  set bits [optional SYNTH_CLOCK_GATE_BITS]
+  set except [optional SYNTH_CLOCK_GATE_EXCEPT]
+  set_clock_gating -cells $clock_gate -min_bits [lindex $bits 0] -max_bits [lindex $bits 1] \
+    {*}[expr {[llength $except] ? [list -except $except] : {}}]
+  puts "synthesis: clock gating with $clock_gate, $bits bits a gate"
+}
+
 # Constraints
 read_sdc -read_dir /opt/signoff [setting SDC_FILE]
 set gates [get_cells -hierarchical -quiet -filter "ref_name == sg13g2_slgcp_1"]
@@ -61,6 +82,10 @@ report_results
 report_checks -path_count 5 > $out/timing.txt
 report_cell_usage > $out/cells.txt
 write_netlist $out/netlist.v
+if {$clock_gate ne ""} {
+  file delete -force $out/hints
+  write_hints $out/hints
+}
 
 # Count cells and area with and without buffers, and after a scan swap
 set scan_twin {

@@ -20,10 +20,17 @@ VIEWS_MODEL_HOOK := $(abspath tools/hooks/views_model.tcl)
 # Settings of the generated platform, read when a recipe runs
 platform_setting = $$(sed -n 's/^export $(1) = //p' $(PLATFORM_DIR)/config.mk)
 
-# Synthesis: $(1) output folder, $(2) top parameters
+# Synthesis of tse_mac2: register enables become the kit's scan clock gate,
+# at least 4 and at most 8 register bits a gate, with the reset inputs and
+# scan_mode timed (the TSE_TIMED_RESETS branch of the constraints), since
+# gatesyn gates no enable of a register whose asynchronous clear it can't
+# time, and the reset bypass of shift puts these inputs before every clear
+MAC2_SYNTH_SETTINGS := TSE_TIMED_RESETS=1 SYNTH_CLOCK_GATE=sg13g2_slgcp_1 SYNTH_CLOCK_GATE_BITS="4 8"
+
+# Synthesis: $(1) output folder, $(2) top parameters, $(3) more settings
 define run_synthesis
 	mkdir -p $(1)
-	env PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(abspath $(1)) SYNTH_TOP=tse \
+	env $(3) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(abspath $(1)) SYNTH_TOP=tse \
 	  SYNTH_MACROS="$(SRAM_MACROS)" SYNTH_THREADS=$(TOOL_THREADS) \
 	  SYNTH_PARAMETERS="$(2)" SDC_FILE=$(abspath $(SDC)) SYNTH_FILES="$(abspath $(RTL_FILES))" \
 	  DONT_USE_CELLS="$(call platform_setting,DONT_USE_CELLS)" \
