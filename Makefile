@@ -428,7 +428,7 @@ $(MAC2_SOURCE)/design.json: $(STAMPS)/mac2_source.sha
 	  d["model"] = p + d["model"]; json.dump(d, open(p + "design.json", "w"), indent=2)' $(MAC2_SOURCE)
 
 # Synthesis of the derivative, with the release script and settings
-STAMP_FILES_mac2_synth = $(MAC2_RTL) $(SDC) tools/synth.tcl $(STAMPS)/platform.sha
+STAMP_FILES_mac2_synth = $(MAC2_RTL) $(SDC) tools/synth.tcl $(STAMPS)/platform.sha tools/tools.mk
 
 mac2-synth: $(MAC2_SYNTH)/netlist.v
 	@cat $(MAC2_SYNTH)/summary.txt
@@ -438,7 +438,7 @@ $(STAMPS)/mac2_synth.sha: $(MAC2_SOURCE)/design.json $(PLATFORM_DIR)/config.mk
 $(MAC2_SYNTH)/netlist.v: private RTL_FILES = $(MAC2_RTL)
 $(MAC2_SYNTH)/netlist.v: $(STAMPS)/mac2_synth.sha
 	@echo "make: synthesis of tse_mac2 into $(MAC2_SYNTH)"
-	$(call run_synthesis,$(MAC2_SYNTH),)
+	$(call run_synthesis,$(MAC2_SYNTH),,$(MAC2_SYNTH_SETTINGS))
 
 # Layout of the derivative
 # Each target runs the release target of the same stage with LEVEL=tse_mac2.

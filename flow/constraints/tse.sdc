@@ -160,8 +160,18 @@ if {$mode eq "layout"} {
 # Asynchronous resets
 # Each reset asserts at any time and is released through a two-stage
 # synchronizer (bypassed in shift), so its paths get a bound but no hold check.
-set_max_delay 8.68 -ignore_clock_latency -from [get_ports {rst_n presetn}]
-set_false_path -hold -from [get_ports {rst_n presetn}]
+# The synthesis of tse_mac2 (TSE_TIMED_RESETS=1) times the reset inputs and
+# scan_mode as inputs of their clocks instead: it turns an enable into a
+# clock gate only where the registers' asynchronous clear is a timed reset,
+# and the bypass in shift puts rst_n, presetn and scan_mode in front of
+# every clear. Layout and sign-off keep the bound.
+if {[info exists ::env(TSE_TIMED_RESETS)] && $::env(TSE_TIMED_RESETS) eq "1"} {
+  set_input_delay {*}$core_ref 0.0 [get_ports {rst_n scan_mode}]
+  set_input_delay {*}$apb_ref 0.0 [get_ports presetn]
+} else {
+  set_max_delay 8.68 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+  set_false_path -hold -from [get_ports {rst_n presetn}]
+}
 
 # Clock domain crossings
 # clk and pclk are asynchronous. Every crossing ends in a synchronizer or in

@@ -57,6 +57,24 @@ foreach inst $flops {
   }
 }
 
+# Open every clock gate in shift
+# Synthesis may tie the test input of the clock gates that it adds; shift has
+# to reach the registers behind them, so each gate's test input goes to
+# scan_en like the gates of the RTL.
+set gates_moved 0
+foreach inst [$block getInsts] {
+  set test_pin [$inst findITerm SCE]
+  if {[[$inst getMaster] findMTerm GCLK] eq "NULL" || $test_pin eq "NULL"} {
+    continue
+  }
+  if {[$test_pin getNet] ne $enable_net} {
+    $test_pin disconnect
+    $test_pin connect $enable_net
+    incr gates_moved
+  }
+}
+puts "scan: $gates_moved clock gates' test inputs moved to scan_en"
+
 # Check that no flop is left
 set left [llength [scan_flops]]
 if {$left} {
