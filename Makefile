@@ -103,7 +103,7 @@ help:
 	@echo "targets: lint platform synth [N_MAC=1|2|3] floorplan place early equivalence cts route final eco gds views signoff"
 	@echo "simulation: fourstate scan-shift bench-nmac"
 	@echo "revision 2 ECO: rev2-source rev2-synth rev2-patch rev2-layout rev2 rev2-views rev2-picture"
-	@echo "derivative tse_mac2: mac2-source mac2-synth $(addprefix mac2-,$(MAC2_STAGES)) mac2 mac2-pins-check"
+	@echo "derivative tse_mac2: mac2-source mac2-synth mac2-area $(addprefix mac2-,$(MAC2_STAGES)) mac2 mac2-pins-check"
 	@echo "  (or any stage target with LEVEL=tse_mac2)"
 	@echo "checks: utilization rc-correlation margin-correlation tap-path leaf-skew views-lef-check views-sdc-check views-check"
 
@@ -439,6 +439,25 @@ $(MAC2_SYNTH)/netlist.v: private RTL_FILES = $(MAC2_RTL)
 $(MAC2_SYNTH)/netlist.v: $(STAMPS)/mac2_synth.sha
 	@echo "make: synthesis of tse_mac2 into $(MAC2_SYNTH)"
 	$(call run_synthesis,$(MAC2_SYNTH),,$(MAC2_SYNTH_SETTINGS))
+
+# Area of the derivative by unit, cell class and hold multiplexers
+# Synthesis without and with the derivative's clock gating, each flat and
+# with the modules kept apart; the reports go to build/mac2/area.
+MAC2_AREA := $(MAC2_DIR)/area
+MAC2_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+.PHONY: mac2-area
+
+mac2-area: private RTL_FILES = $(MAC2_RTL)
+mac2-area: $(MAC2_SOURCE)/design.json $(MAC2_SYNTH)/netlist.v
+	@echo "make: area of tse_mac2 in $(MAC2_AREA)"
+	$(call run_synthesis,$(MAC2_AREA)/plain,,)
+	$(call run_synthesis,$(MAC2_AREA)/plain_units,,SYNTH_KEEP_UNITS=1)
+	$(call run_synthesis,$(MAC2_AREA)/gated_units,,$(MAC2_SYNTH_SETTINGS) SYNTH_KEEP_UNITS=1)
+	python3 scripts/area_report.py $(MAC2_AREA)/plain/netlist.v $(MAC2_LIBERTY) \
+	  --units $(MAC2_AREA)/plain_units/netlist.v > $(MAC2_AREA)/plain.txt
+	python3 scripts/area_report.py $(MAC2_SYNTH)/netlist.v $(MAC2_LIBERTY) \
+	  --units $(MAC2_AREA)/gated_units/netlist.v > $(MAC2_AREA)/gated.txt
+	@echo "make: $(MAC2_AREA)/plain.txt (without clock gating) and $(MAC2_AREA)/gated.txt"
 
 # Layout of the derivative
 # Each target runs the release target of the same stage with LEVEL=tse_mac2.

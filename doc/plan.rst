@@ -1510,3 +1510,333 @@ latency table of the layouts after it come from that first layout, on
 sign-off's extraction, as section `Stage margins and RC correlation`_ derives
 them for release 1.1. Both correlations are then judged on tse_mac2's own
 sign-off run.
+
+Area recovery of tse_mac2
+-------------------------
+
+The derivative fills release 1.1's core to 53.08% at the floorplan (54.62%
+final, third layout of release 1.3), where the outline was sized for 52.0%,
+and the project's utilization check fails. The outline and pins stay those of
+release 1.1, so the derivative has to cost less area. One point of the
+3,838.56 x 960.12 um core is 36,855 um2, so the floorplan has to lose at
+least 39,800 um2 of cells to reach 52.0%.
+
+Where the area is
+~~~~~~~~~~~~~~~~~
+
+Half the cell area is flip-flops. The kit has no flip-flop with an enable
+pin, so each of the 6,978 registers that hold their value (the registers that
+synthesis builds with an enable) reads its own output through a hold
+multiplexer in front of its data pin, mostly an sg13g2_a22oi_1 with an
+inverter behind it. ``scripts/area_report.py`` finds these gates in the
+netlist: for 6,948 of the 6,978 registers it finds 13,639 cells of 116,005
+um2 (12.6% of the cell area, 3.1 points of the core), among them 5,334 of the
+10,805 sg13g2_a22oi_1 and 5,145 of the 8,997 inverters. The count includes
+the arithmetic of registers that compute from their own value, such as the
+accumulators. The units come from a second synthesis of the same sources with
+the modules kept apart (``make mac2-area`` writes both tables):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - area (um2)
+     - registers
+     - with an enable
+     - hold gates (um2)
+   * - peak detector
+     - 14,539
+     - 263,235
+     - 3,421
+     - 3,408
+     - 56,820
+   * - spectrum unit
+     - 10,501
+     - 141,745
+     - 1,028
+     - 494
+     - 9,525
+   * - correction
+     - 9,835
+     - 153,243
+     - 1,545
+     - 619
+     - 10,062
+   * - matched filter
+     - 12,120
+     - 174,010
+     - 1,465
+     - 726
+     - 12,105
+   * - angle unit
+     - 8,203
+     - 114,626
+     - 951
+     - 882
+     - 14,435
+   * - control
+     - 2,695
+     - 54,154
+     - 743
+     - 718
+     - 10,913
+   * - input
+     - 570
+     - 15,449
+     - 262
+     - 131
+     - 2,145
+   * - top level and memory wrappers
+     - 1,127
+     - 9,504
+     - 4
+     - 0
+     - 0
+   * - total
+     - 59,590
+     - 925,964
+     - 9,419
+     - 6,978
+     - 116,005
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - cells
+     - area (um2)
+     - share (%)
+   * - flip-flops
+     - 9,419
+     - 461,520
+     - 49.9
+   * - other logic
+     - 22,048
+     - 197,781
+     - 21.4
+   * - AND-OR-invert (sg13g2_a22oi_1)
+     - 10,805
+     - 117,219
+     - 12.7
+   * - XOR and XNOR
+     - 4,412
+     - 64,041
+     - 6.9
+   * - inverters
+     - 8,997
+     - 49,609
+     - 5.4
+   * - buffers (removed by the layout flow)
+     - 3,640
+     - 33,706
+     - 3.6
+   * - clock gates, multiplexers, tie cells
+     - 18
+     - 269
+     - 0.0
+
+Most of the hold area is in the peak detector's target queue and history,
+whose registers shift only when a sample or a record moves, and in the FIFO
+stores:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register groups
+     - bits
+     - hold gates (um2)
+   * - ``u_peak.queue_code``, ``queue_index``, ``queue_along``, ``queue_athwart``, ``queue_age``, ``queue_first``, ``queue_shift``, ``queue_last``
+     - 1,696
+     - 31,227
+   * - ``u_peak.history_code``, ``history_along``, ``history_athwart``, ``history_index``
+     - 1,089
+     - 17,726
+   * - ``u_angle.u_fifo.store``, ``u_correct.u_beats.store``
+     - 520
+     - 8,485
+   * - ``u_mf.res_acc_i``, ``res_acc_q``
+     - 320
+     - 5,640
+   * - ``u_peak.limit_spread``, ``limit_athwart``
+     - 224
+     - 3,646
+
+Levers
+~~~~~~
+
+Clock gates remove the hold multiplexers. A gate (sg13g2_slgcp_1, 30.8 um2)
+in front of a group of registers that share an enable replaces the group's
+multiplexers (about 16 um2 a bit), so groups of four bits and more save area.
+The four gates of the RTL stop whole units. Synthesis can turn each enable
+into a gate of its own, which the project's synthesis did not do so far.
+
+Synthesis gates an enable only where it can time the registers' asynchronous
+clear. In shift, the reset synchronizers hand rst_n and presetn straight to
+the clears, selected by scan_mode, and the constraints give these inputs a
+bound instead of a clock. A first synthesis with gating therefore gated 130
+bits. The derivative's synthesis now reads the constraints with
+``TSE_TIMED_RESETS=1``, which times rst_n, scan_mode and presetn as inputs of
+their clocks, and then gates 6,677 bits. Layout and sign-off keep the bound.
+Trials with the derivative's sources:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock gating
+     - gates
+     - gated bits
+     - cell area (um2)
+     - floorplan estimate (%)
+   * - release 1.3 settings
+     - 4
+     - 0
+     - 924,145
+     - 53.08
+   * - 4 bits or more
+     - 1,347
+     - 6,495
+     - 842,154
+     - 51.37
+   * - 8 bits or more
+     - 866
+     - 6,547
+     - 828,293
+     - 51.07
+   * - 4 to 8 bits (chosen)
+     - 885
+     - 6,677
+     - 827,651
+     - 51.07
+
+The floorplan estimate adds to the synthesized area the scan flops and the
+tie cells that the floorplan holds (6,774 tie cells and 49,163 um2 in release
+1.3, shared after placement), and takes off the buffers that the layout flow
+removes. The gates of at most 8 registers (632 of the 881 new gates drive
+exactly 8) need no buffer behind them within the kit's fanout limit of 8, so
+the 4-to-8 setting is the smallest and adds no tree behind the new gates. It
+saves 96,494 um2 at synthesis. Of that, 22,528 um2 are buffers that the
+layout flow removes anyway, so the floorplan should lose 73,988 um2 (2.01
+points) and come to 51.07%, 0.9 point below the target.
+
+With the gates, the units come to:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - area (um2)
+     - release 1.3 (um2)
+   * - peak detector
+     - 7,261
+     - 212,231
+     - 263,235
+   * - spectrum unit
+     - 9,599
+     - 134,679
+     - 141,745
+   * - correction
+     - 8,494
+     - 143,574
+     - 153,243
+   * - matched filter
+     - 10,662
+     - 162,676
+     - 174,010
+   * - angle unit
+     - 6,629
+     - 103,047
+     - 114,626
+   * - control
+     - 2,353
+     - 51,747
+     - 54,154
+   * - input
+     - 288
+     - 13,432
+     - 15,449
+   * - top level and memory wrappers
+     - 1,011
+     - 8,802
+     - 9,504
+   * - total
+     - 46,297
+     - 830,187
+     - 925,964
+
+Each gate has its test input on scan_en, as the gates of the RTL have, so
+every gate is open in shift. Synthesis ties the test input of the gates that
+it adds, and the scan swap after the floorplan moves it to scan_en and
+removes the tie cell. scan_en then drives 881 more pins, and the layout flow
+builds its buffer tree as before.
+
+The other levers were left. The registers are those that the function needs
+(section `Kept registers`_), so an RTL change would have to remove function.
+The tie cells of registers without a reset are shared after placement and
+cost the final layout little. A flip-flop without a reset pin does not exist
+in the kit.
+
+Costs
+~~~~~
+
+- Timing: a gate samples its enable at the clock edge that reaches the gate,
+  which comes before the registers' edge by the gate's delay and any buffers
+  behind it, up to about 0.4 ns at the slow corner. An enable path loses that
+  time, and it is timed as a clock-gating setup and hold check at every
+  corner in both modes. The registers' own paths are one multiplexer shorter.
+- Clock tree: 881 more gated branches. The tree builder balances them with
+  the free registers within the 0.15 ns bound, and the leaf-skew check
+  measures the arrival of the registers behind the new gates against the
+  spread of the others.
+- Power: a register behind a closed gate takes no clock, so the sequential
+  and clock parts of the workload power (32.9 and 14.9 mW in release 1.3)
+  fall while enables are low. The peak detector's queue and history load
+  once a sample or record. The gates add their own power.
+- Equivalence: sign-off proves the gates as enables. The synthesis writes
+  its hints for the project's own equivalence run.
+
+Synthesis proves that nothing needed depends on ``u_peak.history_valid[0]``
+with the gates, as it does at one lane (section `Size`_ of the derivative),
+so the derivative has 9,418 registers.
+
+Targets
+~~~~~~~
+
+Every target of release 1.3 holds. The goals of this release are set in
+``signoff/tse_mac2.toml`` before its first layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - goal
+     - reason
+   * - workload power
+     - at most 61.8 mW
+     - release 1.3's figure, which the gated clock can only lower
+   * - setup slack
+     - at least +0.25 ns
+     - release 1.3's +0.814 ns less the clock of a gate's enable, which arrives up to about 0.4 ns before the registers' clock
+   * - hold slack
+     - at least +0.10 ns
+     - the target of every layout
+   * - final utilization
+     - at most 52.6%
+     - the floorplan should fall 2.01 points, and the final must fall from 54.62% by at least as much
+
+The final utilization is estimated from release 1.3, where the cells grew
+by 56,770 um2 (1.54 points) from the floorplan to the final layout. Of that,
+about 45,000 um2 were the setup repair's buffers and inverters, 31,600 um2
+the 1,776 clock buffers, 7,000 um2 hold buffers and delay cells, and 42,000
+um2 came back when the tie cells were shared. With the gates, the tree
+reaches about 1,700 sinks (881 new gates, the four gates of the RTL, 734
+registers on free leaves and the SRAMs) in place of 9,419 registers, so it
+should need about a fifth of the clock buffers, and the final layout should
+come to about 51.9%. The goal is the bound that the floorplan's fall sets.
+
+The first layout of this release runs with the placement margin (0.25 ns)
+and SRAM clock latency of release 1.3. The tree changes with the gates, so
+the layouts after it take both from that first layout, on sign-off's
+extraction, and the correlations are judged on the derivative's own sign-off
+run.

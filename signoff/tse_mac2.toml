@@ -31,3 +31,20 @@ extra_rules = false
 [frozen]
 start = "build/pnr/results/ihp-sg13g2/tse/eco/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
+
+# Goals of the area recovery (release 1.4), set before its first layout
+[[goal]]
+figure = "power_mw"
+max = 61.8
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.25
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.10
+
+[[goal]]
+figure = "utilisation_pct"
+max = 52.6
