@@ -94,6 +94,9 @@ include scripts/views.mk
 ifeq ($(LEVEL),tse_mac2)
 CHECKS_DIR := $(MAC2_DIR)/correlation
 SIM_DIR := $(MAC2_DIR)/simchecks
+LEAF_DEF := $(abspath $(ECO_RESULTS))/6_final.def
+LEAF_SPEF := $(SIGNOFF_SPEF)
+LEAF_PATTERN := clockgate*
 endif
 
 .PHONY: help lint platform synth floorplan place early equivalence cts route final eco gds views picture signoff clean FORCE
@@ -490,7 +493,7 @@ picture: $(ECO_RESULTS)/6_final.def
 # runs, and the target fails if any of them failed.
 OWN_CHECKS := fourstate scan-shift bench-nmac utilization rc-correlation margin-correlation views-lef-check views-sdc-check views-check
 REV2_CHECKS := rev2-fourstate scan-shift utilization leaf-skew views-lef-check views-sdc-check views-check
-MAC2_CHECKS := fourstate scan-shift utilization rc-correlation margin-correlation tap-path \
+MAC2_CHECKS := fourstate scan-shift utilization rc-correlation margin-correlation tap-path leaf-skew \
   views-lef-check views-sdc-check views-check mac2-pins-check
 MAC2_CHECK_SETTINGS := LEVEL=tse_mac2
 REV2_CHECK_SETTINGS := SCAN_NETLIST=$(REV2_RESULTS)/6_final.v UTILIZATION_FINAL_DEF=$(abspath $(REV2_RESULTS))/6_final.def \

@@ -67,14 +67,19 @@ utilization:
 	  UTILIZATION_FINAL_DEF="$(UTILIZATION_FINAL_DEF)" \
 	  openroad -no_init -exit -threads $(CHECKS_THREADS) scripts/utilization.tcl 2>&1 | tee $(CHECKS_DIR)/utilization.log
 
-# Clock arrival at the registers of the revision 2 leaf buffers
-# Each new register must lie within the arrival spread of the old registers
-# of its clock, or that spread with it within the tree's 0.15 ns bound.
+# Clock arrival at the registers behind added clock cells
+# Each register behind the revision 2 leaf buffers, or behind the clock gates
+# that synthesis adds to tse_mac2, must lie within the arrival spread of the
+# other registers of its clock, or that spread with it within the tree's 0.15
+# ns bound.
+LEAF_DEF ?= $(abspath $(REV2_RESULTS))/6_final.def
+LEAF_SPEF ?= $(abspath build/signoff/tse_rev2/parasitics)/slow_1p08V_125C.spef
+LEAF_PATTERN ?= rev2_clock_buffer_*
+
 leaf-skew:
-	@echo "make: clock arrival at the registers of the added leaf buffers"
+	@echo "make: clock arrival at the registers behind $(LEAF_PATTERN)"
 	mkdir -p $(CHECKS_DIR)
-	env PLATFORM_DIR=$(PLATFORM_DIR) LEAF_DEF=$(abspath $(REV2_RESULTS))/6_final.def \
-	  LEAF_SPEF=$(abspath build/signoff/tse_rev2/parasitics)/slow_1p08V_125C.spef \
+	env PLATFORM_DIR=$(PLATFORM_DIR) LEAF_DEF=$(LEAF_DEF) LEAF_SPEF=$(LEAF_SPEF) LEAF_PATTERN='$(LEAF_PATTERN)' \
 	  openroad -no_init -exit -threads $(CHECKS_THREADS) scripts/leaf_skew.tcl 2>&1 | tee $(CHECKS_DIR)/leaf_skew.log
 
 # Tap path of the matched filter, hop by hop, on the signed layout

@@ -1,4 +1,4 @@
-# Clock arrival at the registers of added leaf buffers
+# Clock arrival at the registers behind added clock cells
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 
@@ -40,22 +40,52 @@ set ::SIGNOFF_MODE func
 set ::clock_tree_built 1
 read_sdc $sdc
 
-# Arrival at every register clock pin, by clock
+# Registers behind the named cells
+# The walk goes on through the buffers and inverters that the tree put behind
+# a cell, and stops at any other cell.
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
 set block [ord::get_db_block]
 set added {}
+set cells 0
 foreach inst [$block getInsts] {
-  if {[string match $pattern [$inst getName]]} {
-    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-      if {![$iterm isOutputSignal]} {
-        dict set added "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" 1
+  if {![string match $pattern [$inst getName]]} {
+    continue
+  }
+  incr cells
+  set nets [list [output_net $inst]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set library_cell [get_lib_cells -quiet */[[$load getMaster] getName]]
+      if {[llength $library_cell] && ([get_property $library_cell is_buffer] || [get_property $library_cell is_inverter])} {
+        lappend nets [output_net $load]
+      } else {
+        dict set added "[$load getName]/[[$iterm getMTerm] getName]" 1
       }
     }
   }
 }
 if {[dict size $added] == 0} {
-  puts "leaves: no register on a leaf buffer named $pattern"
+  puts "leaves: no register behind a cell named $pattern"
   exit 1
 }
+puts "leaves: [dict size $added] clock pins behind $cells cells named $pattern"
 set all {}
 set new {}
 foreach pin [all_registers -clock_pins] {
@@ -82,7 +112,7 @@ dict for {clock arrivals} $new {
   incr timed [llength $arrivals]
 }
 if {$timed != [dict size $added]} {
-  puts "leaves: FAIL $timed of [dict size $added] registers on the new leaves have a clock arrival"
+  puts "leaves: FAIL $timed of [dict size $added] clock pins behind the cells have a clock arrival"
   exit 1
 }
 set failed 0

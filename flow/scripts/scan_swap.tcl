@@ -61,19 +61,46 @@ foreach inst $flops {
 # Synthesis may tie the test input of the clock gates that it adds; shift has
 # to reach the registers behind them, so each gate's test input goes to
 # scan_en like the gates of the RTL.
-set gates_moved 0
+set gates {}
 foreach inst [$block getInsts] {
-  set test_pin [$inst findITerm SCE]
-  if {[[$inst getMaster] findMTerm GCLK] eq "NULL" || $test_pin eq "NULL"} {
-    continue
-  }
-  if {[$test_pin getNet] ne $enable_net} {
-    $test_pin disconnect
-    $test_pin connect $enable_net
-    incr gates_moved
+  if {[[$inst getMaster] findMTerm GCLK] ne "NULL" && [$inst findITerm SCE] ne "NULL"} {
+    lappend gates $inst
   }
 }
-puts "scan: $gates_moved clock gates' test inputs moved to scan_en"
+set gates_moved 0
+set ties_removed 0
+foreach inst $gates {
+  set test_pin [$inst findITerm SCE]
+  set old_net [$test_pin getNet]
+  if {$old_net eq $enable_net} {
+    continue
+  }
+  $test_pin disconnect
+  $test_pin connect $enable_net
+  incr gates_moved
+
+  # Remove the tie cell that drove only this pin
+  if {$old_net eq "NULL" || [llength [$old_net getBTerms]]} {
+    continue
+  }
+  set loads 0
+  set ties {}
+  foreach iterm [$old_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    } elseif {[string match *tie* [[[$iterm getInst] getMaster] getName]]} {
+      lappend ties [$iterm getInst]
+    }
+  }
+  if {$loads == 0} {
+    foreach tie $ties {
+      odb::dbInst_destroy $tie
+      incr ties_removed
+    }
+    odb::dbNet_destroy $old_net
+  }
+}
+puts "scan: $gates_moved clock gates' test inputs moved to scan_en, $ties_removed tie cells removed"
 
 # Check that no flop is left
 set left [llength [scan_flops]]
