@@ -24,8 +24,13 @@ platform_setting = $$(sed -n 's/^export $(1) = //p' $(PLATFORM_DIR)/config.mk)
 # at least 4 and at most 8 register bits a gate, with the reset inputs and
 # scan_mode timed (the TSE_TIMED_RESETS branch of the constraints), since
 # gatesyn gates no enable of a register whose asynchronous clear it can't
-# time, and the reset bypass of shift puts these inputs before every clear
-MAC2_SYNTH_SETTINGS := TSE_TIMED_RESETS=1 SYNTH_CLOCK_GATE=sg13g2_slgcp_1 SYNTH_CLOCK_GATE_BITS="4 8"
+# time, and the reset bypass of shift puts these inputs before every clear.
+# The APB registers listed keep their multiplexers: gatesyn finds their
+# enables unknown in reset and would keep a multiplexer beside each gate.
+MAC2_GATE_EXCEPT := u_apb.echo_max u_apb.echo_min u_apb.replica_length u_apb.shift u_apb.spread \
+  u_apb.threshold u_apb.window_half u_apb.window_index u_apb.window_select u_apb.window_wdata u_apb.window_write
+MAC2_SYNTH_SETTINGS := TSE_TIMED_RESETS=1 SYNTH_CLOCK_GATE=sg13g2_slgcp_1 SYNTH_CLOCK_GATE_BITS="4 8" \
+  SYNTH_CLOCK_GATE_EXCEPT="$(MAC2_GATE_EXCEPT)"
 
 # Synthesis: $(1) output folder, $(2) top parameters, $(3) more settings
 define run_synthesis
