@@ -221,7 +221,7 @@ equivalence: $(PNR_RESULTS)/3_place.v $(SYNTH_DIR)/netlist.v
 	$(call run_equivalence,build/equivalence,$<,$(SYNTH_DIR),$(SYNTH_PARAMETERS))
 
 # Clock tree
-STAMP_FILES_$(LAYOUT_STAMP)cts = $(STAMPS)/$(LAYOUT_STAMP)place.sha flow/settings/post_cts.tcl flow/settings/late_repair.tcl flow/scripts/sram_clock.tcl tools/hooks/pre_cts.tcl
+STAMP_FILES_$(LAYOUT_STAMP)cts = $(STAMPS)/$(LAYOUT_STAMP)place.sha flow/settings/post_cts.tcl flow/settings/late_repair.tcl flow/scripts/sram_clock.tcl flow/scripts/gate_buffers.tcl tools/hooks/pre_cts.tcl
 STAMP_VALUES_$(LAYOUT_STAMP)cts = $(call setup_margin,cts) $(call hold_margin,cts)
 
 cts: $(PNR_RESULTS)/4_cts.odb

@@ -166,6 +166,9 @@ if {$mode eq "layout"} {
 # and the bypass in shift puts rst_n, presetn and scan_mode in front of
 # every clear. Layout and sign-off keep the bound.
 if {[info exists ::env(TSE_TIMED_RESETS)] && $::env(TSE_TIMED_RESETS) eq "1"} {
+  if {$mode ne "func" || [info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]} {
+    error "TSE_TIMED_RESETS serves the synthesis of tse_mac2 alone, not mode $mode or sign-off"
+  }
   set_input_delay {*}$core_ref 0.0 [get_ports {rst_n scan_mode}]
   set_input_delay {*}$apb_ref 0.0 [get_ports presetn]
 } else {

@@ -8,6 +8,9 @@ set ::clock_tree_built 1
 source $::env(TSE_SDC)
 estimate_parasitics -placement
 
+# Buffer the slow clock gates of synthesis
+source [file join [file dirname [file dirname [info script]]] scripts gate_buffers.tcl]
+
 # Clock the SRAMs ahead of the registers
 source [file join [file dirname [file dirname [info script]]] scripts sram_clock.tcl]
 estimate_parasitics -placement
