@@ -7,7 +7,7 @@
 # their centre, which drives them in its place.
 set gate_pattern [expr {[info exists ::env(TSE_GATE_PATTERN)] ? $::env(TSE_GATE_PATTERN) : "clockgate*"}]
 set gate_slew_limit 0.20
-set gate_buffer_cell sg13g2_buf_4
+set gate_buffer_cell sg13g2_buf_2
 
 proc worst_sink_slew {net} {
   set worst 0.0
