@@ -62,6 +62,9 @@ if {[optional SYNTH_KEEP_UNITS] ne ""} {
 if {$clock_gate ne ""} {
   set bits [optional SYNTH_CLOCK_GATE_BITS]
   set except [optional SYNTH_CLOCK_GATE_EXCEPT]
+  if {[optional SYNTH_KEEP_UNITS] ne ""} {
+    set except [string map {. /} $except]
+  }
   set_clock_gating -cells $clock_gate -min_bits [lindex $bits 0] -max_bits [lindex $bits 1] \
     {*}[expr {[llength $except] ? [list -except $except] : {}}]
   puts "synthesis: clock gating with $clock_gate, $bits bits a gate"
