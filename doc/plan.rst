@@ -1673,18 +1673,27 @@ into a gate of its own, which the project's synthesis did not do so far.
 
 Synthesis gates an enable only where it can time the registers' asynchronous
 clear. In shift, the reset synchronizers hand rst_n and presetn straight to
-the clears, selected by scan_mode, and the constraints give these inputs a
-bound instead of a clock. A first synthesis with gating therefore gated 130
-bits. The derivative's synthesis now reads the constraints with
-``TSE_TIMED_RESETS=1``, which times rst_n, scan_mode and presetn as inputs of
-their clocks, and then gates 6,677 bits. Layout and sign-off keep the bound.
+the clears, selected by scan_mode, and the constraints give the reset inputs
+a bound instead of a clock and scan_mode none. A first synthesis with gating
+therefore gated 130 bits. The derivative's synthesis reads the constraints
+with ``TSE_TIMED_RESETS=1``, which times rst_n, scan_mode and presetn as
+inputs of their clocks. Timing scan_mode is what lets the gates in; timing
+the resets alone, or naming them as resets to synthesis, still gave 130 bits.
+The branch changes what synthesis sees of the reset network, not the network
+itself: both netlists drive the two synchronizer stages and the bypass
+multiplexer alike. Layout and sign-off keep the bound, and the branch stops
+with an error in any mode but func and under sign-off. The change hides no
+reset path: the release of the reset in func is synchronous and timed as
+before, an asserted clear wins over a gated clock, and the bypass in shift
+has no hold check, as before.
+
 Trials with the derivative's sources:
 
 .. list-table::
    :header-rows: 1
 
    * - clock gating
-     - gates
+     - gates (note of synthesis)
      - gated bits
      - cell area (um2)
      - floorplan estimate (%)
@@ -1703,23 +1712,32 @@ Trials with the derivative's sources:
      - 6,547
      - 828,293
      - 51.07
-   * - 4 to 8 bits (chosen)
+   * - 4 to 8 bits
      - 885
      - 6,677
      - 827,651
      - 51.07
+   * - 4 to 8 bits, 130 APB bits left out (chosen)
+     - 869
+     - 6,563
+     - 824,326
+     - 50.95
 
 The floorplan estimate adds to the synthesized area the scan flops and the
 tie cells that the floorplan holds (6,774 tie cells and 49,163 um2 in release
 1.3, shared after placement), and takes off the buffers that the layout flow
-removes. The gates of at most 8 registers (632 of the 881 new gates drive
-exactly 8) need no buffer behind them within the kit's fanout limit of 8, so
-the 4-to-8 setting is the smallest and adds no tree behind the new gates. It
-saves 96,494 um2 at synthesis. Of that, 22,528 um2 are buffers that the
-layout flow removes anyway, so the floorplan should lose 73,988 um2 (2.01
-points) and come to 51.07%, 0.9 point below the target.
+removes. The 130 APB bits of the fourth row have enables that synthesis
+finds unknown in reset (their enable is the APB write decode). They kept their
+multiplexers beside 18 gates, so they are left out of gating. The chosen
+setting saves 99,819 um2 at synthesis. Of that, 21,381 um2 are buffers that
+the layout flow removes anyway, so the floorplan should lose 78,504 um2 (2.13
+points) and come to 50.95%, 1.05 points below the target.
 
-With the gates, the units come to:
+The netlist holds 866 gates, 862 of them added by synthesis. They drive
+6,499 registers, 623 gates exactly 8, and 161 of them sit behind a gate of
+the RTL, so 1,213 registers are clocked through two gates in series. With
+the gates, the units come to (modules kept apart, so the total differs a
+little from the flat netlist's 824,326 um2):
 
 .. list-table::
    :header-rows: 1
@@ -1729,47 +1747,57 @@ With the gates, the units come to:
      - area (um2)
      - release 1.3 (um2)
    * - peak detector
-     - 7,261
-     - 212,231
+     - 7,302
+     - 212,391
      - 263,235
    * - spectrum unit
-     - 9,599
-     - 134,679
+     - 9,663
+     - 135,395
      - 141,745
    * - correction
-     - 8,494
-     - 143,574
+     - 8,495
+     - 143,727
      - 153,243
    * - matched filter
-     - 10,662
-     - 162,676
+     - 10,695
+     - 162,964
      - 174,010
    * - angle unit
-     - 6,629
-     - 103,047
+     - 6,608
+     - 103,026
      - 114,626
    * - control
-     - 2,353
-     - 51,747
+     - 2,296
+     - 50,974
      - 54,154
    * - input
      - 288
      - 13,432
      - 15,449
    * - top level and memory wrappers
-     - 1,011
-     - 8,802
+     - 1,004
+     - 8,720
      - 9,504
    * - total
-     - 46,297
-     - 830,187
+     - 46,351
+     - 830,628
      - 925,964
 
 Each gate has its test input on scan_en, as the gates of the RTL have, so
 every gate is open in shift. Synthesis ties the test input of the gates that
 it adds, and the scan swap after the floorplan moves it to scan_en and
-removes the tie cell. scan_en then drives 881 more pins, and the layout flow
+removes the tie cell. scan_en then drives 862 more pins, and the layout flow
 builds its buffer tree as before.
+
+The gate is a weak driver, and sign-off holds the clock slew at the
+registers to 150 ps at the typical corner (about 0.23 ns at the slow one).
+Eight scan flops load it with 23.5 fF, which leaves about 11 fF of wire, and
+the tree builder leaves such small gated nets without a tree. The placement
+pulls a gate's registers together, since their clock net now joins them, but
+where it does not, the step after the tree (``flow/scripts/gate_buffers.tcl``)
+puts an sg13g2_buf_2 at the centre of the registers of each gate whose
+register clock slew at the slow corner passes 0.20 ns. Each such buffer
+costs 9.1 um2.
 
 The other levers were left. The registers are those that the function needs
 (section `Kept registers`_), so an RTL change would have to remove function.
@@ -1781,20 +1809,27 @@ Costs
 ~~~~~
 
 - Timing: a gate samples its enable at the clock edge that reaches the gate,
-  which comes before the registers' edge by the gate's delay and any buffers
-  behind it, up to about 0.4 ns at the slow corner. An enable path loses that
-  time, and it is timed as a clock-gating setup and hold check at every
-  corner in both modes. The registers' own paths are one multiplexer shorter.
-- Clock tree: 881 more gated branches. The tree builder balances them with
-  the free registers within the 0.15 ns bound, and the leaf-skew check
-  measures the arrival of the registers behind the new gates against the
-  spread of the others.
+  which comes before the registers' edge by the gate's delay and any buffer
+  behind it. The enable is timed as a clock-gating setup and hold check at
+  every corner in both modes. At synthesis, with ideal clocks, every enable
+  meets its gating check by 2.79 ns or more. Synthesis's own estimate of the
+  whole design loses about 0.2 ns with the gates, and its worst path moves to
+  the peak detector's walk control. The registers' own paths are one
+  multiplexer shorter.
+- Clock tree: 862 more gated branches. The tree builder's bound of 0.15 ns
+  is its own target, which release 1.3 already passed by 69 ps at sign-off
+  (0.219 ns). The goal below bounds the skew that sign-off reads, and the
+  leaf-skew check compares the registers behind the new gates with the
+  spread of the other registers of their clock.
 - Power: a register behind a closed gate takes no clock, so the sequential
   and clock parts of the workload power (32.9 and 14.9 mW in release 1.3)
   fall while enables are low. The peak detector's queue and history load
-  once a sample or record. The gates add their own power.
+  once a sample or record. Each gate's clock pin still toggles every cycle.
 - Equivalence: sign-off proves the gates as enables. The synthesis writes
-  its hints for the project's own equivalence run.
+  hints for the project's own equivalence run.
+- Crossings: registers of the clock-domain crossing block (the captured
+  configuration, window and status words) now sit behind gates of
+  synthesis; no synchronizer stage does.
 
 Synthesis proves that nothing needed depends on ``u_peak.history_valid[0]``
 with the gates, as it does at one lane (section `Size`_ of the derivative),
@@ -1814,26 +1849,32 @@ Every target of release 1.3 holds. The goals of this release are set in
      - reason
    * - workload power
      - at most 61.8 mW
-     - release 1.3's figure, which the gated clock can only lower
+     - release 1.3's figure; registers behind a closed gate take no clock, but each gate's own clock pin toggles every cycle
    * - setup slack
      - at least +0.25 ns
-     - release 1.3's +0.814 ns less the clock of a gate's enable, which arrives up to about 0.4 ns before the registers' clock
+     - release 1.3's +0.814 ns less the 0.2 ns that synthesis's own estimate loses with the gates and the clock slew behind them, with the placement margin to spare
    * - hold slack
      - at least +0.10 ns
      - the target of every layout
+   * - clock skew
+     - at most 0.30 ns
+     - release 1.3 read 0.219 ns at sign-off; the tree balances 862 more gated branches, 161 of them behind gates of the RTL
    * - final utilization
-     - at most 52.6%
-     - the floorplan should fall 2.01 points, and the final must fall from 54.62% by at least as much
+     - at most 52.5%
+     - the floorplan should fall 2.13 points, and the final must fall from 54.62% by at least as much
 
-The final utilization is estimated from release 1.3, where the cells grew
-by 56,770 um2 (1.54 points) from the floorplan to the final layout. Of that,
-about 45,000 um2 were the setup repair's buffers and inverters, 31,600 um2
-the 1,776 clock buffers, 7,000 um2 hold buffers and delay cells, and 42,000
-um2 came back when the tie cells were shared. With the gates, the tree
-reaches about 1,700 sinks (881 new gates, the four gates of the RTL, 734
-registers on free leaves and the SRAMs) in place of 9,419 registers, so it
-should need about a fifth of the clock buffers, and the final layout should
-come to about 51.9%. The goal is the bound that the floorplan's fall sets.
+The final utilization is estimated from release 1.3, where the cells grew by
+56,770 um2 (1.54 points) from the floorplan to the final layout. The layout
+added 7,943 buffers (79,912 um2, of them 1,776 clock buffers of 31,600 um2
+and 7,363 of the setup repair), 2,626 inverters (14,920 um2), 237 delay cells
+(3,587 um2) and 39 antenna diodes, resized cells by 930 um2, and shared the
+tie cells (42,065 um2 fewer). With the gates, the clk tree reaches about
+3,700 sinks (491 free registers, 695 gates, the four gates of the RTL and the
+SRAMs at its top, 2,071 registers and 165 gates behind the gates of the RTL)
+and pclk about 260, about 40% of release 1.3's 9,429, which saves about
+19,000 um2 of clock buffers. The buffers behind slow gates may add up to
+7,800 um2. The final layout should then come to 52.1 to 52.3%, below the
+bound that the floorplan's fall sets.
 
 The first layout of this release runs with the placement margin (0.25 ns)
 and SRAM clock latency of release 1.3. The tree changes with the gates, so

@@ -46,5 +46,9 @@ figure = "hold_slack_ns"
 min = 0.10
 
 [[goal]]
+figure = "clock_skew_ns"
+max = 0.30
+
+[[goal]]
 figure = "utilisation_pct"
-max = 52.6
+max = 52.5
