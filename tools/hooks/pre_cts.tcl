@@ -11,3 +11,11 @@ set ::env(CTS_ARGS) [list \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -buf_list $::env(CTS_BUF_LIST) \
   -max_skew 0.15]
+
+# Leaf buffers of the derivative
+# Behind each of tse_mac2's clock gates the tree puts a leaf buffer of its
+# own, so its leaves are sg13g2_buf_2, which drive eight registers within
+# the clock slew limit for less area than the tree's smallest buffer.
+if {[info exists ::env(TSE_LEAF_BUFFER)] && $::env(TSE_LEAF_BUFFER) ne ""} {
+  lappend ::env(CTS_ARGS) -sink_clustering_buffer $::env(TSE_LEAF_BUFFER)
+}
