@@ -58,8 +58,7 @@ LAYOUT_STAMP := mac2_
 MARGINS := flow/mac2/margins.tsv
 PICTURE := runs/tse_mac2_layout.png
 PIN_REFERENCE_DEF := $(PNR_DIR)/results/ihp-sg13g2/tse/eco/6_final.def
-LEAF_BUFFER := sg13g2_buf_2
-LAYOUT_SETTINGS := FLOW_VARIANT=$(FLOW_VARIANT) FOOTPRINT_TCL=$(abspath flow/scripts/floorplan_mac2.tcl) TSE_LEAF_BUFFER=$(LEAF_BUFFER) \
+LAYOUT_SETTINGS := FLOW_VARIANT=$(FLOW_VARIANT) FOOTPRINT_TCL=$(abspath flow/scripts/floorplan_mac2.tcl) \
   TSE_CLOCK_LATENCY=$(abspath flow/mac2/clock_latency.tsv) PIN_REFERENCE_DEF=$(abspath $(PIN_REFERENCE_DEF))
 LAYOUT_STAMP_FILES := flow/scripts/floorplan_mac2.tcl $(wildcard flow/mac2/*) $(PIN_REFERENCE_DEF)
 SIGNOFF_SPEF := $(abspath build/signoff/tse_mac2/parasitics)/slow_1p08V_125C.spef
@@ -223,7 +222,7 @@ equivalence: $(PNR_RESULTS)/3_place.v $(SYNTH_DIR)/netlist.v
 
 # Clock tree
 STAMP_FILES_$(LAYOUT_STAMP)cts = $(STAMPS)/$(LAYOUT_STAMP)place.sha flow/settings/post_cts.tcl flow/settings/late_repair.tcl flow/scripts/sram_clock.tcl flow/scripts/gate_buffers.tcl tools/hooks/pre_cts.tcl
-STAMP_VALUES_$(LAYOUT_STAMP)cts = $(call setup_margin,cts) $(call hold_margin,cts) $(LEAF_BUFFER)
+STAMP_VALUES_$(LAYOUT_STAMP)cts = $(call setup_margin,cts) $(call hold_margin,cts)
 
 cts: $(PNR_RESULTS)/4_cts.odb
 

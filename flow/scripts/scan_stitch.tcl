@@ -89,9 +89,16 @@ proc clock_source {iterm} {
 }
 
 # Sort the scan flops by clock
+# The registers behind one clock gate of synthesis share a leaf of the clock
+# tree, and registers on different leaves can differ in clock arrival by a
+# few hundred ps at the fast corner, which the hold repair pays for with
+# delay cells on the scan path. Each gate's registers therefore follow each
+# other on the chain, as one item of the snake at their centre.
 array unset flops
 array unset falling
 array unset chain_order
+array unset ::scan_gate_of
+set gate_pattern clockgate*
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master findMTerm SCD] eq "NULL" || [$master findMTerm SCE] eq "NULL"} {
@@ -111,6 +118,14 @@ foreach inst [$block getInsts] {
   lassign [center $inst] x y
   lappend flops($clock) [list $inst $x $y]
   set falling($inst) $inverted
+
+  # Note the clock gate of synthesis in front of the flop
+  set clock_net [[$inst findITerm CLK] getNet]
+  foreach candidate [$clock_net getITerms] {
+    if {[$candidate isOutputSignal] && [string match $gate_pattern [[$candidate getInst] getName]]} {
+      set ::scan_gate_of($inst) [[$candidate getInst] getName]
+    }
+  }
 }
 
 # Order a share of flops into a snake
@@ -142,6 +157,43 @@ proc path_length {points} {
   return $length
 }
 
+# Join the flops of one gate into one item at their centre
+# An item's first element is a flop, or a list of the gate's flops from
+# west to east. Flops without a gate of synthesis stay as they are.
+proc gate_items {part} {
+  upvar #0 scan_gate_of gate_of
+  set items {}
+  array set members {}
+  foreach item $part {
+    set inst [lindex $item 0]
+    if {[info exists gate_of($inst)]} {
+      lappend members($gate_of($inst)) $item
+    } else {
+      lappend items $item
+    }
+  }
+  foreach gate [lsort [array names members]] {
+    set group [lsort -integer -index 1 $members($gate)]
+    set x 0
+    set y 0
+    foreach item $group {
+      incr x [lindex $item 1]
+      incr y [lindex $item 2]
+    }
+    set count [llength $group]
+    lappend items [list [lmap item $group {lindex $item 0}] [expr {$x / $count}] [expr {$y / $count}]]
+  }
+  return $items
+}
+
+proc items_to_flops {points} {
+  set order {}
+  foreach item $points {
+    lappend order {*}[lindex $item 0]
+  }
+  return $order
+}
+
 # Split each clock's flops into horizontal shares of equal count
 # The lowest share goes to the chain whose scan input sits lowest.
 foreach clock [lsort -unique $chain_clocks] {
@@ -162,6 +214,7 @@ foreach clock [lsort -unique $chain_clocks] {
     set from_top [expr {[lindex [center $port(in,$chain)] 1] > [lindex [center $port(out,$chain)] 1]}]
 
     # Try snakes of 2 to 16 lanes and keep the shortest
+    set part [gate_items $part]
     set start [list $port(in,$chain) {*}[center $port(in,$chain)]]
     set end [list $port(out,$chain) {*}[center $port(out,$chain)]]
     set best {}
@@ -170,7 +223,7 @@ foreach clock [lsort -unique $chain_clocks] {
       set length [path_length [list $start {*}$points $end]]
       if {$best eq {} || $length < $best} {
         set best $length
-        set order [lmap item $points {lindex $item 0}]
+        set order [items_to_flops $points]
       }
     }
 
