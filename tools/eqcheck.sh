@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Equivalence of a layout netlist of tse with its RTL
+# Equivalence of a netlist of tse with its RTL
 set -euo pipefail
 
 # Arguments: work folder, netlist, synthesis stages, top parameters, Liberty
@@ -23,13 +23,33 @@ rm -rf "$work/in" "$work/out"
 mkdir -p "$work/in" "$work/out"
 cd "$work"
 
-# Copy the libraries, so that no path runs through a link
+# Take the hints beside the stages, where the synthesis wrote them
+# A synthesis that gates register enables writes its stages again into
+# hints, with a hints.lec that names the job keys the gates need. Hints that
+# differ from the stages in any stage are from an earlier run and are left.
+guide=$stages
+hints_folder=$(dirname "$stages")/hints
+if [ -d "$hints_folder" ]; then
+  guide=$hints_folder
+  for file in "$hints_folder"/*; do
+    name=$(basename "$file")
+    if [ "$name" != hints.lec ] && ! cmp -s "$file" "$stages/$name"; then
+      echo "eqcheck: $name of $hints_folder differs from the stages; the stages guide the proof"
+      guide=$stages
+      break
+    fi
+  done
+fi
+echo "eqcheck: guided by $guide"
+
+# Copy the libraries and the guide, so that no path runs through a link
 liberty=()
 for file in $libraries; do
   cp "$file" in/
   liberty+=("in/$(basename "$file")")
 done
-cp -r "$stages" in/stages
+hints=in/$(basename "$guide")
+cp -r "$guide" "$hints"
 
 # Write the reference without scan_out
 # The netlist is compared in func, and scan_out, which the layout wires to
@@ -66,6 +86,27 @@ if count != 1:
 open(sys.argv[2], "w").write(text)
 EOF
 
+# Take the job keys that the hints ask for
+# A line of this kind that is not a single key and value stops the check,
+# since the job would then not be the one that the hints were written for.
+hint_keys=()
+hint_file=$hints/hints.lec
+if [ ! -f "$hint_file" ]; then
+  if [ "$guide" = "$hints_folder" ]; then
+    echo "eqcheck: no hints.lec in $guide"
+    exit 4
+  fi
+  hint_file=/dev/null
+fi
+while IFS= read -r line; do
+  if [[ ! $line =~ ^[a-z_]+:\ [A-Za-z0-9_]+$ ]]; then
+    echo "eqcheck: can't read the line '# the job needs $line' of $guide/hints.lec"
+    exit 4
+  fi
+  echo "eqcheck: the hints ask for $line"
+  hint_keys+=("$line")
+done < <(sed -n 's/^# the job needs //p' "$hint_file")
+
 # Let an x of the reference match any value where the findings ask for it
 golden_x=free
 if grep -Eq '^(x|undriven|full_case|parallel_case)\b' in/ref.found; then
@@ -89,7 +130,10 @@ echo "eqcheck: golden_x $golden_x"
   echo "constants: {scan_en: 0, scan_mode: 0}"
   echo "reset: {rst_n: 0, presetn: 0}"
   echo "reset_cycles: 8"
-  echo "hints: ['in/stages']"
+  echo "hints: ['$hints']"
+  if (( ${#hint_keys[@]} )); then
+    printf '%s\n' "${hint_keys[@]}"
+  fi
   echo "report_json: 'out/report.json'"
   echo "log_file: 'out/eqcheck.log'"
   echo "budget_wall_s: ${EQCHECK_WALL_S:-900}"
