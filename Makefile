@@ -41,6 +41,9 @@ MAC2_SOURCE := $(MAC2_DIR)/source
 MAC2_SYNTH := $(MAC2_DIR)/synth
 MAC2_RTL := $(addprefix $(MAC2_SOURCE)/,$(RTL_FILES))
 MAC2_CONFIG := signoff/tse_mac2.toml
+LINT_DIR := build/lint
+LEVEL_SOURCES :=
+EQUIVALENCE_DIR := build/equivalence
 
 # Level that the layout targets build
 # LEVEL=tse_mac2 points synthesis, layout, repair, views and checks at the
@@ -62,6 +65,9 @@ LAYOUT_SETTINGS := FLOW_VARIANT=$(FLOW_VARIANT) FOOTPRINT_TCL=$(abspath flow/scr
   TSE_CLOCK_LATENCY=$(abspath flow/mac2/clock_latency.tsv) PIN_REFERENCE_DEF=$(abspath $(PIN_REFERENCE_DEF))
 LAYOUT_STAMP_FILES := flow/scripts/floorplan_mac2.tcl $(wildcard flow/mac2/*) $(PIN_REFERENCE_DEF)
 SIGNOFF_SPEF := $(abspath build/signoff/tse_mac2/parasitics)/slow_1p08V_125C.spef
+LINT_DIR := $(MAC2_DIR)/lint
+LEVEL_SOURCES := $(MAC2_SOURCE)/design.json
+EQUIVALENCE_DIR := $(MAC2_DIR)/equivalence
 else ifneq ($(LEVEL),tse)
 $(error LEVEL is tse or tse_mac2, not $(LEVEL))
 endif
@@ -135,15 +141,19 @@ LINT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(foreach macro,$(SRAM_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(macro).v)
 
-lint:
-	$(if $(filter tse_mac2,$(LEVEL)),@echo "make: lint and equivalence serve release 1.1; sign-off's checks cover tse_mac2"; exit 1)
-	@echo "make: lint of the RTL"
+# With LEVEL=tse_mac2 both steps read the derivative's patched sources.
+ifeq ($(LEVEL),tse_mac2)
+lint: private RTL_FILES = $(MAC2_RTL)
+endif
+
+lint: $(LEVEL_SOURCES)
+	@echo "make: lint of the RTL$(if $(LEVEL_SOURCES), in $(MAC2_SOURCE))"
 	$(run_lint)
 	@echo "make: Verilator lint of the RTL"
-	mkdir -p build/lint
+	mkdir -p $(LINT_DIR)
 	verilator --lint-only -Wall -Wno-fatal -Wno-SPECIFYIGN --timescale 1ns/1ps --top-module tse \
-	  flow/settings/lint.vlt $(addprefix -v ,$(LINT_MODELS)) $(RTL_FILES) 2>&1 | tee build/lint/verilator.log
-	@! grep -E '^%Error|^%Warning-[A-Z0-9_]+: ($(subst $(eval) ,|,$(RTL_FILES)))' build/lint/verilator.log
+	  flow/settings/lint.vlt $(addprefix -v ,$(LINT_MODELS)) $(RTL_FILES) 2>&1 | tee $(LINT_DIR)/verilator.log
+	@! grep -E '^%Error|^%Warning-[A-Z0-9_]+: ($(subst $(eval) ,|,$(RTL_FILES)))' $(LINT_DIR)/verilator.log
 
 # Synthesis
 STAMP_FILES_$(SYNTH_NAME) = $(RTL_FILES) $(SDC) tools/synth.tcl $(STAMPS)/platform.sha
@@ -212,10 +222,17 @@ early: $(PNR_RESULTS)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $<
 
 # Equivalence of the placed netlist with the RTL
-equivalence: $(PNR_RESULTS)/3_place.v $(SYNTH_DIR)/netlist.v
-	$(if $(filter tse_mac2,$(LEVEL)),@echo "make: lint and equivalence serve release 1.1; sign-off's checks cover tse_mac2"; exit 1)
+# EQUIVALENCE_NETLIST names another netlist of the same synthesis, such as
+# its own netlist.v before any layout.
+EQUIVALENCE_NETLIST ?= $(PNR_RESULTS)/3_place.v
+
+ifeq ($(LEVEL),tse_mac2)
+equivalence: private RTL_FILES = $(MAC2_RTL)
+endif
+
+equivalence: $(EQUIVALENCE_NETLIST) $(SYNTH_DIR)/netlist.v
 	@echo "make: equivalence of $< with the RTL"
-	$(call run_equivalence,build/equivalence,$<,$(SYNTH_DIR),$(SYNTH_PARAMETERS))
+	$(call run_equivalence,$(EQUIVALENCE_DIR),$<,$(SYNTH_DIR),$(SYNTH_PARAMETERS))
 
 # Clock tree
 STAMP_FILES_$(LAYOUT_STAMP)cts = $(STAMPS)/$(LAYOUT_STAMP)place.sha flow/settings/post_cts.tcl flow/settings/late_repair.tcl flow/scripts/sram_clock.tcl tools/hooks/pre_cts.tcl

@@ -433,8 +433,14 @@ margin-correlation LEVEL=tse_mac2`` on that layout (the line "margin that
 centers the median"). Note that the correlation target makes its layouts
 first, so a changed ``flow/mac2`` file starts a new layout there.
 
-Lint and the placement equivalence target serve release 1.1 only. Sign-off's
-equiv and rtl checks prove the derivative's netlist.
+``make lint LEVEL=tse_mac2`` lints the patched sources in
+``build/mac2/source`` with release 1.1's two steps, and fails on the same
+findings. ``make equivalence LEVEL=tse_mac2`` proves the derivative's placed
+netlist equal to these sources in ``build/mac2/equivalence``, guided by the
+hints that its synthesis writes for the clock gates;
+``EQUIVALENCE_NETLIST=build/mac2/synth/netlist.v`` proves the synthesized
+netlist instead, before there is a layout. Sign-off's equiv and rtl checks
+still prove the signed netlist.
 
 GDS, views and sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~
