@@ -114,6 +114,22 @@ foreach pin [all_registers -clock_pins] {
   dict lappend groups [list $clock $branch $kind] $arrival
 }
 
+# Collect the clock pins of the gates of synthesis
+# Each gate samples its enable at its own clock pin, which the tree reaches
+# ahead of the registers behind the gate.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match clockgate* [$inst getName]]} {
+    continue
+  }
+  set pin [get_pins "[$inst getName]/CLK"]
+  set clocks [get_property $pin clocks]
+  set arrival [get_property $pin arrival_max_rise]
+  if {[llength $clocks] != 1 || $arrival eq "" || $arrival eq "INF"} {
+    continue
+  }
+  dict lappend groups [list [get_full_name [lindex $clocks 0]] [get_full_name $pin] gate] $arrival
+}
+
 # Compare each branch with the ungated registers of its clock
 # Each SRAM clock pin is a row of its own, since the tree step gives each its
 # own buffer.

@@ -54,13 +54,19 @@ if {$tree_built} {
 # Before the tree, the layout flow and the placement correlation time the
 # advance that the tree gave on an earlier layout, as ideal latency from the
 # table that TSE_CLOCK_LATENCY names. Sign-off times the built tree, and a pin
-# latency would override it there.
+# latency would override it there. The table of tse_mac2 also holds the clock
+# pins of the clock gates of synthesis, which the tree reaches ahead of their
+# registers, so that placement times each gate's enable against that edge.
 set sram_clock_advance 0.9
 set sram_clock_pins [get_pins -quiet {*/A_CLK}]
 set planned_latency [expr {$mode eq "layout" || [info exists ::env(TSE_PLANNED_LATENCY)]}]
 if {$planned_latency && [llength $sram_clock_pins]} {
   if {$tree_built} {
     unset_clock_latency $sram_clock_pins
+    set gate_clock_pins [get_pins -quiet {clockgate*/CLK}]
+    if {[llength $gate_clock_pins]} {
+      unset_clock_latency $gate_clock_pins
+    }
   } else {
     if {![info exists ::env(TSE_CLOCK_LATENCY)] || ![file exists $::env(TSE_CLOCK_LATENCY)]} {
       error "planned clock latency: TSE_CLOCK_LATENCY names no table"
@@ -73,11 +79,13 @@ if {$planned_latency && [llength $sram_clock_pins]} {
       }
       lassign [split $line \t] latency_pin latency_clock latency_value
       set_clock_latency $latency_value [get_pins $latency_pin]
-      lappend latency_pins $latency_pin
+      if {[string match */A_CLK $latency_pin]} {
+        lappend latency_pins $latency_pin
+      }
     }
     close $latency_table
     if {[llength $latency_pins] != [llength $sram_clock_pins]} {
-      error "planned clock latency: [llength $latency_pins] pins in the table, [llength $sram_clock_pins] SRAM clock pins"
+      error "planned clock latency: [llength $latency_pins] SRAM pins in the table, [llength $sram_clock_pins] SRAM clock pins"
     }
   }
 }

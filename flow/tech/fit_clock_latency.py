@@ -41,11 +41,11 @@ def main():
     if faults:
         return 1
 
-    # Plan each SRAM clock pin at its measured offset
+    # Plan each SRAM and clock gate pin at its measured offset
     # The offset counts from the mean of the ungated registers, which
     # placement times at zero latency.
-    planned = [row for row in rows if row["kind"] == "sram"]
-    if not planned:
+    planned = [row for row in rows if row["kind"] in ("sram", "gate")]
+    if not [row for row in planned if row["kind"] == "sram"]:
         print(f"latency: {source} has no SRAM clock pins")
         return 1
     with open(target, "w") as handle:
@@ -53,7 +53,7 @@ def main():
         handle.write("pin\tclock\tlatency_ns\n")
         for row in sorted(planned, key=lambda row: row["branch"]):
             latency = float(row["offset_ns"])
-            if latency >= 0:
+            if latency >= 0 and row["kind"] == "sram":
                 print(f"latency: SRAM clock {row['branch']} arrives {latency:+.3f} ns after the registers")
                 return 1
             handle.write(f"{row['branch']}\t{row['clock']}\t{latency:.3f}\n")
