@@ -363,3 +363,98 @@ schedule with two replica reads a group, the seven cycles from address to
 accumulator and 457 of 480 cycles at 224 taps, the macro positions, the wire
 RC figures, the patch stack, the derivative's configuration and limits, and
 the unchanged pins through pin placement.
+
+Area recovery review
+--------------------
+
+The plan of the area recovery of tse_mac2 (specification, section Area
+recovery of tse_mac2) and the synthesis, constraint, scan and check changes
+behind it were read by a reviewer who had no part in them, before the first
+layout of release 1.4. The reviewer also ran netlist counts, a proof of the
+gated netlist against the RTL, the four-state bench on it and timing of the
+gate enables. The findings are the rows A1 to A15.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 28 18
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - The kit's scan clock gate is a weak driver. Eight scan flops and 75 um of wire take it to the 150 ps clock slew limit at the typical corner, and the registers of one gate lay 330 um apart (median) where release 1.3 placed them, so most gates without a buffer would break the limit.
+     - must fix before layout
+     - A step after the tree buffers every gate of synthesis whose register clock slew at the slow corner passes 0.20 ns. The first layout showed that the tree builder itself puts a leaf buffer behind every gate, so the step buffered none (worst 0.167 ns at the slow corner).
+     - gate buffer line of each layout, clocks and electrical checks of tse_mac2
+   * - A2
+     - The final-utilization estimate counted about 1,700 tree sinks, where the netlist gives about 3,700, so the clock buffers saved were overstated.
+     - must be shown by a run
+     - Estimate corrected in the plan (52.1 to 52.3%).
+     - utilization check and ``utilisation_pct`` of each layout
+   * - A3
+     - The tree builder's 0.15 ns bound is only its target (release 1.3 read 0.219 ns at sign-off), 161 gates sit behind gates of the RTL, and the leaf-skew check compares the gated registers only with the spread of the others.
+     - must be shown by a run
+     - Goal ``clock_skew_ns`` at most 0.30 ns, and the nested gates named in the plan.
+     - goals and clocks checks of tse_mac2, leaf-skew check
+   * - A4
+     - The timed-reset branch of the constraints is safe in effect but undefended, and nothing stopped it in other modes.
+     - remark
+     - The plan states why it is safe; the branch stops with an error outside func and under sign-off.
+     - sdc and constrained checks of tse_mac2 (8 exceptions, as in release 1.3)
+   * - A5
+     - The plan's gate and bit counts came from the synthesis note, not the netlist.
+     - remark
+     - The plan gives the netlist's counts.
+     - ``make mac2-area``
+   * - A6
+     - 130 APB bits had enables unknown in reset and kept their multiplexers beside 18 gates, for no saving.
+     - remark
+     - Left out of gating.
+     - synthesis note: 0 bits keep a multiplexer
+   * - A7
+     - The plan named an equivalence run of the project's own that tse_mac2 did not have.
+     - remark
+     - ``make equivalence LEVEL=tse_mac2`` proves the netlist with the synthesis hints.
+     - equivalence target of tse_mac2, equiv and rtl checks
+   * - A8
+     - ``u_peak.history_valid[0]`` is removed by synthesis with the gates; every other register name is kept.
+     - must be shown by a run
+     - None needed.
+     - rtl check of tse_mac2
+   * - A9
+     - Gate enables meet their gating checks by 2.79 ns or more at synthesis, but synthesis's own estimate of the design fell by about 0.2 ns.
+     - must be shown by a run
+     - Setup goal of +0.25 ns.
+     - slack and goals checks of tse_mac2
+   * - A10
+     - Gate and buffer delays track differently across corners, so hold at the fast corner can move.
+     - must be shown by a run
+     - Hold goal of +0.10 ns in both modes.
+     - slack check of tse_mac2, fast corner
+   * - A11
+     - The floorplan report of the router counts the gates' tie cells before the scan swap removes them.
+     - remark
+     - The project's utilization check reads the saved floorplan after the swap.
+     - utilization check of tse_mac2
+   * - A12
+     - Scan shift runs through gates of synthesis, with a possible race between gated and free registers in a zero-delay run.
+     - must be shown by a run
+     - None needed beyond the run.
+     - scan-shift check of all 8 chains of the final netlist
+   * - A13
+     - Registers of the clock-domain crossing block now sit behind gates of synthesis.
+     - must be shown by a run
+     - None needed beyond the run.
+     - crossings check of tse_mac2
+   * - A14
+     - Each gate's own clock pin toggles every cycle, so gating does not only lower power, and the power goal has no margin.
+     - must be shown by a run
+     - None needed beyond the run.
+     - power and goals checks of tse_mac2
+   * - A15
+     - The recorded figures move by more than 2%, and the pending utilization row must go once the check passes.
+     - remark
+     - Recorded with ``--record``; the row is removed.
+     - record check, pending list

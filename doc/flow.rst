@@ -407,9 +407,9 @@ own files:
    * - stage margins
      - ``flow/tech/margins.tsv``
      - ``flow/mac2/margins.tsv``
-   * - planned SRAM clock latency
-     - ``flow/tech/clock_latency.tsv``
-     - ``flow/mac2/clock_latency.tsv``
+   * - planned clock latency
+     - ``flow/tech/clock_latency.tsv`` (SRAM clock pins)
+     - ``flow/mac2/clock_latency.tsv`` (SRAM and clock gate pins)
    * - floorplan
      - ``floorplan.tcl``
      - ``floorplan_mac2.tcl``: ``floorplan.tcl``, then every signal pin copied from release 1.1's ``eco/6_final.def``
@@ -422,8 +422,19 @@ reads its pins and stops without them. The files in ``flow/mac2`` are
 inputs of the derivative's floorplan stamp, so a change to any of them lays
 the derivative out again from the floorplan and leaves the release alone.
 
-The margins and latency of ``flow/mac2`` come from the derivative's first
-layout, which ran with release 1.1's tables. Its clock branches were written
+The derivative's synthesis gates its register enables (specification,
+section Area recovery of tse_mac2). Its netlist then holds 862 clock gates
+of synthesis (``clockgate*``), which the scan swap opens in shift, the scan
+stitch keeps together in the chains, the step after the tree
+(``flow/scripts/gate_buffers.tcl``) buffers where their register clock slew
+passes 0.20 ns at the slow corner, and the planned latency times before the
+tree. ``make mac2-area`` writes the area tables without and with the gates
+to ``build/mac2/area``.
+
+The placement margin of ``flow/mac2`` comes from the first layout of release
+1.4 and its latency from the third, which ran with the first one's tables;
+the latency table plans the SRAM clock pins and the clock pins of the gates
+of synthesis. The clock branches were written
 by ``scripts/clock_branches.tcl`` (``BRANCH_DEF`` and ``BRANCH_SPEF`` on that
 layout and sign-off's extraction of it, ``BRANCH_OUT=flow/mac2/clock_branches.tsv``),
 the latency by ``python3 flow/tech/fit_clock_latency.py

@@ -1881,3 +1881,48 @@ and SRAM clock latency of release 1.3. The tree changes with the gates, so
 the layouts after it take both from that first layout, on sign-off's
 extraction, and the correlations are judged on the derivative's own sign-off
 run.
+
+Result
+~~~~~~
+
+The fourth layout of release 1.4 is the release. The table gives its
+figures beside the plan's (release 1.4 record).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - plan
+     - fourth layout
+   * - cell area at synthesis
+     - 824,326 um2
+     - 824,326 um2
+   * - floorplan utilization
+     - 50.95%
+     - 50.94%
+   * - final utilization
+     - 52.1 to 52.3%, at most 52.5%
+     - 52.38%
+   * - setup slack
+     - at least +0.25 ns
+     - +0.750 ns (the enable of clockgate$_675)
+   * - hold slack
+     - at least +0.10 ns
+     - +0.126 ns
+   * - clock skew
+     - at most 0.30 ns
+     - 0.207 ns
+   * - workload power
+     - at most 61.8 mW
+     - 35.6 mW (clock 12.2, sequential 9.9)
+
+The final layout came out above the plan's estimate. The tree builder puts
+a leaf buffer of its own behind every gate, so the tree had about 2,070
+buffers where release 1.3 had 1,776, not a fifth of them, and the hold
+repair took more cells between registers on different leaves until each
+gate's registers were stitched together in their chain. The cells still
+fell by 82,700 um2 from release 1.3's final layout, more than the 78,600 um2
+at the floorplan. The registers behind the gates arrive from 3.539 to 3.757
+ns at the slow corner, 23 ps before the earliest of the other clk registers
+(3.563 to 3.748 ns), so the spread of all of them (0.218 ns) passes the
+tree's 0.15 ns bound and the leaf-skew check fails (signoff/pending).

@@ -260,6 +260,56 @@ decisions that followed.
      - 0
      - 1,133,652 (tse_mac2; each DEF equal to the working one)
      - release-1.3.rst
+   * - tse_mac2 release 1.4 synthesis, clock gates of synthesis
+     - 7283cbf, eco/rev2 and mac2
+     - synthesis (824,326 um2, 45,641 cells)
+     - -1.71 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 824,326
+     - release-1.4.rst
+   * - tse_mac2 release 1.4 layout 1, release 1.3's margin and latency
+     - 74194bb
+     - GDS, whole sign-off (goals: final utilization 52.52%) and own checks
+     - +0.724
+     - 0
+     - +0.111
+     - 0
+     - 0
+     - 1,056,188
+     - release-1.4.rst
+   * - tse_mac2 release 1.4 layout 2, sg13g2_buf_2 leaves, margin and latency from layout 1
+     - 08b4842
+     - GDS, utilization (final 52.62%)
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - about 1,059,800 (52.62%)
+     - release-1.4.rst
+   * - tse_mac2 release 1.4 layout 3, gate groups stitched together
+     - fabfa4f
+     - GDS, whole sign-off and own checks (margin correlation 94.9%, leaf skew FAIL)
+     - +0.404
+     - 0
+     - +0.127
+     - 0
+     - 0
+     - 1,054,625
+     - release-1.4.rst
+   * - tse_mac2 release 1.4 layout 4, gate clock pins planned from layout 3, release 1.4
+     - 6dac026 (same DEF at the 0.194 ns margin of the head)
+     - GDS, whole sign-off and own checks
+     - +0.750
+     - 0
+     - +0.126
+     - 0
+     - 0
+     - 1,050,928
+     - release-1.4.rst
 
 The first layout's sign-off row is SIGNOFF PASS, with both correlations
 missed. The second layout improved the stage-margin figure but missed hold by
@@ -278,3 +328,13 @@ The tse_mac2 rows are the derivative's own layouts, numbered from one. Its
 first layout measured the margin and latency for the later ones, the second
 missed the hold target by 3 ps, and the third, release 1.3, is the one whose
 figures are the rows named tse_mac2 in signoff.csv.
+
+The release 1.4 rows are the derivative's layouts of that release, numbered
+from one. The first measured the new netlist with release 1.3's margin and
+latency, the second and third tried leaf buffers and scan order against the
+final utilization and hold cells, and the fourth, release 1.4, plans the
+clock of the gates of synthesis. Its figures are the rows named tse_mac2 in
+signoff.csv. Runs with the placement margin that the fourth gave (0.19 ns,
+then its exact centring figure 0.194 ns) made the same DEF, since placement
+repaired no path at any of these margins, and the reading at 0.194 ns is
+the one recorded.
