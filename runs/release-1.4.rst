@@ -253,7 +253,45 @@ Trials that were not kept
 Release runs and extra deck rules
 ---------------------------------
 
-RELEASE_PLACEHOLDER
+The record run (``signoff run signoff/tse_mac2.toml --record``) on the
+fourth layout's working build passed (``SIGNOFF PASS tse_mac2: 30 passed``)
+and wrote the tse_mac2 rows of runs/signoff.csv. The release run on the same
+build (``--release``, 01:16 to 01:45) passed::
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS tse_mac2: 31 passed; not applicable: rebuilt, levels, faults
+
+A clean ``make signoff NUM_CORES=8`` of commit 4e34f8a ran from a new clone
+with an empty build from 01:14:05 to 03:05:55 (112 minutes, beside CI and
+the release run)::
+
+   SIGNOFF PASS tse: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS tse_rev2: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS tse_mac2: 31 passed; not applicable: rebuilt, levels, faults
+   scan: 8 chains, 9418 flops, 0 chains failed, 0 other faults
+   PASS  floorplan utilization 50.94%, at most the frozen outline's target 52.0% and 0.11 point
+   PASS  95.1% of the 1000 worst endpoints within 0.4 ns, target 95%
+   leaves: FAIL clk new registers lie 0.023 ns outside the old spread, beyond the 0.15 ns bound
+   make: sign-off failed: mac2:leaf-skew
+
+Every other own check of the three levels passed. The DEFs equal the
+working ones: sha256 dfb29a0f5e1c5f1d (release 1.1), b7f2c235066a7058
+(revision 2) and 9dcb3cc3b2f79c37 (tse_mac2). Release 1.1 and revision 2
+had also been rebuilt to the same DEFs in a separate clone after each change
+to the flow scripts and constraints of this release.
+
+CI (``env -i PATH=$PATH HOME=<empty> TERM=dumb bash .ci/run``) on a clean
+clone of commit 4e34f8a: 9 passed, 0 failed in 1,490 s, slower than before
+because the clean run shared the machine.
+
+The extra IHP deck rules (``signoff run signoff/tse_extra.toml -D
+variant=mac2_r14 --only drc``, on a copy of the fourth layout's working GDS,
+sha256 ab154cc0872f3b5b, DEF 9dcb3cc3b2f79c37) started at 00:30. By 01:18,
+7 of the 9 parts (front, back, wells and extra parts 1, 2, 3 and 5) had
+ended with no marker; extra parts 0 and 4 were still running when the
+release was recorded at 03:15, so the deck has not ended on this GDS and
+counts as not run. A first start on the third layout's GDS was stopped when
+the fourth layout replaced it.
 
 Open
 ----
