@@ -41,6 +41,9 @@ MAC2_SOURCE := $(MAC2_DIR)/source
 MAC2_SYNTH := $(MAC2_DIR)/synth
 MAC2_RTL := $(addprefix $(MAC2_SOURCE)/,$(RTL_FILES))
 MAC2_CONFIG := signoff/tse_mac2.toml
+LINT_DIR := build/lint
+LEVEL_SOURCES :=
+EQUIVALENCE_DIR := build/equivalence
 
 # Level that the layout targets build
 # LEVEL=tse_mac2 points synthesis, layout, repair, views and checks at the
@@ -62,6 +65,9 @@ LAYOUT_SETTINGS := FLOW_VARIANT=$(FLOW_VARIANT) FOOTPRINT_TCL=$(abspath flow/scr
   TSE_CLOCK_LATENCY=$(abspath flow/mac2/clock_latency.tsv) PIN_REFERENCE_DEF=$(abspath $(PIN_REFERENCE_DEF))
 LAYOUT_STAMP_FILES := flow/scripts/floorplan_mac2.tcl $(wildcard flow/mac2/*) $(PIN_REFERENCE_DEF)
 SIGNOFF_SPEF := $(abspath build/signoff/tse_mac2/parasitics)/slow_1p08V_125C.spef
+LINT_DIR := $(MAC2_DIR)/lint
+LEVEL_SOURCES := $(MAC2_SOURCE)/design.json
+EQUIVALENCE_DIR := $(MAC2_DIR)/equivalence
 else ifneq ($(LEVEL),tse)
 $(error LEVEL is tse or tse_mac2, not $(LEVEL))
 endif
@@ -94,6 +100,9 @@ include scripts/views.mk
 ifeq ($(LEVEL),tse_mac2)
 CHECKS_DIR := $(MAC2_DIR)/correlation
 SIM_DIR := $(MAC2_DIR)/simchecks
+LEAF_DEF := $(abspath $(ECO_RESULTS))/6_final.def
+LEAF_SPEF := $(SIGNOFF_SPEF)
+LEAF_PATTERN := clockgate*
 endif
 
 .PHONY: help lint platform synth floorplan place early equivalence cts route final eco gds views picture signoff clean FORCE
@@ -103,7 +112,7 @@ help:
 	@echo "targets: lint platform synth [N_MAC=1|2|3] floorplan place early equivalence cts route final eco gds views signoff"
 	@echo "simulation: fourstate scan-shift bench-nmac"
 	@echo "revision 2 ECO: rev2-source rev2-synth rev2-patch rev2-layout rev2 rev2-views rev2-picture"
-	@echo "derivative tse_mac2: mac2-source mac2-synth $(addprefix mac2-,$(MAC2_STAGES)) mac2 mac2-pins-check"
+	@echo "derivative tse_mac2: mac2-source mac2-synth mac2-area $(addprefix mac2-,$(MAC2_STAGES)) mac2 mac2-pins-check"
 	@echo "  (or any stage target with LEVEL=tse_mac2)"
 	@echo "checks: utilization rc-correlation margin-correlation tap-path leaf-skew views-lef-check views-sdc-check views-check"
 
@@ -135,15 +144,19 @@ LINT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(foreach macro,$(SRAM_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(macro).v)
 
-lint:
-	$(if $(filter tse_mac2,$(LEVEL)),@echo "make: lint and equivalence serve release 1.1; sign-off's checks cover tse_mac2"; exit 1)
-	@echo "make: lint of the RTL"
+# With LEVEL=tse_mac2 both steps read the derivative's patched sources.
+ifeq ($(LEVEL),tse_mac2)
+lint: private RTL_FILES = $(MAC2_RTL)
+endif
+
+lint: $(LEVEL_SOURCES)
+	@echo "make: lint of the RTL$(if $(LEVEL_SOURCES), in $(MAC2_SOURCE))"
 	$(run_lint)
 	@echo "make: Verilator lint of the RTL"
-	mkdir -p build/lint
+	mkdir -p $(LINT_DIR)
 	verilator --lint-only -Wall -Wno-fatal -Wno-SPECIFYIGN --timescale 1ns/1ps --top-module tse \
-	  flow/settings/lint.vlt $(addprefix -v ,$(LINT_MODELS)) $(RTL_FILES) 2>&1 | tee build/lint/verilator.log
-	@! grep -E '^%Error|^%Warning-[A-Z0-9_]+: ($(subst $(eval) ,|,$(RTL_FILES)))' build/lint/verilator.log
+	  flow/settings/lint.vlt $(addprefix -v ,$(LINT_MODELS)) $(RTL_FILES) 2>&1 | tee $(LINT_DIR)/verilator.log
+	@! grep -E '^%Error|^%Warning-[A-Z0-9_]+: ($(subst $(eval) ,|,$(RTL_FILES)))' $(LINT_DIR)/verilator.log
 
 # Synthesis
 STAMP_FILES_$(SYNTH_NAME) = $(RTL_FILES) $(SDC) tools/synth.tcl $(STAMPS)/platform.sha
@@ -212,13 +225,20 @@ early: $(PNR_RESULTS)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $<
 
 # Equivalence of the placed netlist with the RTL
-equivalence: $(PNR_RESULTS)/3_place.v $(SYNTH_DIR)/netlist.v
-	$(if $(filter tse_mac2,$(LEVEL)),@echo "make: lint and equivalence serve release 1.1; sign-off's checks cover tse_mac2"; exit 1)
+# EQUIVALENCE_NETLIST names another netlist of the same synthesis, such as
+# its own netlist.v before any layout.
+EQUIVALENCE_NETLIST ?= $(PNR_RESULTS)/3_place.v
+
+ifeq ($(LEVEL),tse_mac2)
+equivalence: private RTL_FILES = $(MAC2_RTL)
+endif
+
+equivalence: $(EQUIVALENCE_NETLIST) $(SYNTH_DIR)/netlist.v
 	@echo "make: equivalence of $< with the RTL"
-	$(call run_equivalence,build/equivalence,$<,$(SYNTH_DIR),$(SYNTH_PARAMETERS))
+	$(call run_equivalence,$(EQUIVALENCE_DIR),$<,$(SYNTH_DIR),$(SYNTH_PARAMETERS))
 
 # Clock tree
-STAMP_FILES_$(LAYOUT_STAMP)cts = $(STAMPS)/$(LAYOUT_STAMP)place.sha flow/settings/post_cts.tcl flow/settings/late_repair.tcl flow/scripts/sram_clock.tcl tools/hooks/pre_cts.tcl
+STAMP_FILES_$(LAYOUT_STAMP)cts = $(STAMPS)/$(LAYOUT_STAMP)place.sha flow/settings/post_cts.tcl flow/settings/late_repair.tcl flow/scripts/sram_clock.tcl flow/scripts/gate_buffers.tcl tools/hooks/pre_cts.tcl
 STAMP_VALUES_$(LAYOUT_STAMP)cts = $(call setup_margin,cts) $(call hold_margin,cts)
 
 cts: $(PNR_RESULTS)/4_cts.odb
@@ -428,7 +448,7 @@ $(MAC2_SOURCE)/design.json: $(STAMPS)/mac2_source.sha
 	  d["model"] = p + d["model"]; json.dump(d, open(p + "design.json", "w"), indent=2)' $(MAC2_SOURCE)
 
 # Synthesis of the derivative, with the release script and settings
-STAMP_FILES_mac2_synth = $(MAC2_RTL) $(SDC) tools/synth.tcl $(STAMPS)/platform.sha
+STAMP_FILES_mac2_synth = $(MAC2_RTL) $(SDC) tools/synth.tcl $(STAMPS)/platform.sha tools/tools.mk
 
 mac2-synth: $(MAC2_SYNTH)/netlist.v
 	@cat $(MAC2_SYNTH)/summary.txt
@@ -438,7 +458,26 @@ $(STAMPS)/mac2_synth.sha: $(MAC2_SOURCE)/design.json $(PLATFORM_DIR)/config.mk
 $(MAC2_SYNTH)/netlist.v: private RTL_FILES = $(MAC2_RTL)
 $(MAC2_SYNTH)/netlist.v: $(STAMPS)/mac2_synth.sha
 	@echo "make: synthesis of tse_mac2 into $(MAC2_SYNTH)"
-	$(call run_synthesis,$(MAC2_SYNTH),)
+	$(call run_synthesis,$(MAC2_SYNTH),,$(MAC2_SYNTH_SETTINGS))
+
+# Area of the derivative by unit, cell class and hold multiplexers
+# Synthesis without and with the derivative's clock gating, each flat and
+# with the modules kept apart; the reports go to build/mac2/area.
+MAC2_AREA := $(MAC2_DIR)/area
+MAC2_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+.PHONY: mac2-area
+
+mac2-area: private RTL_FILES = $(MAC2_RTL)
+mac2-area: $(MAC2_SOURCE)/design.json $(MAC2_SYNTH)/netlist.v
+	@echo "make: area of tse_mac2 in $(MAC2_AREA)"
+	$(call run_synthesis,$(MAC2_AREA)/plain,,)
+	$(call run_synthesis,$(MAC2_AREA)/plain_units,,SYNTH_KEEP_UNITS=1)
+	$(call run_synthesis,$(MAC2_AREA)/gated_units,,$(MAC2_SYNTH_SETTINGS) SYNTH_KEEP_UNITS=1)
+	python3 scripts/area_report.py $(MAC2_AREA)/plain/netlist.v $(MAC2_LIBERTY) \
+	  --units $(MAC2_AREA)/plain_units/netlist.v > $(MAC2_AREA)/plain.txt
+	python3 scripts/area_report.py $(MAC2_SYNTH)/netlist.v $(MAC2_LIBERTY) \
+	  --units $(MAC2_AREA)/gated_units/netlist.v > $(MAC2_AREA)/gated.txt
+	@echo "make: $(MAC2_AREA)/plain.txt (without clock gating) and $(MAC2_AREA)/gated.txt"
 
 # Layout of the derivative
 # Each target runs the release target of the same stage with LEVEL=tse_mac2.
@@ -471,7 +510,7 @@ picture: $(ECO_RESULTS)/6_final.def
 # runs, and the target fails if any of them failed.
 OWN_CHECKS := fourstate scan-shift bench-nmac utilization rc-correlation margin-correlation views-lef-check views-sdc-check views-check
 REV2_CHECKS := rev2-fourstate scan-shift utilization leaf-skew views-lef-check views-sdc-check views-check
-MAC2_CHECKS := fourstate scan-shift utilization rc-correlation margin-correlation tap-path \
+MAC2_CHECKS := fourstate scan-shift utilization rc-correlation margin-correlation tap-path leaf-skew \
   views-lef-check views-sdc-check views-check mac2-pins-check
 MAC2_CHECK_SETTINGS := LEVEL=tse_mac2
 REV2_CHECK_SETTINGS := SCAN_NETLIST=$(REV2_RESULTS)/6_final.v UTILIZATION_FINAL_DEF=$(abspath $(REV2_RESULTS))/6_final.def \

@@ -1510,3 +1510,419 @@ latency table of the layouts after it come from that first layout, on
 sign-off's extraction, as section `Stage margins and RC correlation`_ derives
 them for release 1.1. Both correlations are then judged on tse_mac2's own
 sign-off run.
+
+Area recovery of tse_mac2
+-------------------------
+
+The derivative fills release 1.1's core to 53.08% at the floorplan (54.62%
+final, third layout of release 1.3), where the outline was sized for 52.0%,
+and the project's utilization check fails. The outline and pins stay those of
+release 1.1, so the derivative has to cost less area. One point of the
+3,838.56 x 960.12 um core is 36,855 um2, so the floorplan has to lose at
+least 39,800 um2 of cells to reach 52.0%.
+
+Where the area is
+~~~~~~~~~~~~~~~~~
+
+Half the cell area is flip-flops. The kit has no flip-flop with an enable
+pin, so each of the 6,978 registers that hold their value (the registers that
+synthesis builds with an enable) reads its own output through a hold
+multiplexer in front of its data pin, mostly an sg13g2_a22oi_1 with an
+inverter behind it. ``scripts/area_report.py`` finds these gates in the
+netlist: for 6,948 of the 6,978 registers it finds 13,639 cells of 116,005
+um2 (12.6% of the cell area, 3.1 points of the core), among them 5,334 of the
+10,805 sg13g2_a22oi_1 and 5,145 of the 8,997 inverters. The count includes
+the arithmetic of registers that compute from their own value, such as the
+accumulators. The units come from a second synthesis of the same sources with
+the modules kept apart (``make mac2-area`` writes both tables):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - area (um2)
+     - registers
+     - with an enable
+     - hold gates (um2)
+   * - peak detector
+     - 14,539
+     - 263,235
+     - 3,421
+     - 3,408
+     - 56,820
+   * - spectrum unit
+     - 10,501
+     - 141,745
+     - 1,028
+     - 494
+     - 9,525
+   * - correction
+     - 9,835
+     - 153,243
+     - 1,545
+     - 619
+     - 10,062
+   * - matched filter
+     - 12,120
+     - 174,010
+     - 1,465
+     - 726
+     - 12,105
+   * - angle unit
+     - 8,203
+     - 114,626
+     - 951
+     - 882
+     - 14,435
+   * - control
+     - 2,695
+     - 54,154
+     - 743
+     - 718
+     - 10,913
+   * - input
+     - 570
+     - 15,449
+     - 262
+     - 131
+     - 2,145
+   * - top level and memory wrappers
+     - 1,127
+     - 9,504
+     - 4
+     - 0
+     - 0
+   * - total
+     - 59,590
+     - 925,964
+     - 9,419
+     - 6,978
+     - 116,005
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - cells
+     - area (um2)
+     - share (%)
+   * - flip-flops
+     - 9,419
+     - 461,520
+     - 49.9
+   * - other logic
+     - 22,048
+     - 197,781
+     - 21.4
+   * - AND-OR-invert (sg13g2_a22oi_1)
+     - 10,805
+     - 117,219
+     - 12.7
+   * - XOR and XNOR
+     - 4,412
+     - 64,041
+     - 6.9
+   * - inverters
+     - 8,997
+     - 49,609
+     - 5.4
+   * - buffers (removed by the layout flow)
+     - 3,640
+     - 33,706
+     - 3.6
+   * - clock gates, multiplexers, tie cells
+     - 18
+     - 269
+     - 0.0
+
+Most of the hold area is in the peak detector's target queue and history,
+whose registers shift only when a sample or a record moves, and in the FIFO
+stores:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register groups
+     - bits
+     - hold gates (um2)
+   * - ``u_peak.queue_code``, ``queue_index``, ``queue_along``, ``queue_athwart``, ``queue_age``, ``queue_first``, ``queue_shift``, ``queue_last``
+     - 1,696
+     - 31,227
+   * - ``u_peak.history_code``, ``history_along``, ``history_athwart``, ``history_index``
+     - 1,089
+     - 17,726
+   * - ``u_angle.u_fifo.store``, ``u_correct.u_beats.store``
+     - 520
+     - 8,485
+   * - ``u_mf.res_acc_i``, ``res_acc_q``
+     - 320
+     - 5,640
+   * - ``u_peak.limit_spread``, ``limit_athwart``
+     - 224
+     - 3,646
+
+Levers
+~~~~~~
+
+Clock gates remove the hold multiplexers. A gate (sg13g2_slgcp_1, 30.8 um2)
+in front of a group of registers that share an enable replaces the group's
+multiplexers (about 16 um2 a bit), so groups of four bits and more save area.
+The four gates of the RTL stop whole units. Synthesis can turn each enable
+into a gate of its own, which the project's synthesis did not do so far.
+
+Synthesis gates an enable only where it can time the registers' asynchronous
+clear. In shift, the reset synchronizers hand rst_n and presetn straight to
+the clears, selected by scan_mode, and the constraints give the reset inputs
+a bound instead of a clock and scan_mode none. A first synthesis with gating
+therefore gated 130 bits. The derivative's synthesis reads the constraints
+with ``TSE_TIMED_RESETS=1``, which times rst_n, scan_mode and presetn as
+inputs of their clocks. Timing scan_mode is what lets the gates in; timing
+the resets alone, or naming them as resets to synthesis, still gave 130 bits.
+The branch changes what synthesis sees of the reset network, not the network
+itself: both netlists drive the two synchronizer stages and the bypass
+multiplexer alike. Layout and sign-off keep the bound, and the branch stops
+with an error in any mode but func and under sign-off. The change hides no
+reset path: the release of the reset in func is synchronous and timed as
+before, an asserted clear wins over a gated clock, and the bypass in shift
+has no hold check, as before.
+
+Trials with the derivative's sources:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock gating
+     - gates (note of synthesis)
+     - gated bits
+     - cell area (um2)
+     - floorplan estimate (%)
+   * - release 1.3 settings
+     - 4
+     - 0
+     - 924,145
+     - 53.08
+   * - 4 bits or more
+     - 1,347
+     - 6,495
+     - 842,154
+     - 51.37
+   * - 8 bits or more
+     - 866
+     - 6,547
+     - 828,293
+     - 51.07
+   * - 4 to 8 bits
+     - 885
+     - 6,677
+     - 827,651
+     - 51.07
+   * - 4 to 8 bits, 130 APB bits left out (chosen)
+     - 869
+     - 6,563
+     - 824,326
+     - 50.95
+
+The floorplan estimate adds to the synthesized area the scan flops and the
+tie cells that the floorplan holds (6,774 tie cells and 49,163 um2 in release
+1.3, shared after placement), and takes off the buffers that the layout flow
+removes. The 130 APB bits of the fourth row have enables that synthesis
+finds unknown in reset (their enable is the APB write decode). They kept their
+multiplexers beside 18 gates, so they are left out of gating. The chosen
+setting saves 99,819 um2 at synthesis. Of that, 21,381 um2 are buffers that
+the layout flow removes anyway, so the floorplan should lose 78,504 um2 (2.13
+points) and come to 50.95%, 1.05 points below the target.
+
+The netlist holds 866 gates, 862 of them added by synthesis. They drive
+6,499 registers, 623 gates exactly 8, and 161 of them sit behind a gate of
+the RTL, so 1,213 registers are clocked through two gates in series. With
+the gates, the units come to (modules kept apart, so the total differs a
+little from the flat netlist's 824,326 um2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - area (um2)
+     - release 1.3 (um2)
+   * - peak detector
+     - 7,302
+     - 212,391
+     - 263,235
+   * - spectrum unit
+     - 9,663
+     - 135,395
+     - 141,745
+   * - correction
+     - 8,495
+     - 143,727
+     - 153,243
+   * - matched filter
+     - 10,695
+     - 162,964
+     - 174,010
+   * - angle unit
+     - 6,608
+     - 103,026
+     - 114,626
+   * - control
+     - 2,296
+     - 50,974
+     - 54,154
+   * - input
+     - 288
+     - 13,432
+     - 15,449
+   * - top level and memory wrappers
+     - 1,004
+     - 8,720
+     - 9,504
+   * - total
+     - 46,351
+     - 830,628
+     - 925,964
+
+Each gate has its test input on scan_en, as the gates of the RTL have, so
+every gate is open in shift. Synthesis ties the test input of the gates that
+it adds, and the scan swap after the floorplan moves it to scan_en and
+removes the tie cell. scan_en then drives 862 more pins, and the layout flow
+builds its buffer tree as before.
+
+The gate is a weak driver, and sign-off holds the clock slew at the
+registers to 150 ps at the typical corner (about 0.23 ns at the slow one).
+Eight scan flops load it with 23.5 fF, which leaves about 11 fF of wire, and
+the tree builder leaves such small gated nets without a tree. The placement
+pulls a gate's registers together, since their clock net now joins them, but
+where it does not, the step after the tree (``flow/scripts/gate_buffers.tcl``)
+puts an sg13g2_buf_2 at the centre of the registers of each gate whose
+register clock slew at the slow corner passes 0.20 ns. Each such buffer
+costs 9.1 um2.
+
+The other levers were left. The registers are those that the function needs
+(section `Kept registers`_), so an RTL change would have to remove function.
+The tie cells of registers without a reset are shared after placement and
+cost the final layout little. A flip-flop without a reset pin does not exist
+in the kit.
+
+Costs
+~~~~~
+
+- Timing: a gate samples its enable at the clock edge that reaches the gate,
+  which comes before the registers' edge by the gate's delay and any buffer
+  behind it. The enable is timed as a clock-gating setup and hold check at
+  every corner in both modes. At synthesis, with ideal clocks, every enable
+  meets its gating check by 2.79 ns or more. Synthesis's own estimate of the
+  whole design loses about 0.2 ns with the gates, and its worst path moves to
+  the peak detector's walk control. The registers' own paths are one
+  multiplexer shorter.
+- Clock tree: 862 more gated branches. The tree builder's bound of 0.15 ns
+  is its own target, which release 1.3 already passed by 69 ps at sign-off
+  (0.219 ns). The goal below bounds the skew that sign-off reads, and the
+  leaf-skew check compares the registers behind the new gates with the
+  spread of the other registers of their clock.
+- Power: a register behind a closed gate takes no clock, so the sequential
+  and clock parts of the workload power (32.9 and 14.9 mW in release 1.3)
+  fall while enables are low. The peak detector's queue and history load
+  once a sample or record. Each gate's clock pin still toggles every cycle.
+- Equivalence: sign-off proves the gates as enables. The synthesis writes
+  hints for the project's own equivalence run.
+- Crossings: registers of the clock-domain crossing block (the captured
+  configuration, window and status words) now sit behind gates of
+  synthesis; no synchronizer stage does.
+
+Synthesis proves that nothing needed depends on ``u_peak.history_valid[0]``
+with the gates, as it does at one lane (section `Size`_ of the derivative),
+so the derivative has 9,418 registers.
+
+Targets
+~~~~~~~
+
+Every target of release 1.3 holds. The goals of this release are set in
+``signoff/tse_mac2.toml`` before its first layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - goal
+     - reason
+   * - workload power
+     - at most 61.8 mW
+     - release 1.3's figure; registers behind a closed gate take no clock, but each gate's own clock pin toggles every cycle
+   * - setup slack
+     - at least +0.25 ns
+     - release 1.3's +0.814 ns less the 0.2 ns that synthesis's own estimate loses with the gates and the clock slew behind them, with the placement margin to spare
+   * - hold slack
+     - at least +0.10 ns
+     - the target of every layout
+   * - clock skew
+     - at most 0.30 ns
+     - release 1.3 read 0.219 ns at sign-off; the tree balances 862 more gated branches, 161 of them behind gates of the RTL
+   * - final utilization
+     - at most 52.5%
+     - the floorplan should fall 2.13 points, and the final must fall from 54.62% by at least as much
+
+The final utilization is estimated from release 1.3, where the cells grew by
+56,770 um2 (1.54 points) from the floorplan to the final layout. The layout
+added 7,943 buffers (79,912 um2, of them 1,776 clock buffers of 31,600 um2
+and 7,363 of the setup repair), 2,626 inverters (14,920 um2), 237 delay cells
+(3,587 um2) and 39 antenna diodes, resized cells by 930 um2, and shared the
+tie cells (42,065 um2 fewer). With the gates, the clk tree reaches about
+3,700 sinks (491 free registers, 695 gates, the four gates of the RTL and the
+SRAMs at its top, 2,071 registers and 165 gates behind the gates of the RTL)
+and pclk about 260, about 40% of release 1.3's 9,429, which saves about
+19,000 um2 of clock buffers. The buffers behind slow gates may add up to
+7,800 um2. The final layout should then come to 52.1 to 52.3%, below the
+bound that the floorplan's fall sets.
+
+The first layout of this release runs with the placement margin (0.25 ns)
+and SRAM clock latency of release 1.3. The tree changes with the gates, so
+the layouts after it take both from that first layout, on sign-off's
+extraction, and the correlations are judged on the derivative's own sign-off
+run.
+
+Result
+~~~~~~
+
+The fourth layout of release 1.4 is the release. The table gives its
+figures beside the plan's (release 1.4 record).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - plan
+     - fourth layout
+   * - cell area at synthesis
+     - 824,326 um2
+     - 824,326 um2
+   * - floorplan utilization
+     - 50.95%
+     - 50.94%
+   * - final utilization
+     - 52.1 to 52.3%, at most 52.5%
+     - 52.38%
+   * - setup slack
+     - at least +0.25 ns
+     - +0.750 ns (the enable of clockgate$_675)
+   * - hold slack
+     - at least +0.10 ns
+     - +0.126 ns
+   * - clock skew
+     - at most 0.30 ns
+     - 0.207 ns
+   * - workload power
+     - at most 61.8 mW
+     - 35.6 mW (clock 12.2, sequential 9.9)
+
+The final layout came out above the plan's estimate. The tree builder puts
+a leaf buffer of its own behind every gate, so the tree had about 2,070
+buffers where release 1.3 had 1,776, not a fifth of them, and the hold
+repair took more cells between registers on different leaves until each
+gate's registers were stitched together in their chain. The cells still
+fell by 82,700 um2 from release 1.3's final layout, more than the 78,600 um2
+at the floorplan. The registers behind the gates arrive from 3.539 to 3.757
+ns at the slow corner, 23 ps before the earliest of the other clk registers
+(3.563 to 3.748 ns), so the spread of all of them (0.218 ns) passes the
+tree's 0.15 ns bound and the leaf-skew check fails (signoff/pending).

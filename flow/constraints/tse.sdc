@@ -54,13 +54,19 @@ if {$tree_built} {
 # Before the tree, the layout flow and the placement correlation time the
 # advance that the tree gave on an earlier layout, as ideal latency from the
 # table that TSE_CLOCK_LATENCY names. Sign-off times the built tree, and a pin
-# latency would override it there.
+# latency would override it there. The table of tse_mac2 also holds the clock
+# pins of the clock gates of synthesis, which the tree reaches ahead of their
+# registers, so that placement times each gate's enable against that edge.
 set sram_clock_advance 0.9
 set sram_clock_pins [get_pins -quiet {*/A_CLK}]
 set planned_latency [expr {$mode eq "layout" || [info exists ::env(TSE_PLANNED_LATENCY)]}]
 if {$planned_latency && [llength $sram_clock_pins]} {
   if {$tree_built} {
     unset_clock_latency $sram_clock_pins
+    set gate_clock_pins [get_pins -quiet {clockgate*/CLK}]
+    if {[llength $gate_clock_pins]} {
+      unset_clock_latency $gate_clock_pins
+    }
   } else {
     if {![info exists ::env(TSE_CLOCK_LATENCY)] || ![file exists $::env(TSE_CLOCK_LATENCY)]} {
       error "planned clock latency: TSE_CLOCK_LATENCY names no table"
@@ -73,11 +79,13 @@ if {$planned_latency && [llength $sram_clock_pins]} {
       }
       lassign [split $line \t] latency_pin latency_clock latency_value
       set_clock_latency $latency_value [get_pins $latency_pin]
-      lappend latency_pins $latency_pin
+      if {[string match */A_CLK $latency_pin]} {
+        lappend latency_pins $latency_pin
+      }
     }
     close $latency_table
     if {[llength $latency_pins] != [llength $sram_clock_pins]} {
-      error "planned clock latency: [llength $latency_pins] pins in the table, [llength $sram_clock_pins] SRAM clock pins"
+      error "planned clock latency: [llength $latency_pins] SRAM pins in the table, [llength $sram_clock_pins] SRAM clock pins"
     }
   }
 }
@@ -160,8 +168,21 @@ if {$mode eq "layout"} {
 # Asynchronous resets
 # Each reset asserts at any time and is released through a two-stage
 # synchronizer (bypassed in shift), so its paths get a bound but no hold check.
-set_max_delay 8.68 -ignore_clock_latency -from [get_ports {rst_n presetn}]
-set_false_path -hold -from [get_ports {rst_n presetn}]
+# The synthesis of tse_mac2 (TSE_TIMED_RESETS=1) times the reset inputs and
+# scan_mode as inputs of their clocks instead: it turns an enable into a
+# clock gate only where the registers' asynchronous clear is a timed reset,
+# and the bypass in shift puts rst_n, presetn and scan_mode in front of
+# every clear. Layout and sign-off keep the bound.
+if {[info exists ::env(TSE_TIMED_RESETS)] && $::env(TSE_TIMED_RESETS) eq "1"} {
+  if {$mode ne "func" || [info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]} {
+    error "TSE_TIMED_RESETS serves the synthesis of tse_mac2 alone, not mode $mode or sign-off"
+  }
+  set_input_delay {*}$core_ref 0.0 [get_ports {rst_n scan_mode}]
+  set_input_delay {*}$apb_ref 0.0 [get_ports presetn]
+} else {
+  set_max_delay 8.68 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+  set_false_path -hold -from [get_ports {rst_n presetn}]
+}
 
 # Clock domain crossings
 # clk and pclk are asynchronous. Every crossing ends in a synchronizer or in
