@@ -50,6 +50,7 @@ EQUIVALENCE_DIR := build/equivalence
 # derivative's own folders, stamps, margins and clock latency, with the pins
 # of release 1.1's layout.
 LEVEL ?= tse
+ECO_BALANCE_PATTERN :=
 ifeq ($(LEVEL),tse_mac2)
 SYNTH_DIR := $(MAC2_SYNTH)
 FLOW_VARIANT := mac2
@@ -58,6 +59,7 @@ ECO_DIR := $(MAC2_DIR)/eco
 VIEWS_DIR := $(MAC2_DIR)/views
 SIGNOFF_CONFIG := $(MAC2_CONFIG)
 LAYOUT_STAMP := mac2_
+ECO_BALANCE_PATTERN := clockgate*
 MARGINS := flow/mac2/margins.tsv
 PICTURE := runs/tse_mac2_layout.png
 PIN_REFERENCE_DEF := $(PNR_DIR)/results/ihp-sg13g2/tse/eco/6_final.def
@@ -281,8 +283,9 @@ $(PNR_RESULTS)/6_final.def: $(PNR_RESULTS)/6_final.odb
 # both corners, and the repaired layout goes through the flow's final report
 # as its own variant. Without an endpoint below the route margins the layout
 # is kept as it is.
-STAMP_FILES_$(LAYOUT_STAMP)eco = $(STAMPS)/$(LAYOUT_STAMP)final.sha flow/scripts/eco.tcl
-STAMP_VALUES_$(LAYOUT_STAMP)eco = $(call setup_margin,route) $(call hold_margin,route)
+STAMP_FILES_$(LAYOUT_STAMP)eco = $(STAMPS)/$(LAYOUT_STAMP)final.sha flow/scripts/eco.tcl \
+  $(if $(ECO_BALANCE_PATTERN),flow/scripts/balance_leaves.tcl)
+STAMP_VALUES_$(LAYOUT_STAMP)eco = $(call setup_margin,route) $(call hold_margin,route) $(ECO_BALANCE_PATTERN)
 
 eco: $(ECO_RESULTS)/6_final.odb
 
@@ -297,7 +300,7 @@ $(ECO_RESULTS)/6_final.odb: $(STAMPS)/$(LAYOUT_STAMP)eco.sha
 	  ECO_SPEF_FAST=$(abspath $(ECO_DIR))/extraction/parasitics/fast_1p32V_m40C.spef \
 	  ECO_REPORT=$(abspath $(ECO_DIR))/eco.rpt ECO_THREADS=$(NUM_CORES) TSE_SDC=$(abspath $(SDC)) TSE_MODE=layout \
 	  SRAM_MACROS="$(SRAM_MACROS)" SETUP_SLACK_MARGIN=$(call setup_margin,route) HOLD_SLACK_MARGIN=$(call hold_margin,route) \
-	  LATE_REPAIR_OPTIONS="$(LATE_REPAIR_OPTIONS)" ECO_HOLD_OPTIONS="$(ECO_HOLD_OPTIONS)" \
+	  LATE_REPAIR_OPTIONS="$(LATE_REPAIR_OPTIONS)" ECO_HOLD_OPTIONS="$(ECO_HOLD_OPTIONS)" ECO_BALANCE_PATTERN='$(ECO_BALANCE_PATTERN)' \
 	  $(call run_layout_script,flow/scripts/eco.tcl,$(PNR_RESULTS)/6_final.odb,$(ECO_DIR)/unused.def) 2>&1 | tee $(ECO_DIR)/eco.log
 	cp $(PNR_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(call run_layout,route,$(LAYOUT_SETTINGS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report)

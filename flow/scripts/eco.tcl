@@ -57,8 +57,15 @@ foreach corner {slow fast} {
 set worst_setup [expr {min($setup(slow), $setup(fast))}]
 set worst_hold [expr {min($hold(slow), $hold(fast))}]
 
+# Plan the leaf sizes behind added clock cells (tse_mac2 only)
+set balance_plan {}
+if {[info exists ::env(ECO_BALANCE_PATTERN)] && $::env(ECO_BALANCE_PATTERN) ne ""} {
+  source [file join [file dirname [info script]] balance_leaves.tcl]
+  record "[expr {[llength $balance_plan] / 2}] leaf buffers behind $::env(ECO_BALANCE_PATTERN) to size"
+}
+
 # Keep the layout if nothing needs repair
-if {$worst_hold >= $hold_margin && $worst_setup >= $setup_margin} {
+if {[llength $balance_plan] == 0 && $worst_hold >= $hold_margin && $worst_setup >= $setup_margin} {
   record "no endpoint below the margins (hold $hold_margin ns, setup $setup_margin ns), layout kept"
   close $report
   write_db $::env(ECO_OUTPUT)
@@ -80,6 +87,18 @@ foreach fill [$block getFills] {
 remove_fillers
 global_route -start_incremental
 set_dont_use [platform_setting DONT_USE_CELLS]
+foreach {name cell} $balance_plan {
+  replace_cell [get_cells $name] $cell
+}
+if {[llength $balance_plan]} {
+  foreach corner {slow fast} {
+    set setup($corner) [worst_slack -max -corner $corner]
+    set hold($corner) [worst_slack -min -corner $corner]
+    record [format "sized   %-5s setup %+.3f ns, hold %+.3f ns (leaves sized)" $corner $setup($corner) $hold($corner)]
+  }
+  set worst_setup [expr {min($setup(slow), $setup(fast))}]
+  set worst_hold [expr {min($hold(slow), $hold(fast))}]
+}
 if {$worst_hold < $hold_margin} {
   unset_dont_use [platform_setting HOLD_ONLY_CELLS]
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}$::env(ECO_HOLD_OPTIONS)
