@@ -431,6 +431,25 @@ passes 0.20 ns at the slow corner, and the planned latency times before the
 tree. ``make mac2-area`` writes the area tables without and with the gates
 to ``build/mac2/area``.
 
+The derivative's post-route repair also balances the leaves behind the
+gates (``ECO_BALANCE_PATTERN = clockgate*``, set only under
+``LEVEL=tse_mac2``). Before it repairs, ``eco.tcl`` sources
+``flow/scripts/balance_leaves.tcl``, which groups the registers behind the
+gates by the leaf buffer that drives them and reads, on sign-off's
+extraction at the slow corner, the arrival spread of the other registers of
+each clock. Each group outside that spread has every buffer size that the
+platform allows tried on its leaf, with the extraction still loaded; the
+size whose arrivals lie nearest the middle of the spread is kept if the
+registers' clock slew stays within 0.15 ns. The resized leaves are then
+legalized and routed again with the repair's own cells, and the hold repair
+sees their new arrivals. The script prints a ``balance:`` line for each
+leaf it sizes and a summary, and eco.rpt counts them. A group driven by a
+gate without a leaf, or one that no size brings inside, is listed and left
+to the leaf-skew check. The tree is built on placement estimates before
+routing, and the check reads sign-off's extraction of the routed layout: on
+the fourth layout of release 1.4, ten groups had landed up to 23 ps outside
+the spread.
+
 The placement margin of ``flow/mac2`` comes from the first layout of release
 1.4 and its latency from the third, which ran with the first one's tables;
 the latency table plans the SRAM clock pins and the clock pins of the gates
