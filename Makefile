@@ -109,6 +109,7 @@ endif
 
 .PHONY: help lint platform synth floorplan place early equivalence cts route final eco gds views picture signoff clean FORCE
 .PHONY: ci-lock-bench ci-rev2 ci-mac2 ci-mac2-synth ci-synth ci-floorplan ci-place ci-early ci-equivalence
+.PHONY: ci-mac2-lint ci-mac2-equivalence
 
 help:
 	@echo "targets: lint platform synth [N_MAC=1|2|3] floorplan place early equivalence cts route final eco gds views signoff"
@@ -563,6 +564,14 @@ ci-mac2: mac2-source
 ci-mac2-synth: mac2-synth
 	@echo "make: early sign-off of the synthesized tse_mac2"
 	signoff run $(MAC2_CONFIG) --early $(MAC2_SYNTH)/netlist.v
+
+# Lint of the derivative's patched sources, and the equivalence of its
+# synthesized netlist with them (the placed netlist needs a layout)
+ci-mac2-lint:
+	$(MAKE) --no-print-directory lint LEVEL=tse_mac2
+
+ci-mac2-equivalence: mac2-synth
+	$(MAKE) --no-print-directory equivalence LEVEL=tse_mac2 EQUIVALENCE_NETLIST=$(abspath $(MAC2_SYNTH))/netlist.v
 
 ci-floorplan: $(PNR_RESULTS)/3_place.def
 	@echo "make: floorplan and scan targets on the placed design"
