@@ -396,7 +396,7 @@ gate enables. The findings are the rows A1 to A15.
    * - A3
      - The tree builder's 0.15 ns bound is only its target (release 1.3 read 0.219 ns at sign-off), 161 gates sit behind gates of the RTL, and the leaf-skew check compares the gated registers only with the spread of the others.
      - must be shown by a run
-     - Goal ``clock_skew_ns`` at most 0.30 ns, and the nested gates named in the plan.
+     - Goal ``clock_skew_ns`` at most 0.30 ns, and the nested gates named in the plan. The leaf-skew check failed on the fourth layout (ten leaf groups up to 24 ps outside the other registers' spread); the post-route repair now sizes those leaves on sign-off's extraction, and the check passes (release 1.4 record, Leaf sizing).
      - goals and clocks checks of tse_mac2, leaf-skew check
    * - A4
      - The timed-reset branch of the constraints is safe in effect but undefended, and nothing stopped it in other modes.

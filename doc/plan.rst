@@ -1885,8 +1885,10 @@ run.
 Result
 ~~~~~~
 
-The fourth layout of release 1.4 is the release. The table gives its
-figures beside the plan's (release 1.4 record).
+The fourth layout of release 1.4, with the leaves behind ten gates sized
+in its post-route repair, is the release. The table gives its figures
+beside the plan's (release 1.4 record, sections Fourth layout and Leaf
+sizing).
 
 .. list-table::
    :header-rows: 1
@@ -1894,26 +1896,38 @@ figures beside the plan's (release 1.4 record).
    * - figure
      - plan
      - fourth layout
+     - fourth layout, leaves sized (release)
    * - cell area at synthesis
+     - 824,326 um2
      - 824,326 um2
      - 824,326 um2
    * - floorplan utilization
      - 50.95%
      - 50.94%
+     - 50.94%
    * - final utilization
      - 52.1 to 52.3%, at most 52.5%
+     - 52.38%
      - 52.38%
    * - setup slack
      - at least +0.25 ns
      - +0.750 ns (the enable of clockgate$_675)
+     - +0.750 ns (the same path)
    * - hold slack
      - at least +0.10 ns
      - +0.126 ns
+     - +0.125 ns
    * - clock skew
      - at most 0.30 ns
      - 0.207 ns
+     - 0.176 ns
+   * - gated registers against the other clk registers (leaf-skew check)
+     - within their spread
+     - 3.539 to 3.757 ns against 3.563 to 3.748 ns, FAIL
+     - 3.573 to 3.747 ns against 3.563 to 3.748 ns, PASS
    * - workload power
      - at most 61.8 mW
+     - 35.6 mW (clock 12.2, sequential 9.9)
      - 35.6 mW (clock 12.2, sequential 9.9)
 
 The final layout came out above the plan's estimate. The tree builder puts
@@ -1922,7 +1936,11 @@ buffers where release 1.3 had 1,776, not a fifth of them, and the hold
 repair took more cells between registers on different leaves until each
 gate's registers were stitched together in their chain. The cells still
 fell by 82,700 um2 from release 1.3's final layout, more than the 78,600 um2
-at the floorplan. The registers behind the gates arrive from 3.539 to 3.757
-ns at the slow corner, 23 ps before the earliest of the other clk registers
-(3.563 to 3.748 ns), so the spread of all of them (0.218 ns) passes the
-tree's 0.15 ns bound and the leaf-skew check fails (signoff/pending).
+at the floorplan. On the fourth layout the registers behind the gates
+arrived from 3.539 to 3.757 ns at the slow corner, 23 ps before the earliest
+of the other clk registers (3.563 to 3.748 ns), so the spread of all of them
+(0.218 ns) passed the tree's 0.15 ns bound and the leaf-skew check failed.
+Ten groups of registers, each behind one leaf, lay outside the spread; the
+post-route repair now sizes such leaves on sign-off's extraction (3 to
+sg13g2_buf_16, 7 to sg13g2_buf_8), and the gated registers then arrive from
+3.573 to 3.747 ns, inside the spread, with the latest 1 ps from its edge.

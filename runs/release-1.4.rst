@@ -34,6 +34,12 @@ What changed
   cell class and register group, with the hold multiplexers. ``make lint``
   and ``make equivalence`` run under ``LEVEL=tse_mac2``. The leaf-skew check
   also measures the registers behind the gates of tse_mac2.
+- The derivative's post-route repair sizes the leaf buffer of each register
+  group behind a gate of synthesis that arrives outside the other clk
+  registers' spread on sign-off's extraction
+  (``flow/scripts/balance_leaves.tcl``, sourced by ``eco.tcl`` only under
+  ``LEVEL=tse_mac2``; see Leaf sizing). CI also lints the derivative's
+  patched sources and proves its synthesized netlist equal to them.
 - Goals in ``signoff/tse_mac2.toml``, set before the first layout: power at
   most 61.8 mW, setup at least +0.25 ns, hold at least +0.10 ns, final
   utilization at most 52.6%. After the review (before the first layout, and
@@ -130,7 +136,8 @@ past the spread of the free registers).
 
 The fourth layout plans the clock of every gate of synthesis at its offset
 on the third layout (0.20 to 1.12 ns early), with the first layout's margin.
-It is the layout of release 1.4.
+With its leaves sized in the post-route repair (Leaf sizing, below) it is
+the layout of release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -234,6 +241,78 @@ synthesized netlist (``make equivalence LEVEL=tse_mac2
 EQUIVALENCE_NETLIST=build/mac2/synth/netlist.v``) passed in 16 s with the
 hints; it failed, as it should, on a copy with one gate's enable moved and
 on one with a register input inverted.
+
+Leaf sizing
+-----------
+
+The fourth layout failed only the leaf-skew check. A read of every clk
+register's arrival on sign-off's extraction of that layout (slow corner)
+found the cause in ten groups of registers, each behind one leaf buffer
+(sg13g2_buf_4) behind one gate of synthesis: three groups of 8 registers at
+3.539 to 3.542 ns, up to 24 ps before the earliest of the 2,546 other clk
+registers (3.563 ns), and seven groups of 7 or 8 registers at 3.748 to
+3.758 ns, up to 9 ps after the latest (3.748 ns). The other 861 groups lay
+within that spread. The tree is built on placement estimates, before
+routing, so it cannot see spreads of a few picoseconds on the extraction.
+
+The planned change was to size those ten leaves. With the extraction
+loaded, each allowed buffer size was tried on each of them: sg13g2_buf_16
+put the three early groups at 3.585 to 3.588 ns (its larger input slows the
+gate that drives it), and sg13g2_buf_8 the seven late ones at 3.736 to
+3.740 ns, with register clock slew at most 0.055 ns. sg13g2_buf_1 would
+also have moved the early groups inside, but with a register clock slew of
+up to 0.29 ns; sg13g2_buf_2 brought no group inside. The post-route repair
+now makes that choice itself on sign-off's extraction before it repairs hold
+(``flow/scripts/balance_leaves.tcl``), and the resized leaves are legalized
+and routed again with the repair's own cells. On the fourth layout the
+repair log reads::
+
+   balance: clock clk, 2546 other registers 3.564 to 3.749 ns
+   balance: clkbuf_0__000667_ sg13g2_buf_4 -> sg13g2_buf_16, 8 registers from 3.541 to 3.542 ns to 3.586 to 3.587 ns
+   balance: clkbuf_0__001487_ sg13g2_buf_4 -> sg13g2_buf_8, 8 registers from 3.757 to 3.758 ns to 3.739 to 3.740 ns
+   balance: 862 cells named clockgate*, 6499 registers in 871 groups, 10 groups outside their clock's spread, 10 leaves to size, 0 still outside
+   eco: 386 cells added or resized
+   eco: 764 nets routed again
+
+(eight more ``balance:`` lines name the other leaves). The hold repair
+added 376 cells where it had added 377, the placement and everything before
+the repair are the fourth layout's, and the final utilization stays at
+52.38% (cell area 1,051,082 um2, 154 um2 more). The new DEF has sha256
+88f10829caaa35ea and the GDS 11b424b32218abbd.
+
+Its whole sign-off (``signoff run signoff/tse_mac2.toml``, working build,
+from 04:16) passed every check, the record included::
+
+   PASS  goals        13 of 13 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: ... cell_area_um2=1.0511e+06 ... power_mw=35.592 period_ns=8.68 setup_slack_ns=0.75038 hold_slack_ns=0.12494 ...
+   SIGNOFF PASS tse_mac2: 31 passed; not applicable: rebuilt, levels, faults
+
+Setup is +0.750 ns as before, hold +0.125 ns (fast), clock skew 0.176 ns
+(0.207 ns before), port skew 0.082 ns, workload power 35.6 mW (clock 12.2,
+sequential 9.9, combinational 3.5, macros 10.0 mW) and IR drop 0.103%. Every
+own check passed on this layout::
+
+   fourstate: 4 runs, 0 failed, 71.1 s
+   scan: 8 chains, 9418 flops, 0 chains failed, 0 other faults
+   PASS  floorplan utilization 50.94%, at most the frozen outline's target 52.0% and 0.11 point
+   info  final utilization 52.38%, with repair and the clock tree
+   PASS  RC within 10% of the extraction on every layer
+   PASS  95.1% of the 1000 worst endpoints within 0.4 ns, target 95%
+   tap path: every hop of the tap path meets setup
+   leaves: clk   6499 new registers 3.573 to 3.747 ns, other  2546 registers 3.563 to 3.748 ns (spread 0.185)
+   leaves: PASS every new register lies within its clock's old spread or the 0.15 ns bound
+   check_lef: PASS
+   compare: PASS
+   pins: PASS, 373 pins and 473 shapes equal, outline equal
+
+The latest gated register now lies 1 ps inside the spread: the seven late
+groups came out 7 to 8 ps later than the estimate once routed, and no
+allowed size puts them earlier (sg13g2_buf_16 gave 3.79 ns). The equivalence
+of this layout's placed netlist with the RTL (``make equivalence
+LEVEL=tse_mac2``, on ``mac2/3_place.v``, which the leaf sizing does not
+touch) passed, as did the lint and equivalence of the synthesized netlist
+that CI now runs (``make ci-mac2-lint ci-mac2-equivalence``).
 
 Trials that were not kept
 -------------------------

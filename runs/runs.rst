@@ -300,15 +300,25 @@ decisions that followed.
      - 0
      - 1,054,625
      - release-1.4.rst
-   * - tse_mac2 release 1.4 layout 4, gate clock pins planned from layout 3, release 1.4
+   * - tse_mac2 release 1.4 layout 4, gate clock pins planned from layout 3
      - 6dac026 (same DEF at the 0.194 ns margin of the head)
-     - GDS, whole sign-off and own checks
+     - GDS, whole sign-off and own checks (leaf skew FAIL)
      - +0.750
      - 0
      - +0.126
      - 0
      - 0
      - 1,050,928
+     - release-1.4.rst
+   * - tse_mac2 release 1.4 layout 4 with its leaves sized in the post-route repair, release 1.4
+     - 76c9cc7
+     - GDS, whole sign-off and own checks (all pass)
+     - +0.750
+     - 0
+     - +0.125
+     - 0
+     - 0
+     - 1,051,082
      - release-1.4.rst
 
 The first layout's sign-off row is SIGNOFF PASS, with both correlations
@@ -332,9 +342,11 @@ figures are the rows named tse_mac2 in signoff.csv.
 The release 1.4 rows are the derivative's layouts of that release, numbered
 from one. The first measured the new netlist with release 1.3's margin and
 latency, the second and third tried leaf buffers and scan order against the
-final utilization and hold cells, and the fourth, release 1.4, plans the
-clock of the gates of synthesis. Its figures are the rows named tse_mac2 in
-signoff.csv. Runs with the placement margin that the fourth gave (0.19 ns,
-then its exact centring figure 0.194 ns) made the same DEF, since placement
-repaired no path at any of these margins, and the reading at 0.194 ns is
-the one recorded.
+final utilization and hold cells, and the fourth plans the clock of the
+gates of synthesis. Runs with the placement margin that the fourth gave
+(0.19 ns, then its exact centring figure 0.194 ns) made the same DEF, since
+placement repaired no path at any of these margins, and the reading at
+0.194 ns is the one recorded. The last row is the fourth layout again with
+the post-route repair sizing the ten leaves whose registers arrived outside
+the other clk registers' spread; it is release 1.4, and its figures are the
+rows named tse_mac2 in signoff.csv.
