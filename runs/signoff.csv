@@ -16,19 +16,19 @@ tse,timed_endpoints,45410
 tse,wire_length_um,3.44485e+06
 tse_mac2,bench_record_cycles,960
 tse_mac2,bench_sample_cycles,480
-tse_mac2,cell_area_um2,1.05093e+06
+tse_mac2,cell_area_um2,1.05108e+06
 tse_mac2,core_area_um2,3.68548e+06
 tse_mac2,die_area_um2,3.86602e+06
 tse_mac2,excepted_endpoints,9060
 tse_mac2,exceptions,8
-tse_mac2,hold_slack_ns,0.125964
+tse_mac2,hold_slack_ns,0.124943
 tse_mac2,max_delays_ns,8.68
 tse_mac2,period_ns,8.68
-tse_mac2,power_mw,35.5886
+tse_mac2,power_mw,35.5916
 tse_mac2,setup_slack_ns,0.75038
 tse_mac2,synth_cells,45641
 tse_mac2,timed_endpoints,49148
-tse_mac2,wire_length_um,3.35319e+06
+tse_mac2,wire_length_um,3.35324e+06
 tse_rev2,bench_record_cycles,960
 tse_rev2,bench_sample_cycles,480
 tse_rev2,cell_area_um2,1.07962e+06
