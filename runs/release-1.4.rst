@@ -216,7 +216,8 @@ and one with the centring figure itself, 0.194 ns, read 95.1% (951 of
 
    median difference                             -0.000 ns
    PASS  95.1% of the 1000 worst endpoints within 0.4 ns, target 95%
- The correlation is thus read on the same layout whose median set the
+
+The correlation is thus read on the same layout whose median set the
 margin, and 25 of the endpoints outside the window are recovery checks of
 the reset tree, which entered the 1,000 worst once setup improved.
 
