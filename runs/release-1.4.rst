@@ -333,17 +333,66 @@ Trials that were not kept
 Release runs and extra deck rules
 ---------------------------------
 
+Fourth layout, before the leaf sizing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
 The record run (``signoff run signoff/tse_mac2.toml --record``) on the
-fourth layout's working build passed (``SIGNOFF PASS tse_mac2: 30 passed``)
-and wrote the tse_mac2 rows of runs/signoff.csv. The release run on the same
-build (``--release``, 01:16 to 01:45) passed::
+fourth layout's working build passed (``SIGNOFF PASS tse_mac2: 30 passed``),
+and so did the release run on the same build (``--release``, 01:16 to
+01:45, 31 passed). A clean ``make signoff NUM_CORES=8`` of commit 4e34f8a
+(01:14:05 to 03:05:55, 112 minutes) gave SIGNOFF PASS for all three levels,
+and every own check passed but tse_mac2's leaf skew::
+
+   leaves: FAIL clk new registers lie 0.023 ns outside the old spread, beyond the 0.15 ns bound
+   make: sign-off failed: mac2:leaf-skew
+
+Its DEFs equalled the working ones: sha256 dfb29a0f5e1c5f1d (release 1.1),
+b7f2c235066a7058 (revision 2) and 9dcb3cc3b2f79c37 (tse_mac2). CI on a clean
+clone of 4e34f8a: 9 passed, 0 failed in 1,490 s. The extra IHP deck rules
+on that layout's GDS (sha256 ab154cc0872f3b5b) had ended 7 of their 9 parts
+with no marker when it was recorded, and were stopped when the leaf sizing
+replaced the layout.
+
+Release layout, leaves sized
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The record run on the working build of the leaf-sized layout passed and
+wrote the tse_mac2 rows of runs/signoff.csv (``SIGNOFF PASS tse_mac2: 30
+passed``, ended 05:20). The release run on the same build (``--release``,
+05:25 to 05:59) passed::
 
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS tse_mac2: 31 passed; not applicable: rebuilt, levels, faults
 
-A clean ``make signoff NUM_CORES=8`` of commit 4e34f8a ran from a new clone
-with an empty build from 01:14:05 to 03:05:55 (112 minutes, beside CI and
-the release run)::
+CI (``env -i PATH=$PATH HOME=<empty> TERM=dumb bash .ci/run``) on a clean
+clone of commit 6b148a9, with the derivative's lint and equivalence steps:
+11 passed, 0 failed in 1,685 s, beside the release run and a clean build
+(ci-mac2-lint 3 s, ci-mac2-equivalence 37 s). Later commits change
+documents alone.
+
+A first clean ``make signoff NUM_CORES=8`` of commit 76c9cc7 (from a new
+clone with an empty build, 04:15:49 to 06:13:57) built the three layouts to
+the working DEFs: sha256 dfb29a0f5e1c5f1d (release 1.1), b7f2c235066a7058
+(revision 2) and 88f10829caaa35ea (tse_mac2, leaves sized; its repair log
+sized the same ten leaves). It gave SIGNOFF PASS for tse (30 passed) and
+tse_mac2 (31 passed), and every own check of the three levels passed, the
+leaf skew of tse_mac2 included::
+
+   leaves: clk   6499 new registers 3.573 to 3.747 ns, other  2546 registers 3.563 to 3.748 ns (spread 0.185)
+   leaves: PASS every new register lies within its clock's old spread or the 0.15 ns bound
+
+The sign-off of revision 2 in that run did not end: the kernel's
+out-of-memory killer stopped it after its mutants check (``Killed
+signoff run signoff/tse_rev2.toml``; ``Out of memory: Killed process ...
+anon-rss:12605456kB``), while the release run, CI and the extra deck rules
+shared the machine, so make ended ``sign-off failed: signoff-rev2``. That
+run therefore does not count as a clean sign-off. Its revision 2 sign-off,
+run again alone on the same build, passed (``SIGNOFF PASS tse_rev2: 31
+passed``, 06:14 to 06:40).
+
+A second clean ``make signoff NUM_CORES=8``, of commit 5cc79a3 from a new
+clone with an empty build, ran from 06:14:27 to 07:41:54 (87 minutes, with
+only the extra deck rules beside it) and passed as a whole::
 
    SIGNOFF PASS tse: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS tse_rev2: 31 passed; not applicable: rebuilt, levels, faults
@@ -351,40 +400,44 @@ the release run)::
    scan: 8 chains, 9418 flops, 0 chains failed, 0 other faults
    PASS  floorplan utilization 50.94%, at most the frozen outline's target 52.0% and 0.11 point
    PASS  95.1% of the 1000 worst endpoints within 0.4 ns, target 95%
-   leaves: FAIL clk new registers lie 0.023 ns outside the old spread, beyond the 0.15 ns bound
-   make: sign-off failed: mac2:leaf-skew
+   tap path: every hop of the tap path meets setup
+   leaves: PASS every new register lies within its clock's old spread or the 0.15 ns bound
+   pins: PASS, 373 pins and 473 shapes equal, outline equal
+   make: sign-off and own checks passed
 
-Every other own check of the three levels passed. The DEFs equal the
-working ones: sha256 dfb29a0f5e1c5f1d (release 1.1), b7f2c235066a7058
-(revision 2) and 9dcb3cc3b2f79c37 (tse_mac2). Release 1.1 and revision 2
-had also been rebuilt to the same DEFs in a separate clone after each change
-to the flow scripts and constraints of this release.
+Every own check of the three levels passed, and its DEFs equal the working
+ones (dfb29a0f5e1c5f1d, b7f2c235066a7058, 88f10829caaa35ea). Later commits
+change documents and records alone.
 
-CI (``env -i PATH=$PATH HOME=<empty> TERM=dumb bash .ci/run``) on a clean
-clone of commit 4e34f8a: 9 passed, 0 failed in 1,490 s, slower than before
-because the clean run shared the machine.
+An earlier start of the same clean run, of the whole sign-off and of the
+extra deck rules ended at about 04:05, when the machine's disk filled with
+the scratch builds of earlier sessions; they were removed and the three
+runs started again.
 
 The extra IHP deck rules (``signoff run signoff/tse_extra.toml -D
-variant=mac2_r14 --only drc``, on a copy of the fourth layout's working GDS,
-sha256 ab154cc0872f3b5b, DEF 9dcb3cc3b2f79c37) started at 00:30. By 01:18,
-7 of the 9 parts (front, back, wells and extra parts 1, 2, 3 and 5) had
-ended with no marker; extra parts 0 and 4 were still running when the
-release was recorded at 03:15, so the deck has not ended on this GDS and
-counts as not run. A first start on the third layout's GDS was stopped when
-the fourth layout replaced it.
+variant=mac2_r15 --only drc``) run on a copy of the release layout's
+working GDS (sha256 11b424b32218abbd, DEF 88f10829caaa35ea) from 04:15:40.
+The clean build's GDS has another sha256 (8efdf644ccd89a99), and
+``scripts/gds_compare.py`` finds it equal record by record but for its time
+stamps::
+
+   gds: 11487023 records, 285 time stamps differ, 0 other records differ, 0 records unmatched
+   gds: PASS equal but for time stamps
+
+(on the fourth layout's GDS before the leaf sizing the script reads
+``9913981 other records differ`` and fails, as it should). DECK
 
 Open
 ----
 
-- Leaf skew (signoff/pending ``mac2-leaf-skew``): the registers behind the
-  gates of synthesis reach 23 ps before the earliest other register of clk,
-  so the spread of all clk registers, 0.218 ns at the slow corner, passes
-  the tree's 0.15 ns bound. The free registers alone already spread 0.185
-  ns, as release 1.3's 0.219 ns of sign-off skew did; the tree builder
-  holds its 0.15 ns only as its own target. tse_mac2 is therefore not signed
-  off as a whole.
-- The stage-margin correlation passes by one endpoint, on the layout that
-  set its margin (see Fourth layout).
+- Leaf skew: it passes on the release layout, but with the latest gated
+  register 1 ps inside the other registers' spread (see Leaf sizing). The
+  free registers alone spread 0.185 ns at the slow corner, more than the
+  tree's 0.15 ns target, so the check holds the gated registers within that
+  spread.
+- The stage-margin correlation passes by one endpoint, with the margin that
+  the fourth layout's own median gave (see Fourth layout); the leaf sizing
+  keeps that placement.
 - The final utilization (52.38%) is above the plan's estimate (52.1 to
   52.3%) and the goal's 52.5% leaves 0.12 point. The estimate had counted a
   fifth of release 1.3's clock buffers, where the tree builds a leaf behind
