@@ -425,7 +425,10 @@ stamps::
    gds: PASS equal but for time stamps
 
 (on the fourth layout's GDS before the leaf sizing the script reads
-``9913981 other records differ`` and fails, as it should). DECK
+``9913981 other records differ`` and fails, as it should). Eight of the 9 parts (front, back, wells and
+extra parts 1, 2, 3 and 5 by 05:11, extra part 0 at 07:23) ended with no
+marker. Extra part 4 was still running when the release was recorded, so
+the deck has not ended on the release GDS and counts as not run.
 
 Open
 ----
