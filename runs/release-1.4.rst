@@ -367,8 +367,10 @@ passed``, ended 05:20). The release run on the same build (``--release``,
 CI (``env -i PATH=$PATH HOME=<empty> TERM=dumb bash .ci/run``) on a clean
 clone of commit 6b148a9, with the derivative's lint and equivalence steps:
 11 passed, 0 failed in 1,685 s, beside the release run and a clean build
-(ci-mac2-lint 3 s, ci-mac2-equivalence 37 s). Later commits change
-documents alone.
+(ci-mac2-lint 3 s, ci-mac2-equivalence 37 s). Again on a clean clone of
+7a70538, with the machine free but for the extra deck rules: 11 passed, 0
+failed in 737 s. Commits between them change documents, tools/README.rst
+and add ``scripts/gds_compare.py``, which no step runs.
 
 A first clean ``make signoff NUM_CORES=8`` of commit 76c9cc7 (from a new
 clone with an empty build, 04:15:49 to 06:13:57) built the three layouts to
