@@ -429,8 +429,12 @@ stamps::
 (on the fourth layout's GDS before the leaf sizing the script reads
 ``9913981 other records differ`` and fails, as it should). Eight of the 9 parts (front, back, wells and
 extra parts 1, 2, 3 and 5 by 05:11, extra part 0 at 07:23) ended with no
-marker. Extra part 4 was still running when the release was recorded, so
-the deck has not ended on the release GDS and counts as not run.
+marker, and extra part 4 ended at 09:08 with none. The deck passed on the
+release GDS after 4 hours 52 minutes::
+
+   PASS  drc          3 of 3 items passed, 17548 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+           note: density was not checked
 
 Open
 ----
