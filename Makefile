@@ -109,7 +109,7 @@ endif
 
 .PHONY: help lint platform synth floorplan place early equivalence cts route final eco gds views picture signoff clean FORCE
 .PHONY: ci-lock-bench ci-rev2 ci-mac2 ci-mac2-synth ci-synth ci-floorplan ci-place ci-early ci-equivalence
-.PHONY: ci-mac2-lint ci-mac2-equivalence
+.PHONY: ci-mac2-lint ci-mac2-equivalence ci-margins margins-check
 
 help:
 	@echo "targets: lint platform synth [N_MAC=1|2|3] floorplan place early equivalence cts route final eco gds views signoff"
@@ -117,7 +117,7 @@ help:
 	@echo "revision 2 ECO: rev2-source rev2-synth rev2-patch rev2-layout rev2 rev2-views rev2-picture"
 	@echo "derivative tse_mac2: mac2-source mac2-synth mac2-area $(addprefix mac2-,$(MAC2_STAGES)) mac2 mac2-pins-check"
 	@echo "  (or any stage target with LEVEL=tse_mac2)"
-	@echo "checks: utilization rc-correlation margin-correlation tap-path leaf-skew views-lef-check views-sdc-check views-check"
+	@echo "checks: margins-check utilization rc-correlation margin-correlation tap-path leaf-skew views-lef-check views-sdc-check views-check"
 
 # Content stamps
 # A stage is redone when the hash of its inputs changes, not their dates.
@@ -190,6 +190,7 @@ $(STAMPS)/$(LAYOUT_STAMP)floorplan.sha: $(SYNTH_DIR)/netlist.v
 $(PNR_RESULTS)/2_floorplan.odb: $(STAMPS)/$(LAYOUT_STAMP)floorplan.sha
 	@echo "make: floorplan with the router"
 	$(if $(PIN_REFERENCE_DEF),@test -f $(PIN_REFERENCE_DEF) || { echo "make: no $(PIN_REFERENCE_DEF) for the pins (make gds first)"; exit 1; })
+	tclsh flow/tech/check_margins.tcl $(MARGINS)
 	mkdir -p $(PNR_RESULTS)
 	cp $(SYNTH_DIR)/netlist.v $(PNR_RESULTS)/1_2_yosys.v
 	cp $(SDC) $(PNR_RESULTS)/1_2_yosys.sdc
@@ -572,6 +573,11 @@ ci-mac2-lint:
 
 ci-mac2-equivalence: mac2-synth
 	$(MAKE) --no-print-directory equivalence LEVEL=tse_mac2 EQUIVALENCE_NETLIST=$(abspath $(MAC2_SYNTH))/netlist.v
+
+# Both stage margin tables, as the technology set-up checks its own
+ci-margins margins-check:
+	tclsh flow/tech/check_margins.tcl flow/tech/margins.tsv
+	tclsh flow/tech/check_margins.tcl flow/mac2/margins.tsv
 
 ci-floorplan: $(PNR_RESULTS)/3_place.def
 	@echo "make: floorplan and scan targets on the placed design"
