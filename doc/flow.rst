@@ -168,12 +168,15 @@ route  0.00 ns   0.11 ns   0.1 ns of hold is kept for flat timing at the chip,
                            on the sixteenth layout
 =====  ========  ========  ========================================================
 
-``make margin-correlation`` checks only the ``place`` row. The set-up checks
-that the table has exactly one row for each of ``place``, ``cts``, ``grt`` and
-``route``, numeric margins (setup within a tenth of the core period either
-way, hold from 0 to 0.3 ns) and a reason of at least three words. It was seen
-failing on a missing stage, a value out of range, an empty reason and a value
-that is not a number.
+``make margin-correlation`` checks only the ``place`` row.
+``flow/tech/check_margins.tcl`` checks that a table has exactly one row for
+each of ``place``, ``cts``, ``grt`` and ``route``, numeric margins (setup
+within a tenth of the core period either way, hold from 0 to 0.3 ns) and a
+reason of at least three words. The set-up runs it on this table, the
+floorplan stage on the table of its level, and ``make margins-check`` (CI
+step ``ci-margins``) on both this table and ``flow/mac2/margins.tsv``. It was
+seen failing on a missing stage, a value out of range, an empty reason and a
+value that is not a number.
 
 Planned clock latency
 ~~~~~~~~~~~~~~~~~~~~~
