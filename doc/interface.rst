@@ -422,9 +422,10 @@ While ``rst_n`` is low the core ignores ``in_valid`` and holds ``ang_valid`` and
 ``pclk`` cycles after the core has left reset) a window access completes at
 once with ``pslverr``, and a window access in flight when the core reset begins
 ends with ``pslverr``. The APB side can't see a core reset that ends while
-``presetn`` is low, so after ``presetn`` ends it treats the core as just out of
-reset: a window access in the first 8 ``pclk`` cycles after ``presetn`` ends
-also completes with ``pslverr``. Register accesses are always served. While
+``presetn`` is low, so after ``presetn`` rises it treats the core as just out
+of reset. A window access whose setup phase begins before the sixth ``pclk``
+edge after ``presetn`` rises therefore also completes with ``pslverr``.
+Register accesses are always served. While
 ``presetn`` is low ``pready`` is low and no access is taken.
 
 Outside scan mode, a register access whose setup phase begins within 2

@@ -513,8 +513,10 @@ Record
 ~~~~~~
 
 A record has 960 cycles, two sample periods, since at most one target is
-accepted every two samples. (A candidate needs c(n) > c(n-1), so two neighboring
-samples are never both candidates.) The spectrum unit makes 512 accesses to
+accepted every two samples of a ping. (A candidate needs c(n) > c(n-1), so two
+neighboring samples of a ping are never both candidates.) A ping's first sample
+can still follow a target at the previous ping's last sample, because c before
+a ping's first sample is 0. The spectrum unit makes 512 accesses to
 u_work a target: 64 writes while loading, 128 in each of the three passes, and
 64 reads while unloading.
 
@@ -527,10 +529,10 @@ u_work a target: 64 writes while loading, 128 in each of the three passes, and
      - 66
    * - three passes of 128 accesses and the pipeline
      - 3 x about 136
-   * - unload with correction, 4 cycles a bin
-     - 256
-   * - total
-     - about 730 to 760
+   * - unload with correction, about one bin a cycle
+     - 76
+   * - total, from one record's start to the next
+     - 552
 
 The largest component for the next pass's shift must be collected while the
 words are written, so that no pass needs an extra read of u_work.
