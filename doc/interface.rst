@@ -230,8 +230,10 @@ Registers
 ---------
 
 Registers are 32 bits wide and sit at byte addresses. Reserved bits read as 0
-and ignore writes. An access to an unmapped address completes with ``pslverr``
-and reads as 0. Register accesses take no wait state.
+and ignore writes. A write to a read-only register, or to a read-only bit of
+STATUS, is ignored and completes without ``pslverr``. An access to an unmapped
+address completes with ``pslverr`` and reads as 0. Register accesses take no
+wait state.
 
 .. list-table::
    :header-rows: 1
@@ -249,18 +251,18 @@ and reads as 0. Register accesses take no wait state.
    * - 0x004
      - STATUS
      - RO, W1C
-     - 0x1
-     - bit 0 core reset seen (sticky, write 1 to clear); bit 1 core ready; bit 2 configuration transfer busy
+     - 0x5
+     - bit 0 core reset seen (sticky, write 1 to clear); bit 1 core ready, 1 while window accesses are served and the core holds a configuration bank sent since its last reset, 0 while the core is in reset; bit 2 configuration transfer busy, 1 from the completion of a configuration write, and from either reset, until the core has taken the bank (see `Where requests meet`_)
    * - 0x008
      - REPLICA_LEN
      - RW
      - 0
-     - bits 8 to 0: replica length L in taps; above the maximum the maximum applies
+     - bits 8 to 0: replica length L in taps, read back as written; above the maximum the maximum applies
    * - 0x00C
      - SHIFT
      - RW
      - 0
-     - bits 4 to 0: right shift of the accumulators to 24 bits; above 16, 16 applies
+     - bits 4 to 0: right shift of the accumulators to 24 bits, read back as written; above 16, 16 applies
    * - 0x010
      - THRESHOLD
      - RW
@@ -290,22 +292,22 @@ and reads as 0. Register accesses take no wait state.
      - SAT_COUNT
      - RO
      - 0
-     - samples with a saturated quadrant component, saturating
+     - samples with a saturated quadrant component, bits 15 to 0, saturating
    * - 0x028
      - ANG_DROP_COUNT
      - RO
      - 0
-     - dropped angle samples, saturating
+     - dropped angle samples, bits 15 to 0, saturating
    * - 0x02C
      - TGT_DROP_COUNT
      - RO
      - 0
-     - targets dropped at a full queue, saturating
+     - targets dropped at a full queue, bits 15 to 0, saturating
    * - 0x030
      - STALE_COUNT
      - RO
      - 0
-     - targets dropped because their window was overwritten, saturating
+     - targets dropped because their window was overwritten, bits 15 to 0, saturating
    * - 0x034
      - RECORD_COUNT
      - RO
@@ -324,6 +326,10 @@ edge after the send. The acknowledge returns the same way, and the core sends
 the next snapshot at the fourth ``clk`` edge after it, so a round takes more
 than 3 ``pclk`` + 3 ``clk`` and at most 4 ``pclk`` + 4 ``clk`` cycles (5
 ``pclk`` cycles at the nominal clocks).
+
+After ``presetn`` rises every counter reads 0 until the APB side loads the
+first snapshot. With the core out of reset that load comes at the seventh
+``pclk`` edge after ``presetn`` rises at the nominal clocks.
 
 A counter read returns the loaded snapshot as it stands at the ``pclk`` edge
 that ends the setup phase. It was sent more than 4 ``pclk`` cycles and at most
@@ -374,11 +380,11 @@ Where requests meet
    * - configuration write and a sample period
      - THRESHOLD, ECHO and both SPREAD limits apply at the start (capture cycle) of the first sample period after the bank reached the core. REPLICA_LEN and SHIFT apply only from the next beat with ``in_ping``. A bank that arrives while the matched filter is idle applies at once. The bank reaches the core no sooner than 3 ``clk`` cycles after the write completes, so a beat that arrives within 3 ``clk`` cycles of the write still sees the previous bank.
    * - two configuration writes in quick succession
-     - Each write starts a transfer of the whole bank, and a write during a transfer sends the bank again when it ends, so the last values always arrive.
+     - Each write starts a transfer of the whole bank, and a write during a transfer sends the bank again when it ends, so the last values always arrive. A transfer round takes more than 3 ``pclk`` + 3 ``clk`` and at most 4 ``pclk`` + 4 ``clk`` cycles, as a counter snapshot round does. With the core out of reset, STATUS bit 2 clears at most 7 ``pclk`` + 8 ``clk`` cycles after the last configuration write completes (210 ns at the nominal clocks).
    * - back-pressure on the angle stream and new samples
      - Samples are dropped, never delayed; see `Angle stream`_.
    * - back-pressure on the target stream and new targets
-     - Accepted targets wait in a 16-entry queue. A target that finds the queue full is dropped (``TGT_DROP_COUNT``). A target whose window has been overwritten before it is loaded is dropped (``STALE_COUNT``). A record is sent whole or not at all.
+     - Accepted targets wait in a 16-entry queue. A target holds a queue entry from its acceptance until its load starts. A target that finds the queue full is dropped (``TGT_DROP_COUNT``). A target whose window has been overwritten before it is loaded is dropped (``STALE_COUNT``). A record is sent whole or not at all.
    * - the scaling shift and waiting targets
      - Each target carries the shift of its own ping, and its correction uses that value.
 
@@ -418,15 +424,17 @@ replica and all tables before the next ping. STATUS bit 0 is set whenever the
 core is in reset, and is 1 after ``presetn`` ends.
 
 While ``rst_n`` is low the core ignores ``in_valid`` and holds ``ang_valid`` and
-``tgt_valid`` low. While the core is in reset (from ``rst_n`` low until 4
-``pclk`` cycles after the core has left reset) a window access completes at
+``tgt_valid`` low. The core leaves reset at the second ``clk`` edge after
+``rst_n`` rises. A window access whose setup phase begins between ``rst_n``
+falling and the sixth ``pclk`` edge after the core leaves reset completes at
 once with ``pslverr``, and a window access in flight when the core reset begins
-ends with ``pslverr``. The APB side can't see a core reset that ends while
-``presetn`` is low, so after ``presetn`` rises it treats the core as just out
-of reset. A window access whose setup phase begins before the sixth ``pclk``
-edge after ``presetn`` rises therefore also completes with ``pslverr``.
-Register accesses are always served. While
-``presetn`` is low ``pready`` is low and no access is taken.
+ends with ``pslverr``. At the nominal clocks that sixth edge comes at most 7
+``pclk`` cycles after ``rst_n`` rises. The APB side can't see a core reset
+that ends while ``presetn`` is low, so after ``presetn`` rises it treats the
+core as just out of reset. A window access whose setup phase begins before the
+sixth ``pclk`` edge after ``presetn`` rises therefore also completes with
+``pslverr``. Register accesses are always served. While ``presetn`` is low
+``pready`` is low and no access is taken.
 
 Outside scan mode, a register access whose setup phase begins within 2
 ``pclk`` cycles after ``presetn`` rises can take up to 2 wait states, because
