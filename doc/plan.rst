@@ -171,7 +171,8 @@ candidate is accepted if
 
 The decision is taken once sample n+7 has been processed or the ping has ended,
 so accepted targets enter the queue in the order of n. THRESHOLD, ECHO and
-both limits are those in force when sample n+1 was processed. Revision 1 of
+both limits are those in force when sample n+1 was processed. For a ping's
+last sample, n+1 is the next ping's first sample. Revision 1 of
 the block had one limit, SPREAD[15:0], for both angles (see `Revision 2`_).
 
 An accepted target keeps its sample count p, its in-ping index, c(n), a(n),
