@@ -533,7 +533,7 @@ u_work a target: 64 writes while loading, 128 in each of the three passes, and
    * - unload with correction, about one bin a cycle
      - 76
    * - total, from one record's start to the next
-     - 552
+     - at least 552
 
 The largest component for the next pass's shift must be collected while the
 words are written, so that no pass needs an extra read of u_work.
