@@ -54,7 +54,7 @@ First review
    * - R7
      - The record budget left out the correction. With one shared multiplier the 8 multiplies of a bin make a record about 990 cycles long.
      - moderate
-     - Correction at most 4 cycles a bin while u_work is unloaded, for a record of about 730 to 760 cycles.
+     - Correction at most 4 cycles a bin while u_work is unloaded. The block corrects about one bin a cycle, so records start at least 552 cycles apart.
      - +test=workload, record_cycles
    * - R8
      - One header beat can't hold its fields. Power and angles at the angle stream's widths fill all 64 bits, leaving none for the 18-bit in-ping index and the flags.
