@@ -30,13 +30,22 @@ VIEWS_RC_fast := fast_1p32V_m40C
 # is the default variant, eco.
 VIEWS_VARIANT = $(shell realpath -m --relative-to=$(PNR_DIR)/results/ihp-sg13g2/tse $(VIEWS_RESULTS))
 
-# Func mode, as sign-off times it
-# scan_en and scan_mode are held at 0 by the constraints' case analysis.
-VIEWS_FUNC := env -u SIGNOFF_MODE -u TSE_PLANNED_LATENCY TSE_MODE=func
+# Modes, as sign-off times them
+# The constraints' case analysis holds scan_en and scan_mode at 0 in func and
+# at 1 in shift. The block's constraints take SIGNOFF_MODE ahead of TSE_MODE,
+# so it is cleared.
+VIEWS_MODES := func shift
+VIEWS_MODE_ENV := env -u SIGNOFF_MODE -u TSE_PLANNED_LATENCY
+VIEWS_FUNC := $(VIEWS_MODE_ENV) TSE_MODE=func
 
-# The flow's abstract step in a results folder of its own
-VIEWS_FLOW_DIRS := RESULTS_DIR=$(abspath $(VIEWS_WORK))/results LOG_DIR=$(abspath $(VIEWS_WORK))/logs \
-  REPORTS_DIR=$(abspath $(VIEWS_WORK))/reports OBJECTS_DIR=$(abspath $(VIEWS_WORK))/objects
+# File prefix and work folder of a mode: $(1) mode
+# The func files keep the names they had before shift was added.
+views_prefix = $(if $(filter shift,$(1)),shift_)
+views_work = $(VIEWS_WORK)$(if $(filter shift,$(1)),/shift)
+
+# The flow's abstract step in a results folder of its own: $(1) folder
+views_flow_dirs = RESULTS_DIR=$(abspath $(1))/results LOG_DIR=$(abspath $(1))/logs \
+  REPORTS_DIR=$(abspath $(1))/reports OBJECTS_DIR=$(abspath $(1))/objects
 
 # Timer settings of the model sessions
 # The router's timer takes a gate's inputs that carry one signal as switching
@@ -45,17 +54,20 @@ VIEWS_FLOW_DIRS := RESULTS_DIR=$(abspath $(VIEWS_WORK))/results LOG_DIR=$(abspat
 # before the layout is loaded, that sets the router's timer to sign-off's way.
 VIEWS_MODEL_HOOK ?=
 
-# Timing model of one corner: $(1) corner
+# Timing model of one corner: $(1) corner, $(2) mode
 # The flow's step reads 6_views.odb with 6_views.sdc and 6_views.spef, and
-# the corner's own Liberty alone.
+# the corner's own Liberty alone. Each mode has its own results folder, as
+# the step names its model after the corner alone.
 define views_model
-	ln -sf $(abspath $(VIEWS_WORK))/model_$(1).sdc $(VIEWS_WORK)/results/6_views.sdc
-	ln -sf $(abspath $(VIEWS_DIR))/tse_$(1).spef $(VIEWS_WORK)/results/6_views.spef
+	ln -sf $(abspath $(VIEWS_WORK))/model_$(call views_prefix,$(2))$(1).sdc $(call views_work,$(2))/results/6_views.sdc
+	ln -sf $(abspath $(VIEWS_DIR))/tse_$(1).spef $(call views_work,$(2))/results/6_views.spef
 	$(call run_layout,route,do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=$(1) NUM_CORES=$(VIEWS_THREADS) \
-	  $(if $(VIEWS_MODEL_HOOK),PLATFORM_TCL=$(abspath $(VIEWS_MODEL_HOOK))) $(VIEWS_FLOW_DIRS))
-	cp $(VIEWS_WORK)/logs/generate_abstract.log $(VIEWS_WORK)/model_$(1).log
-	@! grep -E '^\[ERROR|^\[WARNING [A-Z]+-[0-9]+\] .*(not found|not connected|there is no|has no )' $(VIEWS_WORK)/model_$(1).log || \
-	  { echo "make: the $(1) model was written with the errors or warnings above"; exit 1; }
+	  $(if $(VIEWS_MODEL_HOOK),PLATFORM_TCL=$(abspath $(VIEWS_MODEL_HOOK))) $(call views_flow_dirs,$(call views_work,$(2))))
+	cp $(call views_work,$(2))/logs/generate_abstract.log $(VIEWS_WORK)/model_$(call views_prefix,$(2))$(1).log
+	@! grep -E '^\[ERROR|^\[WARNING [A-Z]+-[0-9]+\] .*(not found|not connected|there is no|has no )' \
+	  $(VIEWS_WORK)/model_$(call views_prefix,$(2))$(1).log || \
+	  { echo "make: the $(2) $(1) model was written with the errors or warnings above"; exit 1; }
+	cp $(call views_work,$(2))/results/tse_$(1).lib $(VIEWS_DIR)/tse_$(call views_prefix,$(2))$(1).lib
 endef
 
 .PHONY: views-write views-lef-check views-sdc-check views-check
@@ -68,8 +80,8 @@ views-write:
 	  test -f $(VIEWS_RESULTS)/$$file || { echo "make: no $$file in $(VIEWS_RESULTS)"; exit 1; }; \
 	done
 	rm -rf $(VIEWS_DIR)
-	mkdir -p $(VIEWS_WORK)/results
-	ln -s $(abspath $(VIEWS_RESULTS))/6_final.odb $(VIEWS_WORK)/results/6_views.odb
+	$(foreach mode,$(VIEWS_MODES),mkdir -p $(call views_work,$(mode))/results; \
+	  ln -s $(abspath $(VIEWS_RESULTS))/6_final.odb $(call views_work,$(mode))/results/6_views.odb;)
 	@echo "make: sign-off's extraction of $(VIEWS_RESULTS)"
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(VIEWS_VARIANT) --only parasitics --out $(VIEWS_EXTRACTION) | tee $(VIEWS_WORK)/extraction.log
 	@layout=$$(sha256sum $(VIEWS_RESULTS)/6_final.def | cut -d' ' -f1); \
@@ -80,25 +92,31 @@ views-write:
 	  $(call run_layout_script,flow/scripts/views_abstract.tcl,$(VIEWS_RESULTS)/6_final.odb,) 2>&1 | tee $(VIEWS_WORK)/abstract.log
 	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)/tse.gds
 	$(foreach corner,slow typ fast,cp $(VIEWS_EXTRACTION)/parasitics/$(VIEWS_RC_$(corner)).spef $(VIEWS_DIR)/tse_$(corner).spef;)
-	@echo "make: func-mode constraints of the models, without port drivers, which would be counted into every arc"
-	grep -v '^set_driving_cell' $(SDC) > $(VIEWS_WORK)/tse_func.sdc
-	for corner in slow typ fast; do \
-	  case $$corner in slow) libs="$(VIEWS_LIBS_slow)";; typ) libs="$(VIEWS_LIBS_typ)";; fast) libs="$(VIEWS_LIBS_fast)";; esac; \
-	  $(VIEWS_FUNC) VIEWS_LIBERTY="$$libs" VIEWS_NETLIST=$(VIEWS_DIR)/tse.v VIEWS_SPEF=$(VIEWS_DIR)/tse_$$corner.spef \
-	    VIEWS_SDC=$(VIEWS_WORK)/tse_func.sdc VIEWS_MODEL_SDC=$(VIEWS_WORK)/model_$$corner.sdc \
-	    VIEWS_TABLE=$(VIEWS_WORK)/constraints_$$corner.tsv \
-	    sta -no_init -no_splash -threads $(VIEWS_THREADS) -exit flow/scripts/views_constraints.tcl \
-	    > $(VIEWS_WORK)/constraints_$$corner.log 2>&1 || { tail -20 $(VIEWS_WORK)/constraints_$$corner.log; exit 1; }; \
-	  grep '^constraints:' $(VIEWS_WORK)/constraints_$$corner.log | sed "s/^/$$corner /"; \
-	  if grep -E '^(Warning|Error)' $(VIEWS_WORK)/constraints_$$corner.log | head -20 | grep .; then \
-	    echo "make: the $$corner session read the netlist, parasitics or constraints with the warnings above"; exit 1; \
-	  fi; \
+	@echo "make: constraints of the models in $(VIEWS_MODES), without port drivers, which would be counted into every arc"
+	grep -v '^set_driving_cell' $(SDC) > $(VIEWS_WORK)/tse_undriven.sdc
+	for mode in $(VIEWS_MODES); do \
+	  prefix=$$(test $$mode = func || echo $${mode}_); \
+	  for corner in slow typ fast; do \
+	    case $$corner in slow) libs="$(VIEWS_LIBS_slow)";; typ) libs="$(VIEWS_LIBS_typ)";; fast) libs="$(VIEWS_LIBS_fast)";; esac; \
+	    log=$(VIEWS_WORK)/constraints_$$prefix$$corner.log; \
+	    $(VIEWS_MODE_ENV) TSE_MODE=$$mode VIEWS_LIBERTY="$$libs" VIEWS_NETLIST=$(VIEWS_DIR)/tse.v \
+	      VIEWS_SPEF=$(VIEWS_DIR)/tse_$$corner.spef VIEWS_SDC=$(VIEWS_WORK)/tse_undriven.sdc \
+	      VIEWS_MODEL_SDC=$(VIEWS_WORK)/model_$$prefix$$corner.sdc VIEWS_TABLE=$(VIEWS_WORK)/constraints_$$prefix$$corner.tsv \
+	      sta -no_init -no_splash -threads $(VIEWS_THREADS) -exit flow/scripts/views_constraints.tcl \
+	      > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    grep '^constraints:' $$log | sed "s/^/$$mode $$corner /"; \
+	    if grep -E '^(Warning|Error)' $$log | head -20 | grep .; then \
+	      echo "make: the $$mode $$corner session read the netlist, parasitics or constraints with the warnings above"; exit 1; \
+	    fi; \
+	  done; \
 	done
 	@echo "make: timing models, one corner a session"
-	$(call views_model,slow)
-	$(call views_model,typ)
-	$(call views_model,fast)
-	cp $(addprefix $(VIEWS_WORK)/results/tse_,slow.lib typ.lib fast.lib) $(VIEWS_DIR)/
+	$(call views_model,slow,func)
+	$(call views_model,typ,func)
+	$(call views_model,fast,func)
+	$(call views_model,slow,shift)
+	$(call views_model,typ,shift)
+	$(call views_model,fast,shift)
 	@echo "make: integration constraints from the clock arrivals"
 	tclsh flow/scripts/views_sdc.tcl $(VIEWS_WORK) \
 	  "$(VIEWS_RESULTS), 6_final.def sha256 $$(sha256sum $(VIEWS_RESULTS)/6_final.def | cut -c1-16)" \

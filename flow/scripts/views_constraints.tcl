@@ -34,20 +34,54 @@ if {[regexp -line {^set_driving_cell} $text]} {
 set handle [open $::env(VIEWS_MODEL_SDC) a]
 puts $handle "
 # Asynchronous resets
-# rst_n and presetn are released through two-stage synchronizers, and the
-# block bounds them with set_max_delay -ignore_clock_latency, which Liberty
-# can't express: a model arc would be shifted by the clock insertion delay.
-# The models keep no arc for them, and the integration constraints give the
-# bound as numbers.
+# rst_n and presetn are released through two-stage synchronizers (bypassed
+# in shift), and the block bounds them with set_max_delay
+# -ignore_clock_latency, which Liberty can't express: a model arc would be
+# shifted by the clock insertion delay. The models keep no arc for them, and
+# the integration constraints give the bound as numbers.
 set_false_path -from \[get_ports {rst_n presetn}\]"
 close $handle
 puts "constraints: model constraints in $::env(VIEWS_MODEL_SDC)"
 
+# Check where the resets' paths end
+# The models may drop the resets' arcs only while every path from them ends
+# at a register's asynchronous reset, at a pin where case analysis stops it,
+# or at a data pin that a scan enable held at 1 leaves uncaptured. In shift
+# scan_mode hands both resets to every register, and the other domain's
+# reset synchronizer takes each as data.
+suppress_msg 1010
+foreach port {rst_n presetn} {
+  set ends [find_timing_paths -from [get_ports $port] -path_delay max -group_path_count 1000000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint]
+  array set kinds {asynchronous 0 stopped 0 uncaptured 0}
+  foreach end $ends {
+    set pin [get_property $end endpoint]
+    set name [get_full_name $pin]
+    set enable [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/SCE]
+    if {[$end check_role] eq "recovery"} {
+      incr kinds(asynchronous)
+    } elseif {[get_property $end endpoint_clock] eq "NULL" && ![llength [get_ports -quiet $name]]} {
+      incr kinds(stopped)
+    } elseif {[get_property $pin lib_pin_name] eq "D" && [llength $enable] && [sta::pin_sim_logic_value $enable] eq "1"} {
+      incr kinds(uncaptured)
+    } else {
+      error "constraints: $port reaches $name, a [$end check_role] check that the models would lose"
+    }
+  }
+  if {$kinds(asynchronous) == 0} {
+    error "constraints: $port reaches no asynchronous reset"
+  }
+  puts "constraints: $port reaches $kinds(asynchronous) asynchronous resets, $kinds(uncaptured) data pins left\
+    uncaptured by the scan enable, $kinds(stopped) pins where case analysis stops it"
+  if {[llength [find_timing_paths -from [get_ports $port] -path_delay min -group_path_count 1]]} {
+    error "constraints: $port has a hold or removal check"
+  }
+}
+
 # Average the arrivals at the flip-flops
 # The SRAM macros are left out, as the port budgets count from the registers.
 # clk and pclk have no common period, and every path between them is bounded
-# by set_max_delay, so the timer's warning about that is suppressed.
-suppress_msg 1010
+# by set_max_delay, so the timer's warning about that is suppressed above.
 report_checks -path_delay max > /dev/null
 set table [open $::env(VIEWS_TABLE) w]
 foreach clock [all_clocks] {

@@ -6,43 +6,47 @@ if {$argc != 4} {
 }
 lassign $argv folder layout extraction output
 
-# Read the arrivals and reset margins of each corner
+# Read the arrivals and reset margins of each mode and corner
+# The func tables keep the names they had before shift was added.
+set modes {func shift}
 set corners {slow typ fast}
-foreach corner $corners {
-  set path [file join $folder constraints_$corner.tsv]
-  if {![file exists $path]} {
-    puts stderr "sdc: no table for the $corner corner in $path"
-    exit 1
-  }
-  set handle [open $path]
-  foreach line [split [string trim [read $handle]] \n] {
-    set fields [split $line \t]
-    switch -- [lindex $fields 0] {
-      arrival {
-        lassign $fields - clock late early
-        set arrival($corner,$clock) [list $late $early]
+foreach mode $modes {
+  foreach corner $corners {
+    set path [file join $folder constraints_[expr {$mode eq "func" ? "" : "${mode}_"}]$corner.tsv]
+    if {![file exists $path]} {
+      puts stderr "sdc: no table for $mode at the $corner corner in $path"
+      exit 1
+    }
+    set handle [open $path]
+    foreach line [split [string trim [read $handle]] \n] {
+      set fields [split $line \t]
+      switch -- [lindex $fields 0] {
+        arrival {
+          lassign $fields - clock late early
+          set arrival($mode,$corner,$clock) [list $late $early]
+        }
+        reset {
+          lassign $fields - port margin
+          set reset($mode,$corner,$port) $margin
+        }
+        default {
+          puts stderr "sdc: unreadable line in $path: $line"
+          exit 1
+        }
       }
-      reset {
-        lassign $fields - port margin
-        set reset($corner,$port) $margin
-      }
-      default {
-        puts stderr "sdc: unreadable line in $path: $line"
+    }
+    close $handle
+    foreach clock {clk pclk} {
+      if {![info exists arrival($mode,$corner,$clock)]} {
+        puts stderr "sdc: no arrival of $clock in $mode at the $corner corner in $path"
         exit 1
       }
     }
-  }
-  close $handle
-  foreach clock {clk pclk} {
-    if {![info exists arrival($corner,$clock)]} {
-      puts stderr "sdc: no arrival of $clock at the $corner corner in $path"
-      exit 1
-    }
-  }
-  foreach port {rst_n presetn} {
-    if {![info exists reset($corner,$port)]} {
-      puts stderr "sdc: no margin of $port at the $corner corner in $path"
-      exit 1
+    foreach port {rst_n presetn} {
+      if {![info exists reset($mode,$corner,$port)]} {
+        puts stderr "sdc: no margin of $port in $mode at the $corner corner in $path"
+        exit 1
+      }
     }
   }
 }
@@ -55,23 +59,58 @@ puts $sdc "# Integration constraints of tse
 #   layout      $layout
 #   extraction  $extraction
 #
-# Func mode, from the block's pins alone. Set the environment variable
-# TSE_CORNER to slow, typ or fast before reading the file (default slow), and
-# read the SPEF of the same corner (tse_slow.spef, tse_typ.spef, tse_fast.spef).
+# Set the environment variable TSE_MODE to func or shift (default func) and
+# TSE_CORNER to slow, typ or fast (default slow) before reading the file, and
+# read the SPEF of the same corner (tse_slow.spef, tse_typ.spef,
+# tse_fast.spef) with the timing model of the same mode and corner.
 #
-# The timing models tse_slow.lib, tse_typ.lib and tse_fast.lib are func-mode
-# models, written with scan_en and scan_mode held at 0. They hold no arc for
-# the asynchronous resets rst_n and presetn, and a chip that reads the models
-# must keep its own reset path to each pin within the margins given below.
+# func holds scan_en and scan_mode at 0, runs clk at 8.68 ns and pclk at
+# 20 ns, and times every port at its func budget. Its models are tse_slow.lib,
+# tse_typ.lib and tse_fast.lib.
+#
+# shift holds scan_en and scan_mode at 1 and runs both clocks at 40 ns. It
+# times scan_in\[7:0\] and scan_out\[7:0\] at 10 ns and every other port at
+# its func budget, against the clock arrivals of shift. scan_mode hands rst_n
+# and presetn straight to the registers' resets. Its models are
+# tse_shift_slow.lib, tse_shift_typ.lib and tse_shift_fast.lib.
+#
+# No model holds an arc for the asynchronous resets rst_n and presetn. A chip
+# that reads the models must keep its own reset path to each pin within the
+# margins given below for its mode and corner.
 
+set mode func
+if {\[info exists ::env(TSE_MODE)\] && \$::env(TSE_MODE) ne \"\"} {
+  set mode \$::env(TSE_MODE)
+}
 set corner slow
 if {\[info exists ::env(TSE_CORNER)\] && \$::env(TSE_CORNER) ne \"\"} {
   set corner \$::env(TSE_CORNER)
 }
 
+# Clock periods, scan budgets and test controls of each mode
+switch -- \$mode {
+  func {
+    set clk_period 8.68
+    set pclk_period 20.0
+    set scan_in_budget 3.5
+    set scan_out_budget 3.9
+    set scan_level 0
+  }
+  shift {
+    set clk_period 40.0
+    set pclk_period 40.0
+    set scan_in_budget 10.0
+    set scan_out_budget 10.0
+    set scan_level 1
+  }
+  default {
+    error \"tse: unknown mode '\$mode', expected func or shift\"
+  }
+}
+
 # Clocks
-create_clock -name clk -period 8.68 \[get_ports clk\]
-create_clock -name pclk -period 20.0 \[get_ports pclk\]
+create_clock -name clk -period \$clk_period \[get_ports clk\]
+create_clock -name pclk -period \$pclk_period \[get_ports pclk\]
 set_clock_uncertainty -setup 0.26 \[get_clocks clk\]
 set_clock_uncertainty -setup 0.6 \[get_clocks pclk\]
 set_clock_uncertainty -hold 0.05 \[get_clocks {clk pclk}\]
@@ -84,9 +123,8 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # Test controls
-# Both pins are held at 0 in func.
-set_case_analysis 0 \[get_ports scan_en\]
-set_case_analysis 0 \[get_ports scan_mode\]
+set_case_analysis \$scan_level \[get_ports scan_en\]
+set_case_analysis \$scan_level \[get_ports scan_mode\]
 
 # Port loads
 # The chip's own cells drive the inputs, so no driver is set here. The
@@ -97,18 +135,20 @@ set_load 0.020 \[all_outputs\]
 # Each port budget counts from the late and early arrivals, so an input delay
 # is the budget plus the arrival and an output delay the budget less it. A
 # reset margin is what the bound below leaves ahead of the pin."
-puts $sdc "switch -- \$corner \{"
-foreach corner $corners {
-  lassign $arrival($corner,clk) clk_late clk_early
-  lassign $arrival($corner,pclk) pclk_late pclk_early
-  puts $sdc "  $corner \{"
-  puts $sdc "    set clk_late $clk_late"
-  puts $sdc "    set clk_early $clk_early"
-  puts $sdc "    set pclk_late $pclk_late"
-  puts $sdc "    set pclk_early $pclk_early"
-  puts $sdc "    set rst_n_margin $reset($corner,rst_n)"
-  puts $sdc "    set presetn_margin $reset($corner,presetn)"
-  puts $sdc "  \}"
+puts $sdc "switch -- \"\$mode \$corner\" \{"
+foreach mode $modes {
+  foreach corner $corners {
+    lassign $arrival($mode,$corner,clk) clk_late clk_early
+    lassign $arrival($mode,$corner,pclk) pclk_late pclk_early
+    puts $sdc "  \{$mode $corner\} \{"
+    puts $sdc "    set clk_late $clk_late"
+    puts $sdc "    set clk_early $clk_early"
+    puts $sdc "    set pclk_late $pclk_late"
+    puts $sdc "    set pclk_early $pclk_early"
+    puts $sdc "    set rst_n_margin $reset($mode,$corner,rst_n)"
+    puts $sdc "    set presetn_margin $reset($mode,$corner,presetn)"
+    puts $sdc "  \}"
+  }
 }
 puts $sdc "  default \{
     error \"tse: unknown corner '\$corner', expected slow, typ or fast\"
@@ -139,24 +179,26 @@ set_output_delay -clock pclk -max \[expr {9.0 - \$pclk_late}\] \$apb_outputs
 set_output_delay -clock pclk -min \[expr {-\$pclk_early}\] \$apb_outputs
 
 # Scan chains
-# Chains 0 to 6 run on clk and chain 7 on pclk, timed like the streams.
+# Chains 0 to 6 run on clk and chain 7 on pclk. In func they are timed like
+# the streams. In shift the minimums keep the hold checks, so data at
+# scan_in must arrive no earlier than the early clock arrival of its chain.
 set core_scan_in \[get_ports {scan_in\[0\] scan_in\[1\] scan_in\[2\] scan_in\[3\] scan_in\[4\] scan_in\[5\] scan_in\[6\]}\]
 set core_scan_out \[get_ports {scan_out\[0\] scan_out\[1\] scan_out\[2\] scan_out\[3\] scan_out\[4\] scan_out\[5\] scan_out\[6\]}\]
-set_input_delay -clock clk -max \[expr {3.5 + \$clk_late}\] \$core_scan_in
+set_input_delay -clock clk -max \[expr {\$scan_in_budget + \$clk_late}\] \$core_scan_in
 set_input_delay -clock clk -min \$clk_early \$core_scan_in
-set_output_delay -clock clk -max \[expr {3.9 - \$clk_late}\] \$core_scan_out
+set_output_delay -clock clk -max \[expr {\$scan_out_budget - \$clk_late}\] \$core_scan_out
 set_output_delay -clock clk -min \[expr {-\$clk_early}\] \$core_scan_out
 
-set_input_delay -clock pclk -max \[expr {3.5 + \$pclk_late}\] \[get_ports {scan_in\[7\]}\]
+set_input_delay -clock pclk -max \[expr {\$scan_in_budget + \$pclk_late}\] \[get_ports {scan_in\[7\]}\]
 set_input_delay -clock pclk -min \$pclk_early \[get_ports {scan_in\[7\]}\]
-set_output_delay -clock pclk -max \[expr {3.9 - \$pclk_late}\] \[get_ports {scan_out\[7\]}\]
+set_output_delay -clock pclk -max \[expr {\$scan_out_budget - \$pclk_late}\] \[get_ports {scan_out\[7\]}\]
 set_output_delay -clock pclk -min \[expr {-\$pclk_early}\] \[get_ports {scan_out\[7\]}\]
 
 # Asynchronous resets
 # Each reset asserts at any time and is released through a two-stage
-# synchronizer, so its paths get a bound but no hold check. The bound counts
-# from the pin, and rst_n_margin and presetn_margin give what it leaves
-# outside the block.
+# synchronizer (bypassed in shift), so its paths get a bound but no hold
+# check. The bound counts from the pin, and rst_n_margin and presetn_margin
+# give what it leaves outside the block.
 set_max_delay 8.68 -ignore_clock_latency -from \[get_ports {rst_n presetn}\]
 set_false_path -hold -from \[get_ports {rst_n presetn}\]
 
