@@ -18,6 +18,12 @@ GROUPS = [
     ("resets", r"rst_n|presetn"),
 ]
 
+# Level of scan_en and scan_mode in each mode, and the ports that must have
+# arcs there. In shift a model without them would leave the chains unchecked
+# at the block's edge.
+SCAN_LEVEL = {"func": "0", "shift": "1"}
+REQUIRED = {"func": None, "shift": r"scan_(in|out)\[\d+\]"}
+
 # A positive difference means the model is the more pessimistic: a later
 # setup, a later hold, a later latest output or an earlier earliest output.
 SIGN = {"setup": 1, "hold": 1, "clock_out_max": 1, "clock_out_min": -1}
@@ -51,6 +57,16 @@ def write_wrapper(ports, path):
             handle.write("  %s %s%s;\n" % (direction, width or "", name))
         handle.write("  tse u_tse (%s);\n" % ", ".join(".%s(%s)" % (name, name) for name in names))
         handle.write("endmodule\n")
+
+
+def check_mode(source, mode):
+    """The model constraints must hold both test controls at the mode's level."""
+    text = open(source).read()
+    for port in ("scan_en", "scan_mode"):
+        levels = re.findall(r"^set_case_analysis (\S+) \[get_ports \{%s\}\]" % port, text, re.M)
+        if levels != [SCAN_LEVEL[mode]]:
+            raise SystemExit(f"compare: {source} holds {port} at {' '.join(levels) or 'no level'}, "
+                             f"{mode} needs {SCAN_LEVEL[mode]}")
 
 
 def write_model_sdc(source, path):
@@ -96,7 +112,7 @@ def read_table(path):
     return table, silent
 
 
-def compare(corner, block, model, asynchronous, tolerance):
+def compare(corner, block, model, asynchronous, tolerance, required):
     block, block_silent = block
     model, model_silent = model
     rows = {}
@@ -135,6 +151,20 @@ def compare(corner, block, model, asynchronous, tolerance):
         if not any(key[0] == port for key in set(block) | set(model)):
             misses.append(f"{port}: an asynchronous input that neither timing lists")
 
+    # Ports that must have both checks or both output arcs
+    needed = 0
+    if required:
+        ports = {key[0] for key in set(block) | set(model)} | block_silent | model_silent
+        for port in sorted(port for port in ports if re.fullmatch(required, port)):
+            needed += 1
+            for side, table in (("block", block), ("model", model)):
+                checks = {check for (name, _, check) in table if name == port}
+                if not ({"setup", "hold"} <= checks or {"clock_out_max", "clock_out_min"} <= checks):
+                    misses.append(f"{port}: {' and '.join(sorted(checks)) or 'no arc'} in the {side}, "
+                                  f"where both checks or both output arcs are needed")
+        if not needed:
+            misses.append(f"no port matches {required}, whose arcs are needed")
+
     print(f"\ncompare: {corner} corner, model less block in ps (positive: model pessimistic)")
     print(f"{'group':26} {'check':14} {'clock':5} {'ports':>5} {'most optimistic':>28} {'most pessimistic':>28}")
     for (group, check, clock), row in sorted(rows.items(), key=lambda item: ([g for g, _ in GROUPS].index(item[0][0]), item[0][1:])):
@@ -146,11 +176,15 @@ def compare(corner, block, model, asynchronous, tolerance):
     print(f"compare: asynchronous inputs with no clocked arc in the block or the model: {' '.join(found) or 'none'}")
     others = [port for port in silent if port not in asynchronous]
     print(f"compare: other ports with no arc in either: {' '.join(others) or 'none'}")
+    if required:
+        print(f"compare: {needed} ports with both checks or both output arcs needed, matching {required}")
     return misses
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--mode", choices=sorted(SCAN_LEVEL), default="func",
+                        help="timing mode of the models and their constraints (default func)")
     parser.add_argument("--views", required=True, help="folder of the hand-off views")
     parser.add_argument("--models", help="folder of the Liberty models (default: the views)")
     parser.add_argument("--work", required=True, help="folder for the sessions' files")
@@ -177,10 +211,12 @@ def main():
     failed = []
     for corner, libraries, sdc in arguments.corner:
         spef = os.path.join(arguments.views, f"tse_{corner}.spef")
-        model_lib = os.path.join(models, f"tse_{corner}.lib")
+        prefix = "" if arguments.mode == "func" else f"{arguments.mode}_"
+        model_lib = os.path.join(models, f"tse_{prefix}{corner}.lib")
         for path in [spef, model_lib, sdc] + libraries.split():
             if not os.path.isfile(path):
                 raise SystemExit(f"compare: missing {path}")
+        check_mode(sdc, arguments.mode)
         model_sdc = os.path.join(arguments.work, f"views_top_{corner}.sdc")
         write_model_sdc(sdc, model_sdc)
 
@@ -196,22 +232,23 @@ def main():
             "VIEWS_SDC": model_sdc, "VIEWS_TABLE": model_table,
         }, os.path.join(arguments.work, f"model_{corner}.log"), arguments.threads)
 
-        misses = compare(corner, read_table(block_table), read_table(model_table), set(arguments.asynchronous),
-                         arguments.tolerance)
+        misses = compare(f"{arguments.mode} mode, {corner}", read_table(block_table), read_table(model_table),
+                         set(arguments.asynchronous), arguments.tolerance, REQUIRED[arguments.mode])
         if misses:
-            print(f"compare: {corner} corner, {len(misses)} arcs beyond {arguments.tolerance:g} ps or unmatched:")
+            print(f"compare: {arguments.mode} mode, {corner} corner, {len(misses)} arcs beyond "
+                  f"{arguments.tolerance:g} ps or unmatched:")
             for miss in misses[:20]:
                 print(f"  {miss}")
             if len(misses) > 20:
                 print(f"  and {len(misses) - 20} more")
             failed.append(corner)
         else:
-            print(f"compare: {corner} corner, every arc within {arguments.tolerance:g} ps")
+            print(f"compare: {arguments.mode} mode, {corner} corner, every arc within {arguments.tolerance:g} ps")
 
     if failed:
-        print(f"compare: FAIL at {' '.join(failed)}")
+        print(f"compare: FAIL in {arguments.mode} at {' '.join(failed)}")
         return 1
-    print("compare: PASS")
+    print(f"compare: PASS in {arguments.mode}")
     return 0
 
 

@@ -132,42 +132,59 @@ views-lef-check:
 	python3 scripts/check_lef.py $(VIEWS_DIR)/tse.lef
 
 # Integration constraints
-# Each corner's read must be clean, every port constrained, and the clocks
-# must be those of the block's func mode.
+# In each mode, the block's own constraints are read first. At each corner the
+# integration constraints must then read cleanly, constrain every port, and
+# match them in every command but the port drivers, with each port delay equal
+# to the block's budget moved by the clock arrival that views-write measured.
 views-sdc-check:
-	@echo "make: check of the integration constraints $(VIEWS_INTEGRATION_SDC)"
+	@echo "make: check of the integration constraints $(VIEWS_INTEGRATION_SDC) in $(VIEWS_MODES)"
 	@for file in $(VIEWS_INTEGRATION_SDC) $(VIEWS_DIR)/tse.v; do \
 	  test -f $$file || { echo "make: no $$file, run make views"; exit 1; }; \
 	done
 	mkdir -p $(VIEWS_WORK)/sdc_check
-	$(VIEWS_FUNC) VIEWS_TREE_BUILT=1 VIEWS_LIBERTY="$(VIEWS_LIBS_slow)" VIEWS_NETLIST=$(VIEWS_DIR)/tse.v VIEWS_SDC=$(SDC) \
-	  VIEWS_WRITTEN=$(VIEWS_WORK)/sdc_check/func.sdc \
-	  sta -no_init -no_splash -threads $(VIEWS_THREADS) -exit flow/scripts/views_read_sdc.tcl \
-	  > $(VIEWS_WORK)/sdc_check/func.log 2>&1 || { tail -20 $(VIEWS_WORK)/sdc_check/func.log; exit 1; }
-	@! grep -E '^(Warning|Error)' $(VIEWS_WORK)/sdc_check/func.log || { echo "make: $(SDC) reads with warnings"; exit 1; }
-	@grep -q '^read_sdc: done' $(VIEWS_WORK)/sdc_check/func.log || { echo "make: the read of $(SDC) did not finish"; exit 1; }
-	for corner in slow typ fast; do \
-	  case $$corner in slow) libs="$(VIEWS_LIBS_slow)";; typ) libs="$(VIEWS_LIBS_typ)";; fast) libs="$(VIEWS_LIBS_fast)";; esac; \
-	  log=$(VIEWS_WORK)/sdc_check/integration_$$corner.log; \
-	  env TSE_CORNER=$$corner VIEWS_LIBERTY="$$libs" VIEWS_NETLIST=$(VIEWS_DIR)/tse.v VIEWS_SDC=$(VIEWS_INTEGRATION_SDC) \
-	    VIEWS_WRITTEN=$(VIEWS_WORK)/sdc_check/integration_$$corner.sdc VIEWS_REFERENCE=$(VIEWS_WORK)/sdc_check/func.sdc \
-	    sta -no_init -no_splash -threads $(VIEWS_THREADS) -exit flow/scripts/views_read_sdc.tcl > $$log 2>&1 || true; \
-	  cat $$log; \
-	  if grep -q -E '^(Warning|Error)' $$log; then echo "make: $(VIEWS_INTEGRATION_SDC) fails at $$corner"; exit 1; fi; \
-	  grep -q '^read_sdc: done' $$log || { echo "make: the check of $(VIEWS_INTEGRATION_SDC) at $$corner did not finish"; exit 1; }; \
+	for mode in $(VIEWS_MODES); do \
+	  prefix=$$(test $$mode = func || echo $${mode}_); \
+	  log=$(VIEWS_WORK)/sdc_check/$$mode.log; \
+	  $(VIEWS_MODE_ENV) TSE_MODE=$$mode VIEWS_TREE_BUILT=1 VIEWS_LIBERTY="$(VIEWS_LIBS_slow)" VIEWS_NETLIST=$(VIEWS_DIR)/tse.v \
+	    VIEWS_SDC=$(SDC) VIEWS_WRITTEN=$(VIEWS_WORK)/sdc_check/$$mode.sdc \
+	    sta -no_init -no_splash -threads $(VIEWS_THREADS) -exit flow/scripts/views_read_sdc.tcl \
+	    > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  ! grep -E '^(Warning|Error)' $$log || { echo "make: $(SDC) reads with warnings in $$mode"; exit 1; }; \
+	  grep -q '^read_sdc: done' $$log || { echo "make: the read of $(SDC) in $$mode did not finish"; exit 1; }; \
+	  for corner in slow typ fast; do \
+	    case $$corner in slow) libs="$(VIEWS_LIBS_slow)";; typ) libs="$(VIEWS_LIBS_typ)";; fast) libs="$(VIEWS_LIBS_fast)";; esac; \
+	    table=$(VIEWS_WORK)/constraints_$$prefix$$corner.tsv; \
+	    test -f $$table || { echo "make: no $$table, run make views"; exit 1; }; \
+	    log=$(VIEWS_WORK)/sdc_check/integration_$$prefix$$corner.log; \
+	    $(VIEWS_MODE_ENV) TSE_MODE=$$mode TSE_CORNER=$$corner VIEWS_LIBERTY="$$libs" VIEWS_NETLIST=$(VIEWS_DIR)/tse.v \
+	      VIEWS_SDC=$(VIEWS_INTEGRATION_SDC) VIEWS_WRITTEN=$(VIEWS_WORK)/sdc_check/integration_$$prefix$$corner.sdc \
+	      VIEWS_REFERENCE=$(VIEWS_WORK)/sdc_check/$$mode.sdc VIEWS_ARRIVALS=$$table \
+	      sta -no_init -no_splash -threads $(VIEWS_THREADS) -exit flow/scripts/views_read_sdc.tcl > $$log 2>&1 || true; \
+	    cat $$log; \
+	    if grep -q -E '^(Warning|Error)' $$log; then echo "make: $(VIEWS_INTEGRATION_SDC) fails in $$mode at $$corner"; exit 1; fi; \
+	    grep -q '^read_sdc: done' $$log || { echo "make: the check of $(VIEWS_INTEGRATION_SDC) in $$mode at $$corner did not finish"; exit 1; }; \
+	  done; \
 	done
-	@echo "make: $(VIEWS_INTEGRATION_SDC) reads cleanly, constrains every port and keeps the func-mode clocks"
+	@echo "make: $(VIEWS_INTEGRATION_SDC) reads cleanly in $(VIEWS_MODES), constrains every port and keeps the block's clocks and budgets"
 
 # Timing models against the block's own timing
-# Both are timed with the model constraints of each corner, and the block
-# with sign-off's parasitics of that corner, which are also the views' SPEF.
+# Both are timed with the model constraints of each mode and corner, and the
+# block with sign-off's parasitics of that corner, which are also the views'
+# SPEF. Both modes run, and the target fails if either does.
 views-check:
-	@echo "make: timing models against the routed block, within $(VIEWS_TOLERANCE_PS) ps"
-	@for corner in slow typ fast; do \
-	  test -f $(VIEWS_WORK)/model_$$corner.sdc || { echo "make: no views in $(VIEWS_DIR), run make views"; exit 1; }; \
+	@echo "make: timing models against the routed block in $(VIEWS_MODES), within $(VIEWS_TOLERANCE_PS) ps"
+	@for file in $(foreach mode,$(VIEWS_MODES),$(foreach corner,slow typ fast,$(VIEWS_WORK)/model_$(call views_prefix,$(mode))$(corner).sdc)); do \
+	  test -f $$file || { echo "make: no $$file, run make views"; exit 1; }; \
 	done
-	python3 scripts/compare_views.py --views $(VIEWS_DIR) $(if $(VIEWS_MODELS),--models $(VIEWS_MODELS)) \
-	  --work $(VIEWS_WORK)/compare --tolerance $(VIEWS_TOLERANCE_PS) --threads $(VIEWS_THREADS) --asynchronous rst_n presetn \
-	  --corner slow "$(VIEWS_LIBS_slow)" $(VIEWS_WORK)/model_slow.sdc \
-	  --corner typ "$(VIEWS_LIBS_typ)" $(VIEWS_WORK)/model_typ.sdc \
-	  --corner fast "$(VIEWS_LIBS_fast)" $(VIEWS_WORK)/model_fast.sdc 2>&1 | tee $(VIEWS_WORK)/compare.log
+	failed=""; \
+	for mode in $(VIEWS_MODES); do \
+	  prefix=$$(test $$mode = func || echo $${mode}_); \
+	  suffix=$$(test $$mode = func || echo _$$mode); \
+	  python3 scripts/compare_views.py --mode $$mode --views $(VIEWS_DIR) $(if $(VIEWS_MODELS),--models $(VIEWS_MODELS)) \
+	    --work $(VIEWS_WORK)/compare$$suffix --tolerance $(VIEWS_TOLERANCE_PS) --threads $(VIEWS_THREADS) --asynchronous rst_n presetn \
+	    --corner slow "$(VIEWS_LIBS_slow)" $(VIEWS_WORK)/model_$${prefix}slow.sdc \
+	    --corner typ "$(VIEWS_LIBS_typ)" $(VIEWS_WORK)/model_$${prefix}typ.sdc \
+	    --corner fast "$(VIEWS_LIBS_fast)" $(VIEWS_WORK)/model_$${prefix}fast.sdc 2>&1 \
+	    | tee $(VIEWS_WORK)/compare$$suffix.log || failed="$$failed $$mode"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make: the timing models differ from the block in$$failed"; exit 1; fi
