@@ -36,10 +36,9 @@ VIEWS_VARIANT = $(shell realpath -m --relative-to=$(PNR_DIR)/results/ihp-sg13g2/
 # so it is cleared.
 VIEWS_MODES := func shift
 VIEWS_MODE_ENV := env -u SIGNOFF_MODE -u TSE_PLANNED_LATENCY
-VIEWS_FUNC := $(VIEWS_MODE_ENV) TSE_MODE=func
 
 # File prefix and work folder of a mode: $(1) mode
-# The func files keep the names they had before shift was added.
+# Func files carry no prefix.
 views_prefix = $(if $(filter shift,$(1)),shift_)
 views_work = $(VIEWS_WORK)$(if $(filter shift,$(1)),/shift)
 

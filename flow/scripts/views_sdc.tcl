@@ -7,7 +7,7 @@ if {$argc != 4} {
 lassign $argv folder layout extraction output
 
 # Read the arrivals and reset margins of each mode and corner
-# The func tables keep the names they had before shift was added.
+# Func tables carry no prefix.
 set modes {func shift}
 set corners {slow typ fast}
 foreach mode $modes {
