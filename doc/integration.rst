@@ -195,6 +195,89 @@ resets, bypassing the synchronizers, so the tester controls the resets in
 shift and capture. In func both pins must stay 0, and scan_in[7:0] is then
 unread. Each scan port has a buffer beside its pin.
 
+In shift, scan_en and scan_mode are 1 and clk and pclk run at 40 ns. Each
+scan port then has a budget of 10 ns, counted from the block's mean clock
+arrival at the registers of its chain's clock (clk for ports 0 to 6, pclk
+for port 7). Data at scan_in must reach the pin within 10 ns after the late
+arrival, and must not change before the early arrival, or the chain's first
+flop misses hold. At scan_out the block leaves your path to the capturing
+register 10 ns, counted back from the late arrival of the next edge.
+
+In shift, scan_mode also hands rst_n and presetn to the reset of every
+register that has one (3,699 and 227 registers in release 1.1), so the bound
+of 8.68 ns from each reset pin leaves much less outside the block than in
+func. Keep your reset path to each pin within the margin below while the
+block is in shift.
+
+The table gives the shift arrivals and margins that the integration
+constraints hold, measured in make views on sign-off's extraction of each
+layout (level, DEF sha256). The arrivals are means over the block's
+registers, with the SRAM macros left out, and equal those of func.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - corner
+     - clk early, late
+     - pclk early, late
+     - rst_n margin
+     - presetn margin
+   * - tse release 1.1, dfb29a0f5e1c5f1d
+     - slow
+     - 2.911, 3.217 ns
+     - 1.687, 1.864 ns
+     - 2.069 ns
+     - 4.801 ns
+   * - tse release 1.1, dfb29a0f5e1c5f1d
+     - typical
+     - 1.823, 2.014 ns
+     - 1.087, 1.201 ns
+     - 4.578 ns
+     - 6.290 ns
+   * - tse release 1.1, dfb29a0f5e1c5f1d
+     - fast
+     - 1.232, 1.362 ns
+     - 0.768, 0.849 ns
+     - 5.998 ns
+     - 7.147 ns
+   * - tse_mac2, 88f10829caaa35ea
+     - slow
+     - 3.155, 3.487 ns
+     - 1.879, 2.076 ns
+     - 2.252 ns
+     - 5.127 ns
+   * - tse_mac2, 88f10829caaa35ea
+     - typical
+     - 1.972, 2.179 ns
+     - 1.210, 1.338 ns
+     - 4.721 ns
+     - 6.495 ns
+   * - tse_mac2, 88f10829caaa35ea
+     - fast
+     - 1.331, 1.471 ns
+     - 0.856, 0.946 ns
+     - 6.137 ns
+     - 7.276 ns
+   * - tse revision 2, b7f2c235066a7058
+     - slow
+     - 2.915, 3.222 ns
+     - 1.694, 1.873 ns
+     - 2.068 ns
+     - 3.864 ns
+   * - tse revision 2, b7f2c235066a7058
+     - typical
+     - 1.825, 2.017 ns
+     - 1.092, 1.207 ns
+     - 4.577 ns
+     - 5.736 ns
+   * - tse revision 2, b7f2c235066a7058
+     - fast
+     - 1.234, 1.364 ns
+     - 0.771, 0.852 ns
+     - 5.998 ns
+     - 6.810 ns
+
 Power
 -----
 
@@ -230,6 +313,9 @@ None of them is committed.
    * - Liberty
      - tse_slow.lib, tse_typ.lib, tse_fast.lib
      - func-mode timing models at the slow, typical and fast corners, each written in a session of its own
+   * - Liberty
+     - tse_shift_slow.lib, tse_shift_typ.lib, tse_shift_fast.lib
+     - shift-mode timing models at the same corners, each written in a session of its own
    * - netlist
      - tse.v
      - scan-stitched netlist of the signed layout
@@ -238,7 +324,15 @@ None of them is committed.
      - sign-off's OpenRCX extraction for each corner
    * - SDC
      - tse.sdc
-     - integration constraints for func, standing alone, with the arrivals above as numbers
+     - integration constraints for func and shift, standing alone, with the mean late and early arrivals over the block's registers and the reset margins of each mode and corner as numbers
+
+Set TSE_MODE to func or shift (default func) and TSE_CORNER to slow, typ or
+fast (default slow) before you read tse.sdc, and read the model and SPEF of
+the same mode and corner. Each mode holds its own clocks, case analysis on
+scan_en and scan_mode, scan budgets and reset margins, and times every other
+port at its func budget. The models of both modes hold the same arcs, the
+scan ports' included, because the timer checks the scan input of every scan
+flop whatever scan_en is. Their delays and checks differ by less than 1 ps.
 
 The kit's extraction rules hold one nominal model, so the three SPEF files
 carry the same wires. Sign-off times the slow corner with their capacitance
@@ -260,7 +354,11 @@ What was checked
    * - hold margin
      - sign-off's slack check at the slow and fast corners
    * - timing models
-     - compared arc by arc with the block's own timing at the same corner on the same extraction, within 20 ps
+     - compared arc by arc with the block's own timing in the same mode at the same corner on the same extraction, within 20 ps (in shift at most 8.7 ps apart on release 1.1 and revision 2 and 9.3 ps on tse_mac2, each at the slow corner), and in shift every scan port must have its setup and hold checks or both output arcs in the model and the block
+   * - integration constraints
+     - read in func and shift at each corner against the block's own constraints of the same mode: every port constrained, every command but the port delays and drivers the same, and each port delay equal to the block's budget moved by the measured arrival
+   * - shift arrivals and reset margins
+     - the block's own constraints in shift at each corner on sign-off's extraction, after a check that every path from the reset pins ends at an asynchronous reset, at a pin that case analysis stops, or at the data pin of a flop whose scan enable is held at 1
    * - static drop
      - sign-off's IR analysis with ideal supplies on the TopMetal1 pins (an estimate of your case)
    * - SRAM timing
