@@ -86,7 +86,10 @@ exact positions.
 Each budget counts from the mean clock arrival at the block's port registers,
 and assumes an sg13g2_buf_2 driving each input and 20 fF on each output. The
 integration constraints that ``make views`` writes (tse.sdc) give the budgets
-as plain delays against the clock pins, with the arrivals below.
+as plain delays against the clock pins, moved by the mean late and early
+arrival over all of the block's registers (SRAM macros left out) that ``make
+views`` measures on sign-off's extraction. Section Scan lists them. The
+table below gives sign-off's own mean arrival at the port registers.
 
 Clock arrival at the port registers
 -----------------------------------
