@@ -480,9 +480,10 @@ GDS, views and sign-off
 
 ``make gds`` streams ``eco/6_final.def`` out with the cell and SRAM GDS
 through the flow. ``make views`` writes into ``build/views`` the GDS, the LEF
-abstract, one Liberty model per corner, the netlist without fillers, the
-SPEF and the integration constraints, and ``make views-lef-check``,
-``views-sdc-check`` and ``views-check`` check them. The SPEF of each corner
+abstract, one Liberty model per corner in func and another in shift, the
+netlist without fillers, the SPEF and the integration constraints of both
+modes, and ``make views-lef-check``, ``views-sdc-check`` and ``views-check``
+check them, each mode against the block's own constraints of that mode. The SPEF of each corner
 and the timing models come from the sign-off command's extraction of the
 signed layout, which ``make views`` runs first. The flow's own final SPEF
 differs from it by up to 20% in the capacitance of single layers, so it is
