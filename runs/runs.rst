@@ -320,6 +320,16 @@ decisions that followed.
      - 0
      - 1,051,082
      - release-1.4.rst
+   * - release 1.4 layouts rebuilt from an empty build, tse_mac2 with the placement margin 0.28 ns, release 1.4.1
+     - 9b8fd9e
+     - GDS of the three levels, whole sign-off and own checks (tse_mac2 margin correlation 91.6%, FAIL)
+     - +0.750
+     - 0
+     - +0.125
+     - 0
+     - 0
+     - 1,051,082
+     - release-1.4.1.rst
 
 The first layout's sign-off row is SIGNOFF PASS, with both correlations
 missed. The second layout improved the stage-margin figure but missed hold by
@@ -345,8 +355,9 @@ latency, the second and third tried leaf buffers and scan order against the
 final utilization and hold cells, and the fourth plans the clock of the
 gates of synthesis. Runs with the placement margin that the fourth gave
 (0.19 ns, then its exact centring figure 0.194 ns) made the same DEF, since
-placement repaired no path at any of these margins, and the reading at
-0.194 ns is the one recorded. The last row is the fourth layout again with
+placement repaired no path at any of these margins. Release 1.4 recorded
+the reading at 0.194 ns, a margin fitted on that same layout, and release
+1.4.1 judges the layout with the 0.28 ns margin it was built with (91.6%). The last row is the fourth layout again with
 the post-route repair sizing the ten leaves whose registers arrived outside
 the other clk registers' spread; it is release 1.4, and its figures are the
 rows named tse_mac2 in signoff.csv.
