@@ -235,9 +235,27 @@ three levels and both view checks passing in func and shift on release 1.1,
 but the machine was shut down before it ended, and its log and build were
 lost with it, so it is not counted.
 
+A whole ``make signoff NUM_CORES=8`` of commit 1b63356, the head with every
+code, flow and view change of this release, from a new clone and an empty
+build, ran from 19:50:07 to 21:45:56 (116 minutes, with CI sharing the
+machine for its first 16). It rebuilt the same three DEFs (sha256
+dfb29a0f5e1c5f1d, b7f2c235066a7058, 88f10829caaa35ea) and gave SIGNOFF PASS
+for tse (30 passed), tse_rev2 (31 passed) and tse_mac2 (31 passed). Every
+own check of the three levels passed but tse_mac2's stage-margin
+correlation, which read the same 916 of 1,000 (91.6%, median +0.087 ns,
+centring margin +0.193 ns at 95.0%), so make ended with ``sign-off failed:
+mac2:margin-correlation``. On each level the integration constraints read
+cleanly in func and shift and the models compared within 20 ps in both
+modes (``compare: PASS in func``, ``compare: PASS in shift``), with the
+shift reset margins of the table above. Release 1.1's stage-margin
+correlation read 98.0%, and tse_mac2's pins equalled release 1.1's (373
+pins, 473 shapes, outline equal). Later commits change records only.
+
 CI (``env -i PATH=$PATH HOME=<empty> TERM=dumb CI=true bash .ci/run``) on a
 clean clone of 4e945e5: 12 passed, 0 failed in 1,011 s (18:27:20 to
-18:44:11), with the new step ci-margins first.
+18:44:11), with the new step ci-margins first. Again on a clean clone of
+1b63356: 12 passed, 0 failed in 979 s (19:50:09 to 20:06:28), beside the
+clean sign-off run.
 
 Open
 ----
