@@ -430,11 +430,12 @@ falling and the sixth ``pclk`` edge after the core leaves reset completes at
 once with ``pslverr``, and a window access in flight when the core reset begins
 ends with ``pslverr``. At the nominal clocks that sixth edge comes at most 7
 ``pclk`` cycles after ``rst_n`` rises. The APB side can't see a core reset
-that ends while ``presetn`` is low, so after ``presetn`` rises it treats the
-core as just out of reset. A window access whose setup phase begins before the
-sixth ``pclk`` edge after ``presetn`` rises therefore also completes with
-``pslverr``. Register accesses are always served. While ``presetn`` is low
-``pready`` is low and no access is taken.
+that ends before the third ``pclk`` edge after ``presetn`` rises. After
+``presetn`` rises it treats the core as just out of reset, so a window access
+whose setup phase begins before the sixth ``pclk`` edge after ``presetn`` rises
+completes with ``pslverr``. For a core reset that the APB side can't see,
+only this rule applies. Register accesses are always served. While
+``presetn`` is low ``pready`` is low and no access is taken.
 
 Outside scan mode, a register access whose setup phase begins within 2
 ``pclk`` cycles after ``presetn`` rises can take up to 2 wait states, because
