@@ -1,6 +1,7 @@
 # Sign-off of tse, common part: modes, port budgets beyond the specification's,
-# structure, macros, scan and crossings. Each level includes its own limits
-# file beside this one, so that no limit is included twice.
+# structure, macros, scan, crossings and the reset testbench. Each level
+# includes its own limits file beside this one, so that no limit is included
+# twice.
 
 # Modes, from one constraints file
 [[mode]]
@@ -128,3 +129,13 @@ scheme = "other"
 from = ["rst_n", "presetn"]
 modes = ["shift"]
 reason = "scan_mode bypasses the reset synchronizers, so the reset pins drive the flops' clears directly while the tester holds them static"
+
+# Reset testbench
+# Its runs count in the coverage and mutants checks beside those of
+# design.json's bench, while the bench check runs design.json's bench alone.
+# The testbench reads no ID or lane count, so it runs unchanged on the
+# patched sources of revision 2 and tse_mac2.
+[[extra_bench]]
+top = "tse_reset_tb"
+files = ["tb/tse_reset_tb.sv"]
+plusargs = ["+test=angle_reset", "+test=counters_presetn"]
