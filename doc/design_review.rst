@@ -7,7 +7,7 @@ cases through it step by step, recomputed its budgets and reported only faults
 they could show with a failing case. Each finding was checked against the plan
 and the kit's views, and the plan was fixed as stated. The tables keep the
 result and the test or run that covers each finding. Testbench runs are named by
-their plusarg.
+their plusarg, and runs of the reset testbench are marked as such.
 
 First review
 ------------
@@ -40,7 +40,7 @@ First review
      - A reset of one domain leaves the toggle handshakes out of step. After rst_n alone the request is 1 and the acknowledge 0, so the next window write completes at once, before the core writes, and a replica reload after a core reset loses writes without a trace.
      - serious
      - Both ends of every crossing are cleared when either domain resets, and an access in flight ends with pslverr. S1 below sets how the clearing is done.
-     - +test=resets
+     - +test=resets, and +test=counters_presetn of the reset testbench for the status snapshot after presetn alone
    * - R5
      - A dropped angle beat can hide a ping start or shift the range. With ang_ready low for 2,400 cycles across a ping start the beat with ang_ping is lost, and any drop moves later samples by one range cell.
      - serious
