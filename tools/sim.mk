@@ -1,6 +1,7 @@
 # Simulation checks of tse
 # The Makefile includes this file after its own variables (SYNTH_DIR,
-# PNR_RESULTS) and takes the fourstate, scan-shift and bench-nmac targets.
+# PNR_RESULTS) and takes the fourstate, scan-shift, bench-nmac and reset-bench
+# targets.
 
 POPPY ?= poppy
 SIM_THREADS ?= 2
@@ -10,7 +11,7 @@ SCAN_NETLIST ?= $(ECO_RESULTS)/6_final.v
 POPPY_SIM := $(POPPY) sim --timescale 1ns/1ps -nospecify --seed 1 \
   --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --cache $(SIM_CACHE)
 
-.PHONY: fourstate rev2-fourstate scan-shift bench-nmac
+.PHONY: fourstate rev2-fourstate scan-shift bench-nmac reset-bench
 
 # Bench from X on the RTL and the synthesized netlist
 fourstate: $(SYNTH_DIR)/netlist.v
@@ -37,3 +38,11 @@ scan-shift: $(SCAN_NETLIST)
 bench-nmac:
 	@echo "make: bench at N_MAC 2 and 3"
 	env SIMULATOR="$(POPPY_SIM) --x-initial 0" BUILD=$(SIM_DIR)/nmac scripts/bench_nmac.sh 2 3
+
+# Reset testbench on the RTL, from registers at 0 and from X
+# The sign-off runs this testbench only in its coverage and mutants checks,
+# which report a failing run as an error. The faults check runs this target
+# instead, so that it can see each of its faults fail a run.
+reset-bench:
+	@echo "make: reset testbench on the RTL"
+	env POPPY=$(POPPY) THREADS=$(SIM_THREADS) BUILD=$(SIM_DIR)/reset tools/reset_bench.sh
