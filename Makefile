@@ -549,8 +549,8 @@ signoff: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.def $(SYNTH_DIR)/netl
 
 # Steps of continuous integration
 ci-lock-bench:
-	@echo "make: lock, design and bench checks"
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
+	@echo "make: lock, design, bench and faults checks"
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,faults --out build/signoff_ci
 
 ci-rev2: rev2-source
 	@echo "make: lock, design and bench checks of revision 2 on the patched sources"

@@ -22,3 +22,17 @@ gds = "build/pnr/results/ihp-sg13g2/tse/$variant/6_final.gds"
 # runs them with more patience.
 [decks]
 extra_rules = false
+
+# Faults of the reset testbench
+# Each patch changes one line of the RTL. Only the coverage and mutants checks
+# run an extra bench, and they report its failing run as an error, which is
+# no catch. So each fault is judged by the reset testbench's own target.
+[[fault]]
+patch = "tests/faults/status_acknowledge_link.patch"
+command = "make reset-bench"
+says = "reset-bench: zero.test=counters_presetn FAIL"
+
+[[fault]]
+patch = "tests/faults/cordic_state_reset.patch"
+command = "make reset-bench"
+says = "reset-bench: zero.test=angle_reset FAIL"
