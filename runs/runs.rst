@@ -330,6 +330,16 @@ decisions that followed.
      - 0
      - 1,051,082
      - release-1.4.1.rst
+   * - release 1.4.1 layouts rebuilt from an empty build, sign-off with the reset testbench and the faults check, release 1.4.2
+     - 8565fcb
+     - GDS of the three levels, whole sign-off and own checks (tse_mac2 margin correlation 91.6%, FAIL)
+     - +0.750
+     - 0
+     - +0.125
+     - 0
+     - 0
+     - 1,051,082
+     - release-1.4.2.rst
 
 The first layout's sign-off row is SIGNOFF PASS, with both correlations
 missed. The second layout improved the stage-margin figure but missed hold by
